@@ -1,0 +1,23 @@
+# Batch partition: the specification's limits.
+kind = "block"
+kit = "asap7"
+cells = 38000
+
+[limits]
+ir_drop_pct = 1.0
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.176
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.035]
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
