@@ -1,0 +1,12 @@
+# Hit shader scheduler: build, check and hand-off targets
+SHELL  := /bin/bash
+BUILD  ?= build
+export TMPDIR := /tmp
+
+.PHONY: all help
+all: help
+
+help:
+	@echo "targets: test model bench place-<level> signoff views"
+
+include $(sort $(wildcard mk/*.mk))
