@@ -162,8 +162,8 @@ and once a hit is found, its primitive and instance. The ray holds at most
 Commit rule. A hit with distance ``d``, instance ``i`` and primitive ``p``
 beats the committed hit when ``d`` is below the committed distance, or when a
 hit is already committed, ``d`` equals its distance, and ``(i, p)`` is smaller
-than the committed pair (instance compared first). The outcome therefore never
-depends on the order in which results return.
+than the committed pair (instance compared first). Accepts alone therefore
+give the same committed hit whatever the order in which their results return.
 
 Culling on arrival. A candidate is culled when it arrives, takes no slot and is
 never dispatched, if its distance is above the committed distance or the ray's
@@ -189,6 +189,13 @@ one and ends nothing. For example, with candidates A at 3 and B at 5
 outstanding, accept(A, 3) and terminate(B, 5) give the same committed hit, A
 with ``hit_terminated`` = 0, in either order, and a candidate at 2 that arrives
 after both is admitted in either case.
+
+A terminate still ends the search at the moment its slot retires, so results
+that have not arrived by then are lost. Two orders can then give different
+outcomes: a slot of equal distance behind a retired terminate (its accept
+would have won the tie), and a slot whose candidate distance lies between the
+terminating slot's candidate distance and the distance the terminate reported.
+The testbench's model judges each hit from the order seen at the ports.
 
 Retirement. A slot retires when its result has arrived and every slot with a
 smaller candidate distance has retired (equal distances retire in arrival
@@ -379,16 +386,23 @@ Lanes dispatched before the reset must not be returned after it (the shader
 side is reset with the core). An AHB access while the core is in reset gets a
 two-cycle ERROR response at once. The registers return to their reset values.
 
-Fabric reset alone. While ``fabric_rst_n`` is low, ``ahb_hreadyout`` is high,
-``ahb_hresp`` is OKAY, and no transfer is taken. A register access in flight
+Both reset inputs are released through two-stage synchronizers, so the logic
+behind a port leaves reset at the third rising edge of its clock after the
+reset input rises. That edge is the end of the reset for every rule below.
+
+Fabric reset alone. While the fabric domain is in reset, ``ahb_hreadyout`` is
+high, ``ahb_hresp`` is OKAY, and no transfer is taken. The AHB master must drive
+IDLE until the reset has ended, as it does while it is held in reset itself. A register access in flight
 when the reset arrives may or may not take effect in the core domain. Core
 traffic goes on unaffected. After the reset ends, the front end starts no new
 access in the core domain until the previous one has finished there, so the
 first access after a fabric reset may wait a few extra cycles.
 
-An access may start in the first cycle after either reset ends. After a core
-reset it gets ERROR until the synchronized reset has ended in the fabric domain,
-and OKAY after that.
+An access may start in the first cycle after either reset ends, that is with
+its address phase sampled at the third rising edge of ``fabric_clk`` after
+``fabric_rst_n`` rises. After a core reset an access gets ERROR until the core
+domain has left reset and the fabric domain has seen it (about 20 core cycles
+and 3 fabric cycles after ``core_rst_n`` rises), and OKAY after that.
 
 Where requests meet
 -------------------

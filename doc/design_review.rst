@@ -1,0 +1,204 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and got only the requirements and the plan. A second reading of the plan
+against the requirements followed. Each finding below gives the failing case,
+its severity, the fix now in the specification (or the reason for none) and the
+test or run that covers it. Bench runs are named by their ``+test`` argument
+(run ``workload`` is ``+test=workload``). Models are the two Murphi models run
+by ``make model``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Four slices and the batch partition did not fit the first outline, and
+       revision B even less.
+     - serious
+     - Outline sized from the partitions at their utilizations, with the east
+       strip of revision B kept free of them.
+     - Floorplan check script; placed top of revision A and B (runs/)
+   * - 2
+     - The batch partition came out near 30,000 cells against 19,000.
+     - serious
+     - One write source and a clock gate per queue entry, outputs registered
+       on the sending side only, gathers two a slice a cycle. Size taken from
+       the first synthesis.
+     - First-synthesis cell counts (runs/)
+   * - 3
+     - Registered ready loops overran two-entry skid buffers, so a one-cycle
+       stall lost beats.
+     - serious
+     - Output edge FIFOs of four entries whose read side follows the ready pin;
+       credit links between partitions as deep as the round trip.
+     - Run ``stalls``
+   * - 4
+     - A stalled insert stopped the update pipeline, results too, and the block
+       deadlocked.
+     - serious
+     - Admission before the pipeline, a side buffer for inserts of full rays,
+       results and drops in their own queue.
+     - Runs ``stalls`` and ``churn``; pipeline model (deadlock)
+   * - 5
+     - One ray with more than eight live candidates stopped the candidate port.
+     - serious
+     - The side buffer lets other rays go ahead, and a flush releases the
+       ray's queued candidates at once.
+     - Run ``workload`` (rays with more than eight candidates, rate figure)
+   * - 6
+     - An accept behind the head was held, so the committed distance stayed
+       stale.
+     - serious
+     - Accepts and terminates commit on arrival; retirement order only frees
+       slots and ends the search.
+     - Run ``latency`` (accepts at the head and behind it, at most 10 cycles)
+   * - 7
+     - A reported distance overwrote the slot's order key and broke distance
+       order.
+     - serious
+     - The slot keeps the candidate distance as its key; the commit takes the
+       reported distance; ties by instance, then primitive.
+     - Run ``directed``; message model
+   * - 8
+     - A commit could not set the committed primitive and instance.
+     - serious
+     - An accept or terminate reads its slot's payload bank.
+     - Every run's scoreboard (primitive and instance of every hit)
+   * - 9
+     - Configuration crossed clocks unsynchronized, and a reset of one domain
+       split the copies.
+     - serious
+     - Registers in the core domain behind a held handshake; ERROR while the
+       core is in reset; no request after a fabric reset until the acknowledge
+       is low.
+     - Run ``resets``; sign-off crossings check
+   * - 10
+     - Ray records were never cleared after reset.
+     - serious
+     - Each slice sweeps its 128 rows after a core reset; ``cand_ready`` and
+       ``alloc_ready`` stay low until then.
+     - Run ``resets`` (reopen after reset); four-state simulation
+   * - 11
+     - A terminate culled held slots that nothing then freed.
+     - serious
+     - A slot whose result has arrived is never culled; a culled slot is freed
+       by its drop or its result.
+     - Run ``directed``; message model (every ray returns its hit)
+   * - 12
+     - The payload bank mapping broke at 6 and 10 pending slots.
+     - serious
+     - Bank k holds slots 2k and 2k+1, the pairs of distance SRAM k.
+     - Slice tests at 6, 8 and 10 pending slots (``make slice-test``)
+   * - 13
+     - A terminated ray kept taking candidates.
+     - serious
+     - A ray whose terminate has retired culls every later candidate.
+     - Run ``directed``
+   * - 14
+     - Drops had no flow control.
+     - minor
+     - Drops travel on the result link under its credits.
+     - Run ``directed`` (all-culled batch)
+   * - 15
+     - A duplicated result after its slot was reused is applied to the new
+       candidate.
+     - minor
+     - None. A dispatched bit per slot costs 1,024 flops a slice. The shader
+       must return exactly one result per lane; a result for a free slot is
+       flagged. Listed as a known weakness.
+     - Run ``protocol`` (result for a free slot)
+   * - 16
+     - Registered partition scan ports and one chain per partition.
+     - minor
+     - Scan ports unregistered, chains sized per partition (at most 500 flops).
+     - Scan shift simulation; floorplan and scan check
+   * - 17
+     - Opens and ends with two candidates a ray exceeded one update a cycle.
+     - minor
+     - A ray end on a candidate lane is folded into the insert.
+     - Run ``churn`` (short rays)
+   * - 18
+     - East-west top-level buses could not cross partitions on M7.
+     - minor
+     - The batch partition spans the slice row; east-west buses use the north
+       strip and the channel.
+     - Global route of the top (first full pass)
+   * - 19
+     - The third follower on one ray read on the write's edge.
+     - minor
+     - Bypass from stages 2, 3 and 4; read-during-write stated.
+     - Pipeline model; run ``directed`` (same-ray operations 1, 2 and 3 cycles
+       apart)
+   * - 20
+     - Gathers were short of distance SRAM cycles.
+     - minor
+     - Distances read only for inserts and accepts; gathers by pairs; rotating
+       first slot.
+     - Run ``workload`` (rate figure)
+   * - 21
+     - A hit could leave with a culled slot still in flight.
+     - minor
+     - The hit leaves only when every slot is free.
+     - Run ``directed`` (reopen); message model
+   * - 22
+     - A gathered lane could wait unbounded behind a low ``disp_ready``.
+     - minor
+     - A beat is gathered only when the dispatch FIFO has room.
+     - Run ``stalls``
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 23
+     - A terminate beyond the closest hit still ended the ray, so the committed
+       hit and ``hit_terminated`` depended on result order.
+     - serious
+     - A commit turns terminating slots beyond the new committed distance into
+       plain ones; only a retired terminate culls later candidates.
+     - Run ``directed`` (both orders); message model
+   * - 24
+     - Separate ready pins on the candidate lanes let a ray's end overtake its
+       last candidate.
+     - serious
+     - The four lanes are one beat with one ``cand_ready``; order is beat, then
+       lane.
+     - Run ``directed`` (end on a later lane than its candidate)
+   * - 25
+     - One handle a cycle per type could not carry single-type traffic at the
+       rate.
+     - serious
+     - Each type's queue is split into even and odd halves, two handles a cycle.
+     - Run ``single_type``
+   * - 26
+     - Results from before a core reset could corrupt rays after it.
+     - serious
+     - ``res_ready`` stays low until the sweep ends; results for free slots are
+       dropped and flagged; the shader side must not return lanes dispatched
+       before the reset.
+     - Run ``resets``
+   * - 27
+     - One full ray held the flush request high and broke all traffic into tiny
+       batches.
+     - serious
+     - A flush marker is sent once per blocked ray, behind its handles, only if
+       some are not yet gathered, and releases only what was queued before it.
+     - Run ``workload`` (lanes per batch)

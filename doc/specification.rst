@@ -1,0 +1,190 @@
+Hit shader scheduler: specification
+===================================
+
+The hit shader scheduler sits beside the traversal unit in each ray-tracing
+core. Traversal hands it candidate hits, four a cycle. The block keeps them per
+ray in distance order, culls those beyond the ray's committed hit, groups the
+survivors into batches of one shader type, and streams the batches to the
+shader issue port, eight lanes a cycle. Shader results (accept, ignore,
+terminate) come back eight a cycle, update the committed hit at once, and
+retire per ray in distance order. When traversal has ended a ray and all its
+candidates have retired, the committed hit leaves on the east port.
+
+What is seen at the ports and registers is in the interface document (Hit
+shader scheduler: interface). This document gives the structure, the sizes and
+the budgets behind it.
+
+The block is built in ASAP7 with OpenROAD-flow-scripts for 850 MHz (1.176 ns)
+at the SS corner (0.63 V, 100 C) with 5% on-chip variation, hold also at FF.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Placed
+     - Contents
+   * - ``ray_slice``
+     - 4
+     - 128 rays: admission, ray update pipeline, payload gather, 10 SRAMs
+   * - ``batch_partition``
+     - 1
+     - Ready queues, batch former, gather sequencer, dispatch stream, result router
+   * - ``hit_scheduler``
+     - top
+     - Candidate distribution, ray allocation, hit collector, registers,
+       AHB-Lite front end, clock-domain crossing, resets
+
+The slice of a ray is ``ray_id[1:0]`` and its row is ``ray_id[8:2]``, so
+consecutive rays spread over the slices. The partitions are hardened once and
+placed as macros in the top.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (``func``)
+     - Period (``shift``)
+     - Drives
+   * - ``core_clk``
+     - 1.176 ns
+     - 10 ns
+     - Everything except the AHB-Lite front end
+   * - ``fabric_clk``
+     - 2.5 ns
+     - 10 ns
+     - The AHB-Lite front end in the west column
+
+The two clocks are asynchronous. In ``shift`` mode ``scan_en`` is 1 and both
+clocks run at 100 MHz. Only two kinds of path cross between the clocks: the
+request and acknowledge of the register handshake through two-stage
+synchronizers (with the held address, write data and read data qualified by
+them), and the reset synchronizers.
+
+Each reset input goes through a two-stage synchronizer in its own domain and
+then a pipelined synchronous reset tree. The partitions get a registered
+``rst_n``. Every flop has a synchronous reset or none. The core reset is also
+synchronized into the fabric domain, where it makes the front end answer
+ERROR.
+
+Timing budgets
+--------------
+
+The setup budget of a core path is the period less the setup uncertainty,
+with 5% derates on both clock paths and data:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Period
+     - 1176
+   * - Setup uncertainty
+     - 35
+   * - Flop clock-to-output and setup at SS (DFFHQN, typical)
+     - about 90
+   * - 5% derate on about 1,000 ps of data path
+     - about 50
+   * - Left for logic and wire, flop to flop
+     - about 1000
+
+SRAM read data arrives 218 ps after the clock edge in the typical-only macro
+view, plus 10% derate (240 ps). Every SRAM read is therefore registered before
+any logic uses it.
+
+Port budgets count from the mean clock arrival at the registers. The external
+share is the specification's. The internal share is the rest of the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - External (ns)
+     - Internal (ns)
+     - Structure inside
+   * - ``cand_``
+     - 0.53
+     - 0.646
+     - Input flops, receiving FIFO of beats
+   * - ``disp_``
+     - 0.59
+     - 0.586
+     - Edge FIFO head flops; ``disp_ready`` pops the FIFO
+   * - ``res_``
+     - 0.59
+     - 0.586
+     - Input flops; ``res_ready`` from a flop
+   * - ``hit_``
+     - 0.47
+     - 0.706
+     - Edge FIFO head flops; ``hit_ready`` pops the FIFO
+   * - ``alloc_``
+     - 0.47
+     - 0.706
+     - Input flops, receiving FIFO
+   * - ``ahb_``
+     - 1.1 of 2.5
+     - 1.4
+     - Fabric-domain front end
+   * - every port in ``shift``
+     - 4.0 of 10
+     - 6.0
+     - Scan ports are not registered
+
+Throughput
+----------
+
+The sustained rate is 3 candidates every 2 cycles (1,500 per 1,000 cycles).
+With rays spread evenly over the slices, each slice sees 0.375 inserts a
+cycle, 0.375 completions (a result or a drop) and 0.375/n opens for rays of n
+candidates. A ray end on a candidate lane is folded into that insert, so the
+ray update pipeline sees 0.8 to 0.94 operations a cycle for n of 2 or more,
+against one a cycle.
+
+A batch of 32 forms about every 21 cycles. The ready queue takes up to two
+handles a cycle for each type (even and odd halves), so traffic of one shader
+type, 1.5 handles a cycle, still meets the rate.
+
+SRAM port occupancy
+-------------------
+
+At the sustained rate, per slice, with a fraction ``a`` of completions that are
+accepts or terminates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Users
+     - Occupancy
+   * - Record SRAM read and write
+     - Every update operation
+     - 0.80 to 0.94
+   * - Distance SRAM read (each of 4)
+     - Inserts, accepts and terminates, plus the gathers of its own two slots
+     - 0.375 + 0.375a + 0.094, at most 0.84
+   * - Distance SRAM write (each of 4)
+     - Inserts, and culls after a commit
+     - at most 0.375 + 0.375a
+   * - Payload bank (each of 4, single port)
+     - One write per insert, one read per commit and one read per gather of its
+       own two slots
+     - 0.094 + 0.094a + 0.094, at most 0.28
+
+The update pipeline has priority on every SRAM, so gathers take the idle
+cycles. Two gathers proceed in one cycle when they fall in different pairs.
+
+IR drop
+-------
+
+The static IR-drop limit of 3% of the supply is shared between the levels,
+because their drops add: 2.0% at the top grid (M8 and M9 from the bump points
+down to the partitions' M6 pins) and 1.0% in each partition (M6 down to the
+rails). SRAM power is taken as 1.5 mW for each ``fakeregfile_128x64`` and
+2 mW for each ``fakeram_256x64``.

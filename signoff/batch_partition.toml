@@ -1,0 +1,21 @@
+include = "signoff/batch_partition.limits.toml"
+design = "designs/batch_partition.json"
+
+[files]
+synth = "build/batch_partition/results/asap7/batch_partition/base/1_2_yosys.v"
+odb = "build/batch_partition/results/asap7/batch_partition/base/6_final.odb"
+gds = "build/batch_partition/results/asap7/batch_partition/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/batch_partition_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/batch_partition_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after synthesis"

@@ -1,0 +1,29 @@
+include = "signoff/ray_slice.limits.toml"
+design = "designs/ray_slice.json"
+
+[files]
+synth = "build/ray_slice/results/asap7/ray_slice/base/1_2_yosys.v"
+odb = "build/ray_slice/results/asap7/ray_slice/base/6_final.odb"
+gds = "build/ray_slice/results/asap7/ray_slice/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ray_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ray_slice_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after synthesis"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
