@@ -1634,6 +1634,10 @@ module hit_scheduler_tb;
     @(posedge fabric_clk);
     #0.3;
     fabric_rst_n = 1;
+
+    // The reset ends at the third rising edge after the pin rises, so the
+    // address phase is driven after the second and sampled at the third.
+    ftick(2);
     ahb_xfer(0, REG_ID, '0, data, err, aborted);
     if (err || aborted || data != ID_VALUE) begin
       fail($sformatf("read of ID with its address phase in the first fabric cycle after the fabric reset: %08x, error %0d, %0d data cycles",
