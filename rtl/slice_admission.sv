@@ -1,0 +1,373 @@
+// Admission and issue: everything that enters the update pipeline passes here.
+// After reset the sweep issues one record row a cycle. Then results and
+// candidate-side operations share the pipeline, taking turns when both wait.
+// A candidate-side operation passes a two-entry next queue, where its ray's
+// busy slots are looked up, and is then decided in the held register. The
+// next queue fills whenever it is not full, so the receiving queue never
+// waits on a decision made in the same cycle.
+// An insert takes a slot from the busy table when it issues, so its payload
+// can be written in stage 1; an insert for a full ray, and any later
+// operation of that ray, is parked in the side buffer.
+module slice_admission
+  import hs_pkg::*;
+  import slice_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+  output logic                 init_done,
+
+  // candidate-side operations
+  input  logic                 queue_valid,
+  input  slice_op_t            queue_op,
+  output logic                 queue_take,
+
+  // results and drops
+  input  logic                 result_valid,
+  input  logic [ROW_W-1:0]     result_row,
+  input  logic [SLOT_W-1:0]    result_slot,
+  input  logic [ACT_W-1:0]     result_action,
+  input  logic [DIST_W-1:0]    result_dist,
+  output logic                 result_pop,
+
+  // credits from the partners and returns from stage 4
+  input  logic                 ready_credit,
+  input  logic                 hit_credit,
+  input  logic                 credit_release,
+  input  logic                 token_release,
+  input  logic                 free_valid,
+  input  logic [ROW_W-1:0]     free_row,
+  input  logic [PENDING-1:0]   free_slots,
+  input  logic                 sweep_done,
+
+  // into stage 1
+  output logic                 issue_valid,
+  output slice_op_t            issue_op
+);
+
+  localparam int INDEX_W   = $clog2(SIDE_DEPTH);
+  localparam int ROOM_W    = $clog2(SIDE_DEPTH + 1);
+  localparam int CREDIT_W  = $clog2(READY_CREDITS + 1);
+  localparam int TOKEN_W   = $clog2(HIT_CREDITS + 1);
+
+  // sweep
+  logic                  sweeping;
+  logic [ROW_W-1:0]      sweep_row;
+
+  // next queue, with the busy lookup of its oldest ray
+  logic [1:0]            next_valid;
+  slice_op_t             next_entry [2];
+  logic [1:0]            next_lent;
+  logic [INDEX_W-1:0]    next_entry_index [2];
+  logic                  next_read;
+  logic                  next_write;
+  logic                  next_any;
+  slice_op_t             next_op;
+  logic                  next_head_lent;
+  logic [INDEX_W-1:0]    next_index;
+  logic [PENDING-1:0]    next_busy;
+  logic                  next_fill;
+  logic [ROW_W-1:0]      busy_row;
+  logic [PENDING-1:0]    busy_base;
+  logic [PENDING-1:0]    busy_set;
+  logic [PENDING-1:0]    busy_clear;
+  logic                  load_held;
+
+  // held register
+  logic                  held_valid;
+  slice_op_t             held_op;
+  logic                  held_lent;
+  logic [INDEX_W-1:0]    held_index;
+  logic                  held_insert;
+  logic                  held_token;
+  logic [PENDING-1:0]    held_busy;
+  logic                  held_full;
+  logic                  held_behind;
+  logic                  held_wake;
+  logic                  held_park;
+  logic                  held_ready;
+  logic                  held_leaves;
+  logic                  load_side;
+  logic                  load_queue;
+
+  // slot choice
+  logic [PAIR_W-1:0]     start_pair;
+  logic [PENDING-1:0]    at_or_after;
+  logic [2*PENDING-1:0]  search;
+  logic [2*PENDING-1:0]  search_first;
+  logic [PENDING-1:0]    slot_onehot;
+  logic [SLOT_W-1:0]     slot;
+
+  // credits and hit tokens
+  logic [CREDIT_W-1:0]   credits;
+  logic [TOKEN_W-1:0]    tokens;
+  logic                  credit_ok;
+  logic                  token_ok;
+
+  // arbitration
+  logic                  favor_cand;
+  logic                  result_want;
+  logic                  flush_want;
+  logic                  cand_present;
+  logic                  result_go;
+  logic                  flush_go;
+  logic                  held_go;
+  logic                  credit_take;
+  logic                  token_take;
+
+  // side buffer
+  logic [ROOM_W-1:0]     side_free;
+  logic [ROOM_W-1:0]     side_reserved;
+  logic                  held_queued;
+  logic [1:0]            next_queued;
+  logic                  side_match;
+  logic                  side_pick_valid;
+  slice_op_t             side_pick_op;
+  logic [INDEX_W-1:0]    side_pick_index;
+  logic                  side_flush_valid;
+  logic [ROW_W-1:0]      side_flush_row;
+
+  // sweep
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweeping  <= 1'b1;
+      sweep_row <= '0;
+      init_done <= 1'b0;
+    end else begin
+      if (sweeping) begin
+        sweep_row <= sweep_row + 1'b1;
+      end
+      if (sweeping & (sweep_row == ROW_W'(ROWS - 1))) begin
+        sweeping <= 1'b0;
+      end
+      if (sweep_done) begin
+        init_done <= 1'b1;
+      end
+    end
+  end
+
+  // next queue and held register
+
+  slice_busy_table u_busy (
+    .clk         (clk),
+    .lookup_row  (next_op.row),
+    .lookup_busy (next_busy),
+    .set         (held_go & held_insert),
+    .set_row     (held_op.row),
+    .set_slot    (slot_onehot),
+    .clear       (free_valid),
+    .clear_row   (free_row),
+    .clear_slots (free_slots)
+  );
+
+  assign held_insert = (held_op.kind == OP_INSERT);
+  assign held_token  = (held_op.kind == OP_END) | (held_insert & held_op.last);
+  assign held_full   = &held_busy;
+  assign held_wake   = free_valid & (free_row == held_op.row);
+  assign held_park   = held_valid & (held_behind | (held_insert & held_full));
+  assign held_ready  = held_valid & ~held_park & (~held_insert | credit_ok) & (~held_token | token_ok);
+
+  // first free slot at or after the start pair, wrapping round
+  always_comb begin
+    for (int j = 0; j < PENDING; j++) begin
+      at_or_after[j] = (j >= 2 * int'(start_pair));
+    end
+  end
+
+  assign search       = {~held_busy, ~held_busy & at_or_after};
+  assign search_first = search & (~search + 1'b1);
+  assign slot_onehot  = search_first[PENDING-1:0] | search_first[2*PENDING-1:PENDING];
+
+  always_comb begin
+    slot = '0;
+    for (int j = 0; j < PENDING; j++) begin
+      if (slot_onehot[j]) begin
+        slot = SLOT_W'(j);
+      end
+    end
+  end
+
+  // the start pair steps on with every admitted insert
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_pair <= '0;
+    end else if (held_go & held_insert) begin
+      start_pair <= (start_pair == PAIR_W'(PAIRS - 1)) ? '0 : start_pair + 1'b1;
+    end
+  end
+
+  // Refill the next queue, parked entries first. A new operation is taken
+  // only while every operation from the receiving queue in the next queue and
+  // the held register still has a free parking place, so the held register
+  // can always park.
+  assign held_leaves    = held_go | held_park;
+  assign next_any       = |next_valid;
+  assign next_op        = next_entry[next_read];
+  assign next_head_lent = next_lent[next_read];
+  assign next_index     = next_entry_index[next_read];
+  assign load_held      = next_any & (~held_valid | held_leaves);
+  assign next_fill      = ~(&next_valid);
+  assign held_queued    = held_valid & ~held_lent;
+  assign next_queued    = next_valid & ~next_lent;
+  assign side_reserved  = ROOM_W'(held_queued) + ROOM_W'(next_queued[0]) + ROOM_W'(next_queued[1]);
+  assign load_side      = init_done & next_fill & side_pick_valid;
+  assign load_queue     = init_done & next_fill & ~side_pick_valid & queue_valid & (side_free > side_reserved);
+  assign queue_take     = load_queue;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_valid <= '0;
+      next_read  <= 1'b0;
+      next_write <= 1'b0;
+      held_valid <= 1'b0;
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        if ((load_side | load_queue) & (next_write == 1'(i))) begin
+          next_valid[i] <= 1'b1;
+        end else if (load_held & (next_read == 1'(i))) begin
+          next_valid[i] <= 1'b0;
+        end
+      end
+      if (load_side | load_queue) begin
+        next_write <= ~next_write;
+      end
+      if (load_held) begin
+        next_read <= ~next_read;
+      end
+      held_valid <= load_held | (held_valid & ~held_leaves);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (load_side & (next_write == 1'(i))) begin
+        next_entry[i]       <= side_pick_op;
+        next_lent[i]        <= 1'b1;
+        next_entry_index[i] <= side_pick_index;
+      end else if (load_queue & (next_write == 1'(i))) begin
+        next_entry[i]       <= queue_op;
+        next_lent[i]        <= 1'b0;
+        next_entry_index[i] <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_held) begin
+      held_op    <= next_op;
+      held_lent  <= next_head_lent;
+      held_index <= next_index;
+    end
+  end
+
+  // An operation from the receiving queue must park behind any parked entry
+  // of its ray. No such entry can appear while it is held, so the lookup is
+  // made for the next ray and registered, with this cycle's park bypassed.
+  always_ff @(posedge clk) begin
+    if (load_held) begin
+      held_behind <= ~next_head_lent & (side_match | (held_park & ~held_lent & (held_op.row == next_op.row)));
+    end
+  end
+
+  // Busy slots of the held ray, registered. The lookup of the next ray sees
+  // the table before this cycle's set and clear, so both are applied here too.
+  assign busy_row   = load_held ? next_op.row : held_op.row;
+  assign busy_base  = load_held ? next_busy : held_busy;
+  assign busy_set   = (held_go & held_insert & (held_op.row == busy_row)) ? slot_onehot : '0;
+  assign busy_clear = (free_valid & (free_row == busy_row)) ? free_slots : '0;
+
+  always_ff @(posedge clk) begin
+    held_busy <= (busy_base | busy_set) & ~busy_clear;
+  end
+
+  slice_side_buffer u_side (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .park            (held_park & ~held_lent),
+    .park_op         (held_op),
+    .park_wait       (held_insert & held_full & ~held_behind & ~held_wake),
+    .park_flush      (held_insert & held_full & ~held_behind),
+    .free_count      (side_free),
+    .match_row       (next_op.row),
+    .match           (side_match),
+    .pick_valid      (side_pick_valid),
+    .pick_op         (side_pick_op),
+    .pick_index      (side_pick_index),
+    .borrow          (load_side),
+    .release_entry   (held_go & held_lent),
+    .give_back       (held_park & held_lent),
+    .give_back_wait  (~held_wake),
+    .give_back_flush (1'b1),
+    .lent_index      (held_index),
+    .flush_valid     (side_flush_valid),
+    .flush_row       (side_flush_row),
+    .flush_taken     (flush_go),
+    .wake            (free_valid),
+    .wake_row        (free_row)
+  );
+
+  // credits
+
+  assign credit_take = flush_go | (held_go & held_insert);
+  assign token_take  = result_go | (held_go & held_token);
+  assign credit_ok   = (credits != '0);
+  assign token_ok    = (tokens != '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits <= CREDIT_W'(READY_CREDITS);
+      tokens  <= TOKEN_W'(HIT_CREDITS);
+    end else begin
+      credits <= credits - CREDIT_W'(credit_take) + CREDIT_W'(credit_release) + CREDIT_W'(ready_credit);
+      tokens  <= tokens - TOKEN_W'(token_take) + TOKEN_W'(token_release) + TOKEN_W'(hit_credit);
+    end
+  end
+
+  // arbitration
+
+  // a result may close a ray, so it holds a hit token until stage 4
+  assign result_want  = init_done & result_valid & token_ok;
+  assign flush_want   = init_done & side_flush_valid & credit_ok;
+  assign cand_present = flush_want | (held_valid & (~held_insert | credit_ok) & (~held_token | token_ok));
+  assign result_go    = ~sweeping & result_want & ~(favor_cand & cand_present);
+  assign flush_go     = ~sweeping & ~result_go & flush_want;
+  assign held_go      = ~sweeping & ~result_go & ~flush_want & held_ready;
+  assign result_pop   = result_go;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      favor_cand <= 1'b0;
+    end else begin
+      favor_cand <= result_go;
+    end
+  end
+
+  assign issue_valid = sweeping | result_go | flush_go | held_go;
+
+  always_comb begin
+    issue_op = '0;
+    if (sweeping) begin
+      issue_op.kind = OP_SWEEP;
+      issue_op.row  = sweep_row;
+    end else if (result_go) begin
+      issue_op.kind      = OP_RESULT;
+      issue_op.row       = result_row;
+      issue_op.slot      = result_slot;
+      issue_op.action    = result_action;
+      issue_op.distance      = result_dist;
+      issue_op.hit_token = 1'b1;
+    end else if (flush_go) begin
+      issue_op.kind         = OP_FLUSH;
+      issue_op.row          = side_flush_row;
+      issue_op.ready_credit = 1'b1;
+    end else begin
+      issue_op              = held_op;
+      issue_op.slot         = held_insert ? slot : '0;
+      issue_op.hit_token    = held_token;
+      issue_op.ready_credit = held_insert;
+    end
+  end
+
+endmodule
