@@ -188,3 +188,114 @@ because their drops add: 2.0% at the top grid (M8 and M9 from the bump points
 down to the partitions' M6 pins) and 1.0% in each partition (M6 down to the
 rails). SRAM power is taken as 1.5 mW for each ``fakeregfile_128x64`` and
 2 mW for each ``fakeram_256x64``.
+
+Ray slice
+---------
+
+Each slice owns 128 rays, one record row a ray. One operation a cycle enters
+the ray update pipeline: a ray open, an insert (with the ray's end folded in
+when the lane carries ``cand_last``), a ray end, a result or drop, a flush
+check, or after reset one sweep row. Candidate-side operations and results
+come from separate receiving queues and take turns when both wait, so a result
+never waits behind inserts for more than a cycle.
+
+Memories, with P = ``PENDING`` and P/2 pairs of slots:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Contents
+   * - Ray record
+     - ``sram_2p_128x64``
+     - 2 (3 at P of 9 and 10)
+     - The record below, word w in SRAM w
+   * - Pending distances
+     - ``sram_2p_128x64``
+     - P/2
+     - Slot 2k in bits 31:0 and slot 2k+1 in bits 63:32 of SRAM k, row = ray row
+   * - Candidate payloads
+     - ``sram_1p_256x64``
+     - P/2
+     - Bank k holds slots 2k and 2k+1 at row {ray row, ``slot[0]``}
+
+The ray record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - Committed distance
+   * - 55:32
+     - Committed primitive
+   * - 75:56
+     - Committed instance
+   * - 76
+     - Hit found
+   * - 77
+     - Open
+   * - 78
+     - Ended
+   * - 79
+     - Terminated (a terminating slot has retired)
+   * - 80+3j +: 3
+     - State of slot j: 0 free, 1 outstanding, 2 culled, 3 done, 4 done terminate
+   * - 80+3P+3j +: 3
+     - Rank of slot j in distance order, 0 the closest (states 1, 3 and 4)
+
+A closed ray has open, ended and terminated at 0 and every slot free. The
+distance word keeps the candidate distance, which is the order key whatever a
+result reports. A culled slot's distance is written to all ones, and so is
+every slot's by the sweep. The payload word holds the primitive in bits 23:0,
+the instance in bits 43:24 and the shader type in bits 46:44.
+
+Slot choice. An insert takes its slot when it enters the pipeline, so its
+payload can be written in stage 1 without meeting an accept's read of the same
+single-port bank. A slice-wide pair counter, reset to 0, sets where the search
+starts: the insert takes the first free slot at or after slot 2p, wrapping
+round, and the counter steps to the next pair after every insert. After reset,
+three inserts for one ray take slots 0, 2 and 4, and the next insert of any ray
+starts its search at slot 6. Consecutive inserts therefore land in different
+pairs, and gathers spread over the pairs.
+
+Pipeline. Stage 1 reads the record, and for an insert, accept or terminate also
+every distance word of the ray and the slot's payload bank (an insert writes
+the payload instead). Stage 2 registers the read data, merges the bypass from
+the operations two and three ahead, and makes the wide comparisons. Stage 3
+applies the operation with a bypass from the operation one ahead. Stage 4
+writes the record and the changed distance halves under the bit mask, sends the
+handle on ``ready_``, and closes the ray once it has ended and every slot is
+free. The operation three behind a write reads on the write's edge and gets the
+old word, which the bypass replaces.
+
+Admission. A busy mask per ray (128 x P flops) is looked up ahead of the
+pipeline. An insert for a full ray parks in an 8-entry side buffer together
+with every later operation of that ray, while other rays go ahead, and a flush
+check enters the pipeline behind the ray's earlier inserts. The check sends a
+flush marker on ``ready_`` only if the ray has handles that were sent and not
+yet gathered (a per-ray ungathered count). An insert that waits for ``ready_``
+credits raises no flush.
+
+Latencies with nothing contending, counted from the cycle an input is valid at
+the slice's port (cycle n):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Outcome
+   * - Result or drop on ``result_``
+     - Commit applied in stage 3 in cycle n+4, record written at the end of
+       cycle n+5
+   * - Candidate on ``cand_``
+     - Handle valid on ``ready_`` in cycle n+7
+   * - Gather request
+     - Response in cycle n+3, one cycle later for each cycle in which stage 1
+       holds an insert, accept or terminate
+   * - Reset released
+     - ``status_init_done`` 132 cycles after the first edge that samples
+       ``rst_n`` high
