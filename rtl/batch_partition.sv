@@ -1,6 +1,7 @@
 // Batch partition: ready queues, batch former, dispatch stream, result router
 module batch_partition
   import hs_pkg::*;
+  import batch_pkg::*;
 (
   input  logic                                     core_clk,
   input  logic                                     rst_n,
@@ -62,5 +63,157 @@ module batch_partition
   input  logic [RES_LANES*ACT_W-1:0]               res_action,
   input  logic [RES_LANES*DIST_W-1:0]              res_dist
 );
+
+  // handles between the blocks
+  logic [SLICES-1:0]                       head_valid;
+  logic [SLICES-1:0]                       head_flush;
+  logic [SLICES*TYPE_W-1:0]                head_type;
+  logic [SLICES*ROW_W-1:0]                 head_row;
+  logic [SLICES*SLOT_W-1:0]                head_slot;
+  logic [SLICES-1:0]                       head_pop;
+
+  // beats between the blocks
+  logic                                    beat_ready;
+  logic                                    beat_load;
+  logic [DISP_LANES*HANDLE_W-1:0]          beat_handle;
+  logic [DISP_LANES-1:0]                   beat_lane_valid;
+  logic [TYPE_W-1:0]                       beat_type;
+  logic                                    beat_final;
+  logic                                    request_idle;
+  logic                                    store_room;
+
+  // responses and drops
+  logic [SLICES*LINK_LANES*RESPONSE_W-1:0] response_head;
+  logic [SLICES-1:0]                       response_bank;
+  logic [SLICES-1:0]                       response_one;
+  logic [SLICES-1:0]                       response_two;
+  logic [SLICES*2-1:0]                     response_pop;
+  logic [SLICES-1:0]                       drop_busy;
+  logic [SLICES*LINK_LANES-1:0]            drop_valid;
+  logic [SLICES*LINK_LANES*ROW_W-1:0]      drop_row;
+  logic [SLICES*LINK_LANES*SLOT_W-1:0]     drop_slot;
+
+  // chains are stitched after synthesis
+  assign scan_out = '0;
+
+  batch_intake u_intake (
+    .core_clk     (core_clk),
+    .rst_n        (rst_n),
+    .ready_valid  (ready_valid),
+    .ready_flush  (ready_flush),
+    .ready_row    (ready_row),
+    .ready_slot   (ready_slot),
+    .ready_type   (ready_type),
+    .ready_credit (ready_credit),
+    .head_valid   (head_valid),
+    .head_flush   (head_flush),
+    .head_type    (head_type),
+    .head_row     (head_row),
+    .head_slot    (head_slot),
+    .head_pop     (head_pop)
+  );
+
+  batch_queue u_queue (
+    .core_clk         (core_clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .cfg_flush_cycles (cfg_flush_cycles),
+    .head_valid       (head_valid),
+    .head_flush       (head_flush),
+    .head_type        (head_type),
+    .head_row         (head_row),
+    .head_slot        (head_slot),
+    .head_pop         (head_pop),
+    .beat_ready       (beat_ready),
+    .beat_load        (beat_load),
+    .beat_handle      (beat_handle),
+    .beat_lane_valid  (beat_lane_valid),
+    .beat_type        (beat_type),
+    .beat_final       (beat_final)
+  );
+
+  // a beat leaves the queue only into an idle request register and a free dispatch entry
+  assign beat_ready = request_idle && store_room;
+
+  batch_gather u_gather (
+    .core_clk          (core_clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .beat_load         (beat_load),
+    .beat_handle       (beat_handle),
+    .beat_lane_valid   (beat_lane_valid),
+    .request_idle      (request_idle),
+    .gather_req_valid  (gather_req_valid),
+    .gather_req_row    (gather_req_row),
+    .gather_req_slot   (gather_req_slot),
+    .gather_req_credit (gather_req_credit),
+    .gather_rsp_valid  (gather_rsp_valid),
+    .gather_rsp_culled (gather_rsp_culled),
+    .gather_rsp_dist   (gather_rsp_dist),
+    .gather_rsp_prim   (gather_rsp_prim),
+    .gather_rsp_inst   (gather_rsp_inst),
+    .response_head     (response_head),
+    .response_bank     (response_bank),
+    .response_one      (response_one),
+    .response_two      (response_two),
+    .response_pop      (response_pop)
+  );
+
+  batch_dispatch u_dispatch (
+    .core_clk        (core_clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .beat_load       (beat_load),
+    .beat_handle     (beat_handle),
+    .beat_lane_valid (beat_lane_valid),
+    .beat_type       (beat_type),
+    .beat_final      (beat_final),
+    .store_room      (store_room),
+    .response_head   (response_head),
+    .response_bank   (response_bank),
+    .response_one    (response_one),
+    .response_two    (response_two),
+    .response_pop    (response_pop),
+    .drop_busy       (drop_busy),
+    .drop_valid      (drop_valid),
+    .drop_row        (drop_row),
+    .drop_slot       (drop_slot),
+    .disp_valid      (disp_valid),
+    .disp_ready      (disp_ready),
+    .disp_type       (disp_type),
+    .disp_first      (disp_first),
+    .disp_last       (disp_last),
+    .disp_lane_valid (disp_lane_valid),
+    .disp_ray        (disp_ray),
+    .disp_slot       (disp_slot),
+    .disp_dist       (disp_dist),
+    .disp_prim       (disp_prim),
+    .disp_inst       (disp_inst),
+    .status_batch    (status_batch)
+  );
+
+  batch_result u_result (
+    .core_clk      (core_clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .cfg_run       (cfg_run),
+    .res_valid     (res_valid),
+    .res_ready     (res_ready),
+    .res_ray       (res_ray),
+    .res_slot      (res_slot),
+    .res_action    (res_action),
+    .res_dist      (res_dist),
+    .drop_valid    (drop_valid),
+    .drop_row      (drop_row),
+    .drop_slot     (drop_slot),
+    .drop_busy     (drop_busy),
+    .result_valid  (result_valid),
+    .result_row    (result_row),
+    .result_slot   (result_slot),
+    .result_action (result_action),
+    .result_dist   (result_dist),
+    .result_credit (result_credit),
+    .status_error  (status_error)
+  );
 
 endmodule
