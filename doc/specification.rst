@@ -299,3 +299,75 @@ the slice's port (cycle n):
    * - Reset released
      - ``status_init_done`` 132 cycles after the first edge that samples
        ``rst_n`` high
+
+Batch partition
+---------------
+
+Ready queue. Each shader type owns two batch buffers of 32 handles, used in
+turn: one fills while the other waits for dispatch or is read out. A handle is
+{slice, row, slot}, 12 bits, so the queue holds 8 x 64 handles in 6,144 flops.
+Each buffer is split into an even and an odd half of 16 entries, so a type
+takes up to two handles a cycle. Queue position p is entry p/2 of half p mod 2.
+Every entry has one write source, the registered write port of its half, and
+its own clock gate in place of a hold mux. A beat reads lane 2m from the even
+half and lane 2m+1 from the odd half, with a one-hot select registered a cycle
+ahead.
+
+Intake. Each ``ready_`` link has an 8-entry receiving FIFO plus a head
+register, and the slice starts with 8 credits. Each cycle the queue takes up
+to two handles a type and one a slice, with the slice priority rotating. In a
+cycle where any head holds a flush marker, every marker is taken and no
+handle. A type whose two buffers are both closed takes nothing, and a slice
+whose head handle is of that type waits, so only its inserts stop.
+
+Release. A type's filling buffer closes, which releases its batch, when it
+holds 32 handles, when its first handle has waited ``FLUSH_CYCLES`` cycles, or
+when a flush marker is taken from any slice. A marker closes every non-empty
+filling buffer, so exactly the handles that entered the queue before it are
+released. The three causes have the same effect and need no priority. Closed
+buffers are served round robin over the types.
+
+Gather and dispatch. A batch is read one beat at a time, beat k holding queue
+positions 8k to 8k+7. A beat leaves the queue only when one of the four
+dispatch storage entries is free, and each slice gets up to two gather
+requests a cycle under its request credits and response buffer space. A culled
+response clears its lane and sends a drop (action 3) back to the slice on
+``result_``. Lanes are not compacted, so lane j of a beat is position 8k+j.
+The ``disp_`` edge FIFO holds five beats (four entries and the output
+register). A beat with no lane is not sent, ``disp_first`` and ``disp_last``
+mark the first and last beats that carry a lane, and a batch whose lanes were
+all culled sends no beat and is not counted. At most four beats are taken on
+``disp_`` between a lane's gather request and its own dispatch.
+
+Results. ``res_ready`` comes from a flop and is high only when ``cfg_run`` was
+high in the previous cycle and the 4-row receiving FIFO has room. Each lane
+goes to slice ``ray_id[1:0]``, up to two a cycle a slice under its 8 result
+credits, with drops and results taking turns.
+
+Latencies and rates (directed partition tests with a stand-in slice):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path or case
+     - Figure
+   * - Result taken on ``res_`` in cycle t to ``result_``
+     - Cycle t+2
+   * - ``gather_rsp_`` to ``disp_valid`` (final beat, port idle)
+     - 4 cycles
+   * - Sustained, 1.52 handles offered a cycle over 8 types
+     - 1.51 handles a cycle, a batch every 21 cycles
+   * - One shader type only
+     - 1.54 handles a cycle
+
+Result-to-commit latency
+------------------------
+
+An accept taken on ``res_`` in cycle t reaches its slice's port in cycle t+2,
+is applied in stage 3 in cycle t+6, and its record is written at the end of
+cycle t+7, so the committed distance moves 7 cycles after the result, against
+the limit of 10. A candidate travels longer than a result (the candidate
+distribution queue, then the slice's receiving queue and admission), so a
+candidate taken on ``cand_`` in the cycle after the result is already judged
+against the new distance. The testbench measures 1 cycle at ports for accepts
+at the head and behind it (run ``latency``).
