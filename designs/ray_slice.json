@@ -83,7 +83,8 @@
       "+test=latency +seed=7",
       "+test=directed +seed=8",
       "+test=stalls +seed=9",
-      "+test=churn +seed=10"
+      "+test=churn +seed=10",
+      "+test=slots +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

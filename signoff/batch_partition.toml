@@ -19,3 +19,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]

@@ -28,6 +28,13 @@ module hit_scheduler_tb;
   localparam int STALE_BEATS     = 16;
   localparam int RESULT_PATIENCE = 200;
 
+  // A full ray with queued handles raises a flush marker, so its handles
+  // must leave within FLUSH_WAIT cycles even with FLUSH_CYCLES at 4095.
+  localparam int FLUSH_WAIT      = 100;
+
+  // side buffer depth of the ray slice
+  localparam int SIDE_ENTRIES    = 8;
+
   // A reset passes a two-stage synchronizer and a pipelined synchronous tree
   // before it reaches the port flops, so port levels are judged from the
   // RESET_GRACE-th edge of the reset on, in the reset's own domain. Eight
@@ -319,6 +326,13 @@ module hit_scheduler_tb;
   int unsigned case_disp_cyc [bit [23:0]];
   int unsigned cand_hs_cyc [bit [23:0]];
 
+  // slot choice, filled in where the bench can predict it
+  bit          slot_known [RAYS][MAX_CANDS];
+  logic [2:0]  slot_expect[RAYS][MAX_CANDS];
+
+  // results held back per ray
+  bit          ray_held   [RAYS];
+
   // AHB master
   int          ahb_state;
   int unsigned ahb_req_seq;
@@ -428,6 +442,7 @@ module hit_scheduler_tb;
     sb_cm_inst[r] = '0;
     sb_cm_prim[r] = '0;
     sb_cm_found[r] = 0;
+    for (int k = 0; k < MAX_CANDS; k++) slot_known[r][k] = 0;
     if (gen_state[r] == GS_OPENING) begin
       gen_state[r] = GS_ACTIVE;
       opening_n--;
@@ -534,6 +549,9 @@ module hit_scheduler_tb;
       return;
     end
     if (sl_busy[r][s]) fail($sformatf("ray %0d slot %0d dispatched while its last lane has no result", r, s));
+    if (slot_known[r][k] && s != slot_expect[r][k]) begin
+      fail($sformatf("ray %0d candidate %0d took slot %0d, the slot search gives %0d", r, k, s, slot_expect[r][k]));
+    end
 
     // stale dispatch
     t_ref = longint'(cd_cyc[r][k]);
@@ -1129,7 +1147,7 @@ module hit_scheduler_tb;
     n = 0;
     if (!res_hold) begin
       for (int e = 0; e < pool.size() && n < RES_LANES; ) begin
-        if (pool[e].due <= cycle) begin
+        if (pool[e].due <= cycle && !ray_held[pool[e].ray]) begin
           g.valid[n] = 1;
           g.ray[n] = pool[e].ray;
           g.slot[n] = pool[e].slot;
@@ -2000,6 +2018,218 @@ module hit_scheduler_tb;
     check_counters("latency");
   endtask
 
+  // Slot choice and flush markers. Right after reset every ray takes eight
+  // candidates with their results held, so no slot frees and the slot search
+  // of the specification (Hit shader scheduler: specification, Ray slice)
+  // gives every slot. Then rays of slice 0 fill up and park with
+  // FLUSH_CYCLES at 4095, so only a flush marker can release a partial batch.
+  task automatic wait_all_dispatched(int total, int limit);
+    int n;
+    int sent;
+    n = 0;
+    forever begin
+      sent = 0;
+      for (int r = 0; r < RAYS; r++) sent += sb_outst[r];
+      if (sent >= total) return;
+      tick(1);
+      n++;
+      if (n > limit) begin
+        fail($sformatf("%0d of %0d lanes dispatched after %0d cycles", sent, total, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic fill_ray(int r, logic [23:0] prim_base, int count, logic [2:0] shader_type, int policy);
+    beat_t b;
+    for (int n = 0; n < count; n += CAND_LANES) begin
+      b = '0;
+      b.gap = 1;
+      for (int l = 0; l < CAND_LANES && n + l < count; l++) begin
+        b.hit[l] = 1;
+        b.ray[l] = 9'(r);
+        b.distance[l] = DIST_ONE + 32'((n + l) << 12);
+        b.prim[l] = prim_base + 24'(n + l);
+        b.inst[l] = 20'(l);
+        b.stype[l] = shader_type;
+        b.policy[l] = 3'(policy);
+      end
+      beat_q.push_back(b);
+    end
+    wait_queues(3000);
+  endtask
+
+  task automatic release_held(int r, logic [23:0] prim_base, int count);
+    group_t g;
+    g = '0;
+    g.gap = 1;
+    for (int n = 0; n < count; n++) begin
+      g.valid[n] = 1;
+      g.ray[n] = 9'(r);
+      g.prim[n] = prim_base + 24'(n);
+      g.action[n] = ACT_IGNORE;
+    end
+    group_q.push_back(g);
+    wait_queues(3000);
+  endtask
+
+  task automatic end_ray(int r);
+    send_beat(one_lane(0, r, 0, 1, '0, '0, '0, '0, POL_IGNORE));
+  endtask
+
+  task automatic expect_flush(int r, logic [23:0] prim_base, logic [23:0] probe, string where, bit is_last);
+    int unsigned t0;
+    send_beat(one_lane(0, r, 1, is_last, DIST_ONE, probe, 20'd9, 3'd5, POL_IGNORE));
+    t0 = cand_hs_cyc[probe];
+    for (int n = 0; n < PENDING; n++) begin
+      wait_dispatched(prim_base + 24'(n), 2 * FLUSH_WAIT);
+      if (case_disp_cyc[prim_base + 24'(n)] - t0 > FLUSH_WAIT) begin
+        fail($sformatf("ray %0d (%s) full with queued candidates, but they left %0d cycles later, FLUSH_CYCLES is 4095",
+                       r, where, case_disp_cyc[prim_base + 24'(n)] - t0));
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_slots();
+    int          pair [SLICES];
+    bit          busy [RAYS][PENDING];
+    int          left [RAYS];
+    int          order [$];
+    beat_t       b;
+    int          r;
+    int          s;
+    int          j;
+    open_t       o;
+    int unsigned beats_before;
+    logic [23:0] probe;
+
+    // Every ray is opened, then takes eight candidates in random lane
+    // order. Ray 0 takes four and the rays of slice 0 stay open.
+    reg_write(REG_FLUSH, 16);
+    for (int ray = 0; ray < RAYS; ray++) begin
+      o = '0;
+      o.ray = 9'(ray);
+      o.max_dist = DIST_FAR;
+      open_q.push_back(o);
+      left[ray] = (ray == 0) ? 4 : PENDING;
+      for (int slot = 0; slot < PENDING; slot++) busy[ray][slot] = 0;
+      for (int n = 0; n < left[ray]; n++) order.push_back(ray);
+      ray_held[ray] = (ray % SLICES == 0);
+    end
+    wait_queues(3000);
+    for (int n = 0; n < SLICES; n++) pair[n] = 0;
+    order.shuffle();
+    res_hold = 1;
+    while (order.size() != 0) begin
+      b = '0;
+      b.gap = 1;
+      for (int l = 0; l < CAND_LANES && order.size() != 0; l++) begin
+        r = order.pop_front();
+        s = r % SLICES;
+        j = 2 * pair[s];
+        while (busy[r][j]) j = (j + 1) % PENDING;
+        busy[r][j] = 1;
+        pair[s] = (pair[s] + 1) % PAIRS;
+        slot_known[r][((r == 0) ? 4 : PENDING) - left[r]] = 1;
+        slot_expect[r][((r == 0) ? 4 : PENDING) - left[r]] = 3'(j);
+        left[r]--;
+        b.hit[l] = 1;
+        b.last[l] = (left[r] == 0) && (s != 0);
+        b.ray[l] = 9'(r);
+        b.distance[l] = gen_dist();
+        b.prim[l] = prim_next;
+        prim_next++;
+        b.inst[l] = 20'(rnd() % 32'(g_inst_span));
+        b.stype[l] = gen_type();
+        b.policy[l] = 3'(POL_RANDOM);
+      end
+      beat_q.push_back(b);
+    end
+    wait_queues(6000);
+    wait_all_dispatched(RAYS * PENDING - 4, 6000);
+
+    // With every handle of slice 0 dispatched, each of its full rays parks
+    // in turn and must raise no flush marker, so nothing may be dispatched
+    // while FLUSH_CYCLES is 4095. Ray 0 keeps a candidate queued meanwhile.
+    dir_active = 1;
+    res_hold = 0;
+    reg_write(REG_FLUSH, 4095);
+    beats_before = beat_total;
+    send_beat(one_lane(0, 0, 1, 0, DIST_ONE, 24'h1000, 20'd1, 3'd5, POL_IGNORE));
+    for (int row = 1; row < ROWS; row++) begin
+      send_beat(one_lane(row % CAND_LANES, row * SLICES, 1, 0, DIST_ONE, 24'h1000 + 24'(row), 20'd2, 3'(row % TYPES), POL_IGNORE));
+      if (row > 5) ray_held[(row - 5) * SLICES] = 0;
+    end
+    tick(20);
+    for (int row = 0; row < ROWS; row++) ray_held[row * SLICES] = 0;
+    tick(100);
+    if (beat_total != beats_before) begin
+      fail($sformatf("full rays with every handle dispatched released %0d beats", beat_total - beats_before));
+    end
+    reg_write(REG_FLUSH, 16);
+    for (int row = 0; row < ROWS; row += CAND_LANES) begin
+      b = '0;
+      b.gap = 1;
+      for (int l = 0; l < CAND_LANES; l++) begin
+        b.last[l] = 1;
+        b.ray[l] = 9'((row + l) * SLICES);
+      end
+      beat_q.push_back(b);
+    end
+    wait_queues(3000);
+    drain(8000);
+
+    // Every row of slice 0 in turn fills up with eight handles queued and
+    // parks in side buffer entry 0, so it must flush. Its ninth candidate
+    // ends the ray and leaves with the next row's flush.
+    reg_write(REG_FLUSH, 4095);
+    for (int row = 0; row < ROWS; row++) begin
+      probe = 24'h4000 + 24'(row * 16);
+      open_ray(row * SLICES, DIST_FAR, 0);
+      fill_ray(row * SLICES, probe, PENDING, 3'(row % TYPES), POL_IGNORE);
+      tick(16);
+      expect_flush(row * SLICES, probe, probe + 24'd8, $sformatf("row %0d", row), 1);
+    end
+    reg_write(REG_FLUSH, 16);
+    drain(4000);
+
+    // Side buffer entry k: k full rays with their handles dispatched park in
+    // entries 0 to k-1, then a full ray with eight handles queued parks in
+    // entry k and must flush.
+    reg_write(REG_FLUSH, 4095);
+    for (int k = 0; k < SIDE_ENTRIES; k++) begin
+      int held_ray;
+      int flush_ray;
+      held_ray = 4 + k * 36;
+      flush_ray = 8 + k * 36;
+      open_ray(flush_ray, DIST_FAR, 0);
+      fill_ray(flush_ray, 24'h2000 + 24'(k * 16), PENDING, 3'd5, POL_IGNORE);
+      tick(30);
+      expect_flush(flush_ray, 24'h2000 + 24'(k * 16), 24'h2000 + 24'(k * 16 + 8), $sformatf("side buffer entry %0d", k), 0);
+      reg_write(REG_FLUSH, 16);
+      end_ray(flush_ray);
+      wait_closed(flush_ray, 2000);
+      if (k < SIDE_ENTRIES - 1) begin
+        open_ray(held_ray, DIST_FAR, 0);
+        fill_ray(held_ray, 24'h3000 + 24'(k * 16), PENDING, 3'd2, POL_HOLD);
+        for (int n = 0; n < PENDING; n++) wait_dispatched(24'h3000 + 24'(k * 16 + n), 400);
+        tick(20);
+        reg_write(REG_FLUSH, 4095);
+        send_beat(one_lane(0, held_ray, 1, 0, DIST_ONE, 24'h3000 + 24'(k * 16 + 8), 20'd9, 3'd6, POL_IGNORE));
+        tick(10);
+      end
+    end
+    reg_write(REG_FLUSH, 16);
+    for (int k = 0; k < SIDE_ENTRIES - 1; k++) begin
+      release_held(4 + k * 36, 24'h3000 + 24'(k * 16), PENDING);
+      end_ray(4 + k * 36);
+    end
+    for (int k = 0; k < SIDE_ENTRIES - 1; k++) wait_closed(4 + k * 36, 2000);
+    dir_active = 0;
+    check_counters("slots");
+  endtask
+
   // ---------------------------------------------------------------------
   // directed cases from the reference model
 
@@ -2257,6 +2487,7 @@ module hit_scheduler_tb;
     gen_open_on = 0;
     dir_active = 0;
     res_hold = 0;
+    for (int r = 0; r < RAYS; r++) ray_held[r] = 0;
     disp_mode = 0;
     hit_mode = 0;
     disp_timer = 0;
@@ -2326,6 +2557,7 @@ module hit_scheduler_tb;
       "protocol":    test_protocol();
       "latency":     test_latency();
       "directed":    test_directed();
+      "slots":       test_slots();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
