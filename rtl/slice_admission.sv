@@ -330,7 +330,8 @@ module slice_admission
   // a result may close a ray, so it holds a hit token until stage 4
   assign result_want  = init_done & result_valid & token_ok;
   assign flush_want   = init_done & side_flush_valid & credit_ok;
-  assign cand_present = flush_want | (held_valid & (~held_insert | credit_ok) & (~held_token | token_ok));
+  // a held operation that parks this cycle does not take a result's turn
+  assign cand_present = flush_want | held_ready;
   assign result_go    = ~sweeping & result_want & ~(favor_cand & cand_present);
   assign flush_go     = ~sweeping & ~result_go & flush_want;
   assign held_go      = ~sweeping & ~result_go & ~flush_want & held_ready;

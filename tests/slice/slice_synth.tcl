@@ -20,8 +20,14 @@ foreach lib $libs {
 read_liberty -lib $lib_dir/fakeram_256x64.lib
 read_liberty -lib $lib_dir/fakeregfile_128x64.lib
 
+# a generated package copy can stand in for rtl/hs_pkg.sv to size PENDING
+set package rtl/hs_pkg.sv
+if {[info exists ::env(SLICE_PACKAGE)]} {
+  set package $::env(SLICE_PACKAGE)
+}
+
 read_slang --top ray_slice \
-  rtl/hs_pkg.sv rtl/slice_pkg.sv flow/cells/clock_gate.v \
+  $package rtl/slice_pkg.sv flow/cells/clock_gate.v \
   rtl/sram_2p_128x64.sv rtl/sram_1p_256x64.sv \
   rtl/slice_busy_table.sv rtl/slice_side_buffer.sv rtl/slice_admission.sv \
   rtl/slice_cand_queue.sv rtl/slice_result_queue.sv rtl/slice_gather.sv \
