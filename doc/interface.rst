@@ -240,7 +240,9 @@ to eight lanes. The block releases a batch of a type when 32 candidates of it
 are queued, when the oldest queued candidate of the type has waited
 ``FLUSH_CYCLES`` cycles, or when a ray with all slots busy needs a slot and has
 candidates that are queued but not yet sent. In the last case the block
-releases exactly the candidates queued before that moment. Released batches are
+releases the partial batches that hold one of that ray's candidates, with
+exactly the candidates queued in them before that moment, and leaves the
+partial batches of other types to fill. Released batches are
 served round robin over the types. A candidate found culled just before it
 would be sent is left out of its beat, so beats can carry fewer than eight
 lanes, and a batch whose candidates were all culled sends no beat. Each
