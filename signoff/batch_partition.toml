@@ -27,3 +27,22 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.sv"]
+
+# Partition budgets: flop, one channel of at most 12 um, flop. The sending
+# side gets the first 0.6 ns of the period and the receiving side the rest
+# (Hit shader scheduler: specification, Partition budgets).
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
