@@ -1,8 +1,11 @@
 // Ready queue and batch former. Each shader type owns two 32-handle buffers
 // used in turn: one fills while the other waits for dispatch. A filling buffer
 // closes (its batch is released) when it is full, when its first handle has
-// waited the flush time, or when a flush marker is taken. Closed buffers are
-// picked round robin over the types and read out one beat of 8 handles at a time.
+// waited the flush time, or when a flush marker finds its ray's handles in it.
+// A marker is taken alone and searched for in every filling buffer in the
+// cycle it is taken; the buffers that hold its ray close in the next cycle and
+// take no handle in it. Closed buffers are picked round robin over the types
+// and read out one beat of 8 handles at a time.
 module batch_queue
   import hs_pkg::*;
   import batch_pkg::*;
@@ -51,6 +54,10 @@ module batch_queue
   // intake
   logic [1:0]           intake_rotate;
   logic                 marker_any;
+  logic [SLICES-1:0]    marker_take;
+  logic [SLICE_W+ROW_W-1:0] marker_key;
+  logic [TYPES-1:0]     marker_hit;
+  logic [TYPES-1:0]     marker_close;
   logic [SLICES-1:0]    handle_offer;
   logic [1:0]           rank [SLICES];
   logic [SLICES-1:0]    accept;
@@ -94,16 +101,35 @@ module batch_queue
     return {SLICE_W'(s), head_row[s*ROW_W +: ROW_W], head_slot[s*SLOT_W +: SLOT_W]};
   endfunction
 
-  // tail buffer of each type; fill and space are registered copies of its count
+  // tail buffer of each type; fill and space are registered copies of its count.
+  // A buffer that a marker closes this cycle takes no handle, so the batch
+  // holds only handles queued ahead of the marker.
   always_comb begin
     for (int t = 0; t < TYPES; t++) begin
       writable[t] = !closed[t][tail[t]];
-      if (space_two[t]) begin
+      if (marker_close[t]) begin
+        space[t] = 2'd0;
+      end else if (space_two[t]) begin
         space[t] = 2'd2;
       end else if (space_one[t]) begin
         space[t] = 2'd1;
       end else begin
         space[t] = 2'd0;
+      end
+    end
+  end
+
+  // one marker a cycle, first at or after the rotating slice
+  always_comb begin
+    marker_take = '0;
+    marker_key  = '0;
+    for (int i = SLICES - 1; i >= 0; i--) begin
+      logic [SLICE_W-1:0] s;
+      s = SLICE_W'(intake_rotate + 2'(i));
+      if (head_valid[s] && head_flush[s]) begin
+        marker_take    = '0;
+        marker_take[s] = 1'b1;
+        marker_key     = {s, head_row[s*ROW_W +: ROW_W]};
       end
     end
   end
@@ -121,7 +147,7 @@ module batch_queue
       end
       accept[s] = handle_offer[s] && ({1'b0, rank[s]} < {1'b0, space[head_type[s*TYPE_W +: TYPE_W]]});
     end
-    head_pop = marker_any ? (head_valid & head_flush) : accept;
+    head_pop = marker_any ? marker_take : accept;
   end
 
   // first and second handle of each type this cycle
@@ -178,10 +204,20 @@ module batch_queue
     end
   end
 
-  // release: full, flush time reached, or a flush marker
+  // release: full, flush time reached, or a marker found the ray in the buffer
   always_comb begin
     for (int t = 0; t < TYPES; t++) begin
-      close[t] = writable[t] && fill[t] != '0 && (fill[t] == COUNT_W'(BATCH) || expire[t] || marker_any);
+      close[t] = writable[t] && fill[t] != '0 && (fill[t] == COUNT_W'(BATCH) || expire[t] || marker_close[t]);
+    end
+  end
+
+  // a marker takes no handle in its own cycle, so the fill it is searched
+  // against is still the fill when the buffer closes
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      marker_close <= '0;
+    end else begin
+      marker_close <= marker_hit & {TYPES{marker_any}};
     end
   end
 
@@ -346,7 +382,11 @@ module batch_queue
       .write_odd_index   (write_odd_index[t]),
       .write_odd_handle  (write_odd_handle[t]),
       .read_select       (select_onehot[t*SELECT_W +: SELECT_W]),
-      .read_handle       (type_read[t])
+      .read_handle       (type_read[t]),
+      .search_key        (marker_key),
+      .search_buffer     (tail[t]),
+      .search_fill       (fill[t]),
+      .search_hit        (marker_hit[t])
     );
   end
 

@@ -1,10 +1,10 @@
 // Admission and issue: everything that enters the update pipeline passes here.
 // After reset the sweep issues one record row a cycle. Then results and
 // candidate-side operations share the pipeline, taking turns when both wait.
-// A candidate-side operation passes a two-entry next queue, where its ray's
-// busy slots are looked up, and is then decided in the held register. The
-// next queue fills whenever it is not full, so the receiving queue never
-// waits on a decision made in the same cycle.
+// A candidate-side operation has its ray's busy slots looked up as it is
+// loaded into the held register, where it is decided. A two-entry next queue
+// in front of the held register keeps the receiving queue draining while the
+// held register waits.
 // An insert takes a slot from the busy table when it issues, so its payload
 // can be written in stage 1; an insert for a full ray, and any later
 // operation of that ray, is parked in the side buffer.
@@ -65,8 +65,14 @@ module slice_admission
   slice_op_t             next_op;
   logic                  next_head_lent;
   logic [INDEX_W-1:0]    next_index;
-  logic [PENDING-1:0]    next_busy;
   logic                  next_fill;
+  logic                  source_valid;
+  slice_op_t             source_op;
+  slice_op_t             front_op;
+  logic                  front_lent;
+  logic [INDEX_W-1:0]    front_index;
+  logic [PENDING-1:0]    front_busy;
+  logic                  bypass;
   logic [ROW_W-1:0]      busy_row;
   logic [PENDING-1:0]    busy_base;
   logic [PENDING-1:0]    busy_set;
@@ -87,6 +93,7 @@ module slice_admission
   logic                  held_park;
   logic                  held_ready;
   logic                  held_leaves;
+  logic                  held_free;
   logic                  load_side;
   logic                  load_queue;
 
@@ -151,8 +158,8 @@ module slice_admission
 
   slice_busy_table u_busy (
     .clk         (clk),
-    .lookup_row  (next_op.row),
-    .lookup_busy (next_busy),
+    .lookup_row  (front_op.row),
+    .lookup_busy (front_busy),
     .set         (held_go & held_insert),
     .set_row     (held_op.row),
     .set_slot    (slot_onehot),
@@ -197,22 +204,31 @@ module slice_admission
     end
   end
 
-  // Refill the next queue, parked entries first. A new operation is taken
-  // only while every operation from the receiving queue in the next queue and
-  // the held register still has a free parking place, so the held register
-  // can always park.
+  // Refill, parked entries first. The held register takes the head of the
+  // next queue, or the new operation itself when the next queue is empty, so a
+  // burst that finds both empty issues one cycle after it leaves the receiving
+  // queue. A new operation is taken only while every operation from the
+  // receiving queue in the next queue and the held register still has a free
+  // parking place, so the held register can always park.
   assign held_leaves    = held_go | held_park;
+  assign held_free      = ~held_valid | held_leaves;
   assign next_any       = |next_valid;
   assign next_op        = next_entry[next_read];
   assign next_head_lent = next_lent[next_read];
   assign next_index     = next_entry_index[next_read];
-  assign load_held      = next_any & (~held_valid | held_leaves);
-  assign next_fill      = ~(&next_valid);
   assign held_queued    = held_valid & ~held_lent;
   assign next_queued    = next_valid & ~next_lent;
   assign side_reserved  = ROOM_W'(held_queued) + ROOM_W'(next_queued[0]) + ROOM_W'(next_queued[1]);
-  assign load_side      = init_done & next_fill & side_pick_valid;
-  assign load_queue     = init_done & next_fill & ~side_pick_valid & queue_valid & (side_free > side_reserved);
+  assign source_valid   = init_done & (side_pick_valid | (queue_valid & (side_free > side_reserved)));
+  assign source_op      = side_pick_valid ? side_pick_op : queue_op;
+  assign front_op       = next_any ? next_op : source_op;
+  assign front_lent     = next_any ? next_head_lent : side_pick_valid;
+  assign front_index    = next_any ? next_index : side_pick_index;
+  assign load_held      = held_free & (next_any | source_valid);
+  assign bypass         = held_free & ~next_any & source_valid;
+  assign next_fill      = source_valid & ~bypass & (~(&next_valid) | (held_free & next_any));
+  assign load_side      = (bypass | next_fill) & side_pick_valid;
+  assign load_queue     = (bypass | next_fill) & ~side_pick_valid;
   assign queue_take     = load_queue;
 
   always_ff @(posedge clk) begin
@@ -223,16 +239,16 @@ module slice_admission
       held_valid <= 1'b0;
     end else begin
       for (int i = 0; i < 2; i++) begin
-        if ((load_side | load_queue) & (next_write == 1'(i))) begin
+        if (next_fill & (next_write == 1'(i))) begin
           next_valid[i] <= 1'b1;
-        end else if (load_held & (next_read == 1'(i))) begin
+        end else if (load_held & next_any & (next_read == 1'(i))) begin
           next_valid[i] <= 1'b0;
         end
       end
-      if (load_side | load_queue) begin
+      if (next_fill) begin
         next_write <= ~next_write;
       end
-      if (load_held) begin
+      if (load_held & next_any) begin
         next_read <= ~next_read;
       end
       held_valid <= load_held | (held_valid & ~held_leaves);
@@ -241,39 +257,37 @@ module slice_admission
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 2; i++) begin
-      if (load_side & (next_write == 1'(i))) begin
-        next_entry[i]       <= side_pick_op;
-        next_lent[i]        <= 1'b1;
+      if (next_fill & (next_write == 1'(i))) begin
+        next_entry[i]       <= source_op;
+        next_lent[i]        <= side_pick_valid;
         next_entry_index[i] <= side_pick_index;
-      end else if (load_queue & (next_write == 1'(i))) begin
-        next_entry[i]       <= queue_op;
-        next_lent[i]        <= 1'b0;
-        next_entry_index[i] <= '0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (load_held) begin
-      held_op    <= next_op;
-      held_lent  <= next_head_lent;
-      held_index <= next_index;
+      held_op    <= front_op;
+      held_lent  <= front_lent;
+      held_index <= front_index;
     end
   end
 
   // An operation from the receiving queue must park behind any parked entry
   // of its ray. No such entry can appear while it is held, so the lookup is
-  // made for the next ray and registered, with this cycle's park bypassed.
+  // made for the ray about to be loaded and registered, with this cycle's
+  // park bypassed.
   always_ff @(posedge clk) begin
     if (load_held) begin
-      held_behind <= ~next_head_lent & (side_match | (held_park & ~held_lent & (held_op.row == next_op.row)));
+      held_behind <= ~front_lent & (side_match | (held_park & ~held_lent & (held_op.row == front_op.row)));
     end
   end
 
-  // Busy slots of the held ray, registered. The lookup of the next ray sees
-  // the table before this cycle's set and clear, so both are applied here too.
-  assign busy_row   = load_held ? next_op.row : held_op.row;
-  assign busy_base  = load_held ? next_busy : held_busy;
+  // Busy slots of the held ray, registered. The lookup of the ray about to be
+  // loaded sees the table before this cycle's set and clear, so both are
+  // applied here too.
+  assign busy_row   = load_held ? front_op.row : held_op.row;
+  assign busy_base  = load_held ? front_busy : held_busy;
   assign busy_set   = (held_go & held_insert & (held_op.row == busy_row)) ? slot_onehot : '0;
   assign busy_clear = (free_valid & (free_row == busy_row)) ? free_slots : '0;
 
@@ -290,7 +304,7 @@ module slice_admission
     .park_wait       (held_insert & held_full & ~held_behind & ~held_wake),
     .park_flush      (held_insert & held_full & ~held_behind),
     .free_count      (side_free),
-    .match_row       (next_op.row),
+    .match_row       (front_op.row),
     .match           (side_match),
     .pick_valid      (side_pick_valid),
     .pick_op         (side_pick_op),
@@ -330,7 +344,6 @@ module slice_admission
   // a result may close a ray, so it holds a hit token until stage 4
   assign result_want  = init_done & result_valid & token_ok;
   assign flush_want   = init_done & side_flush_valid & credit_ok;
-  // a held operation that parks this cycle does not take a result's turn
   assign cand_present = flush_want | held_ready;
   assign result_go    = ~sweeping & result_want & ~(favor_cand & cand_present);
   assign flush_go     = ~sweeping & ~result_go & flush_want;

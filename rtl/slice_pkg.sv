@@ -4,7 +4,7 @@ package slice_pkg;
   import hs_pkg::*;
 
   // receiver depths and credits on the partition links
-  localparam int CAND_DEPTH    = 4;
+  localparam int CAND_DEPTH    = 8;
   localparam int RESULT_DEPTH  = 8;
   localparam int GATHER_DEPTH  = 8;
   localparam int READY_CREDITS = 8;

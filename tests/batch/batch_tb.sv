@@ -78,7 +78,7 @@ module batch_tb;
   int          key_beats [KEYS];
 
   // slice stand-ins
-  typedef struct {bit flush; int key;} ready_item_t;
+  typedef struct {bit flush; int key; int row;} ready_item_t;
   typedef struct {int key; int due;} gather_item_t;
   typedef struct {int row; int slot; int action; logic [31:0] distance;} result_item_t;
   ready_item_t  send_queue [SLICES][$];
@@ -129,6 +129,7 @@ module batch_tb;
   int  gather_rsp_cycle;
   int  beats_ahead_max;
   int  stall_left;
+  int  last_row [SLICES];
   bit  stall_mode;
   bit  cfg_run_before;
   string test_name;
@@ -142,11 +143,11 @@ module batch_tb;
     return slice * ROWS * PENDING + row * PENDING + slot;
   endfunction
 
-  // queue a new handle of a slice; returns its key
-  function automatic int new_handle(input int slice, input int shader_type, input bit culled);
+  // queue a new handle of a slice, of any row or of a given one; returns its key
+  function automatic int new_handle(input int slice, input int shader_type, input bit culled, input int row = -1);
     int key;
     for (int tries = 0; tries < 4096; tries++) begin
-      key = key_of(slice, $urandom_range(ROWS - 1), $urandom_range(PENDING - 1));
+      key = key_of(slice, row < 0 ? $urandom_range(ROWS - 1) : row, $urandom_range(PENDING - 1));
       if (key_state[key] == 0) begin
         key_state[key]    = 1;
         key_type[key]     = shader_type;
@@ -155,15 +156,19 @@ module batch_tb;
         key_dist[key]     = $urandom;
         key_prim[key]     = 24'($urandom);
         key_inst[key]     = 20'($urandom);
-        send_queue[slice].push_back('{flush: 1'b0, key: key});
+        send_queue[slice].push_back('{flush: 1'b0, key: key, row: 0});
         return key;
       end
     end
     return -1;
   endfunction
 
-  function automatic void new_marker(input logic [1:0] slice);
-    send_queue[slice].push_back('{flush: 1'b1, key: 0});
+  function automatic void new_marker(input logic [1:0] slice, input int row);
+    send_queue[slice].push_back('{flush: 1'b1, key: 0, row: row});
+  endfunction
+
+  function automatic int row_of(input int key);
+    return (key / PENDING) % ROWS;
   endfunction
 
   function automatic int live_keys();
@@ -216,6 +221,7 @@ module batch_tb;
         ready_credits[s]--;
         if (item.flush) begin
           ready_flush[s] = 1'b1;
+          ready_row[s*ROW_W +: ROW_W] = ROW_W'(item.row);
         end else begin
           ready_valid[s] = 1'b1;
           ready_row[s*ROW_W +: ROW_W]    = ROW_W'((item.key / PENDING) % ROWS);
@@ -543,8 +549,7 @@ module batch_tb;
     // a handle and a marker in the first cycle after the reset ends
     if (early_handle) begin
       first_disp_cycle = -1;
-      void'(new_handle(1, 2, 1'b0));
-      new_marker(1);
+      new_marker(1, row_of(new_handle(1, 2, 1'b0)));
     end
     rst_n = 1'b1;
     // the slices sweep their rows before cfg_run rises
@@ -625,43 +630,129 @@ module batch_tb;
     end
   endtask
 
+  function automatic bit all_waiting(input int keys [$]);
+    foreach (keys[i]) begin
+      if (key_state[keys[i]] != 1) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // A marker closes only the filling buffers that hold a handle of its
+  // {slice, row}, with exactly the handles taken ahead of it.
   task automatic test_flush();
     int marker_cycle;
+    int ray_one [$];
+    int ray_two [$];
+    int same_row [$];
+    int other [$];
     int later [$];
     cfg_flush_cycles = 12'd4095;
-    for (int n = 0; n < 5; n++) begin
-      void'(new_handle(0, 1, 1'b0));
+
+    // slice 0 row 5 in type 1, slice 0 row 6 in types 1 and 2, slice 1 row 5
+    // in type 3 and slice 2 row 9 in type 4
+    for (int n = 0; n < 3; n++) begin
+      ray_one.push_back(new_handle(0, 1, 1'b0, 5));
+    end
+    for (int n = 0; n < 2; n++) begin
+      ray_two.push_back(new_handle(0, 1, 1'b0, 6));
     end
     for (int n = 0; n < 3; n++) begin
-      void'(new_handle(0, 2, 1'b0));
+      ray_two.push_back(new_handle(0, 2, 1'b0, 6));
     end
-    new_marker(0);
     for (int n = 0; n < 4; n++) begin
-      later.push_back(new_handle(0, 1, 1'b0));
+      same_row.push_back(new_handle(1, 3, 1'b0, 5));
     end
-    marker_cycle = cycle + 9;
-    wait_cycles(150);
-    if (batches != 2 || last_batch_lanes[0] + last_batch_lanes[1] != 8) begin
-      fail($sformatf("flush released %0d batches", batches));
+    for (int n = 0; n < 2; n++) begin
+      other.push_back(new_handle(2, 4, 1'b0, 9));
     end
-    foreach (later[i]) begin
-      if (key_state[later[i]] != 1) begin
-        fail("a handle queued after the marker was released by it");
-      end
+    wait_cycles(20);
+    marker_cycle = cycle + 2;
+    new_marker(0, 5);
+    for (int n = 0; n < 3; n++) begin
+      later.push_back(new_handle(0, 1, 1'b0, 5));
     end
     wait_cycles(100);
-    foreach (later[i]) begin
-      if (key_state[later[i]] != 1) begin
-        fail("a handle queued after the marker left without a release");
-      end
+    if (batches != 1 || last_batch_lanes[0] != 5 || batch_types[0] != 1) begin
+      fail($sformatf("marker of slice 0 row 5 released %0d batches", batches));
     end
-    // a marker from another slice releases them
-    new_marker(3);
-    run_until_idle(500);
-    if (batches != 3) begin
-      fail($sformatf("second marker: %0d batches", batches));
+    if (!all_waiting(later)) begin
+      fail("a handle queued after the marker was released by it");
+    end
+    if (!all_waiting(same_row) || !all_waiting(other) || key_state[ray_two[2]] != 1) begin
+      fail("a marker released a type that holds none of its ray's handles");
     end
     $display("FIGURE ready_to_disp_after_marker_cycles %0d", first_disp_cycle - marker_cycle);
+
+    // the same row of another slice is another ray
+    new_marker(1, 5);
+    wait_cycles(100);
+    if (batches != 2 || last_batch_lanes[1] != 4 || batch_types[1] != 3) begin
+      fail($sformatf("marker of slice 1 row 5: %0d batches", batches));
+    end
+
+    // row 6 has handles left only in type 2, and a ray with none releases nothing
+    new_marker(0, 6);
+    new_marker(3, 0);
+    wait_cycles(100);
+    if (batches != 3 || last_batch_lanes[2] != 3 || batch_types[2] != 2) begin
+      fail($sformatf("marker of slice 0 row 6: %0d batches", batches));
+    end
+    if (!all_waiting(later) || !all_waiting(other)) begin
+      fail("a marker released handles of other rays' types");
+    end
+
+    // markers of two slices in the same cycle both count
+    new_marker(0, 5);
+    new_marker(2, 9);
+    run_until_idle(500);
+    if (batches != 5) begin
+      fail($sformatf("two markers at once: %0d batches", batches));
+    end
+
+    // a marker right behind its ray's handle, while the handle is still in the write port
+    first_disp_cycle = -1;
+    for (int n = 0; n < 6; n++) begin
+      void'(new_handle(3, 7, 1'b0, 20));
+    end
+    void'(new_handle(3, 6, 1'b0, 21));
+    new_marker(3, 21);
+    wait_cycles(100);
+    if (batches != 6 || last_batch_lanes[5] != 1 || batch_types[5] != 6) begin
+      fail($sformatf("marker behind its handle: %0d batches", batches));
+    end
+    new_marker(3, 20);
+    run_until_idle(500);
+    if (batches != 7 || last_batch_lanes[6] != 6) begin
+      fail($sformatf("marker for type 7: %0d batches", batches));
+    end
+
+    // Type 6 fills buffer 1, then buffer 0 again, where entry 0 still holds
+    // the released handle of row 21. A marker for row 21 right behind a new
+    // handle that overwrites that entry must not find the old one.
+    new_marker(3, row_of(new_handle(3, 6, 1'b0, 22)));
+    run_until_idle(500);
+    void'(new_handle(3, 6, 1'b0, 23));
+    new_marker(3, 21);
+    wait_cycles(100);
+    if (batches != 8) begin
+      fail($sformatf("marker found a handle that has left: %0d batches", batches));
+    end
+    new_marker(3, 23);
+    run_until_idle(500);
+    if (batches != 9) begin
+      fail($sformatf("marker for row 23: %0d batches", batches));
+    end
+
+    // the same through the odd write port: the handle behind the marker is the second of its type
+    void'(new_handle(2, 5, 1'b0, 30));
+    wait_cycles(20);
+    new_marker(2, row_of(new_handle(2, 5, 1'b0, 31)));
+    wait_cycles(100);
+    if (batches != 10 || last_batch_lanes[9] != 2) begin
+      fail($sformatf("marker behind its handle in the odd half: %0d batches", batches));
+    end
   endtask
 
   task automatic test_single_marker_latency();
@@ -670,8 +761,7 @@ module batch_tb;
     gather_latency_max = 0;
     first_disp_cycle   = -1;
     start = cycle + 1;
-    void'(new_handle(2, 6, 1'b0));
-    new_marker(2);
+    new_marker(2, row_of(new_handle(2, 6, 1'b0)));
     wait_cycles(60);
     // cycles counted between the cycles in which each is on its port
     $display("FIGURE ready_to_gather_req_cycles %0d", gather_req_cycle - start);
@@ -756,10 +846,14 @@ module batch_tb;
     for (int c = 0; c < cycles; c++) begin
       for (int s = 0; s < SLICES; s++) begin
         if (send_queue[s].size() < 4 && $urandom_range(99) < handle_percent) begin
-          void'(new_handle(s, single_type >= 0 ? single_type : $urandom_range(TYPES - 1), $urandom_range(99) < cull_percent));
+          int key;
+          key = new_handle(s, single_type >= 0 ? single_type : $urandom_range(TYPES - 1), $urandom_range(99) < cull_percent);
+          if (key >= 0) begin
+            last_row[s] = row_of(key);
+          end
         end
         if ($urandom_range(999) < marker_permille) begin
-          new_marker(2'(s));
+          new_marker(2'(s), $urandom_range(3) == 0 ? $urandom_range(ROWS - 1) : last_row[s]);
         end
       end
       @(posedge core_clk);
@@ -772,9 +866,9 @@ module batch_tb;
     result_credit_percent = 25;
     hold_results          = 1'b1;
     for (int n = 0; n < 16; n++) begin
-      void'(new_handle(0, 2, 1'b0));
+      void'(new_handle(0, 2, 1'b0, 11));
     end
-    new_marker(0);
+    new_marker(0, 11);
     wait_cycles(100);
     for (int n = 0; n < 64; n++) begin
       void'(new_handle(0, 1, 1'b1));

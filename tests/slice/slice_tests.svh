@@ -122,7 +122,7 @@ task automatic test_latency();
   send_lanes(lanes);
   wait_handles(3, 1);
   $display("FIGURE candidate_to_handle %0d", handles[handles.size() - 1].at - sent_at);
-  check(handles[handles.size() - 1].at - sent_at == 7, "candidate to handle latency");
+  check(handles[handles.size() - 1].at - sent_at == 6, "candidate to handle latency");
   settle();
   s = slot_of(3, 0);
   sent_at = cycle;
