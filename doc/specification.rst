@@ -292,7 +292,7 @@ the slice's port (cycle n):
      - Commit applied in stage 3 in cycle n+4, record written at the end of
        cycle n+5
    * - Candidate on ``cand_``
-     - Handle valid on ``ready_`` in cycle n+7
+     - Handle valid on ``ready_`` in cycle n+6
    * - Gather request
      - Response in cycle n+3, one cycle later for each cycle in which stage 1
        holds an insert, accept or terminate
@@ -316,15 +316,19 @@ ahead.
 Intake. Each ``ready_`` link has an 8-entry receiving FIFO plus a head
 register, and the slice starts with 8 credits. Each cycle the queue takes up
 to two handles a type and one a slice, with the slice priority rotating. In a
-cycle where any head holds a flush marker, every marker is taken and no
-handle. A type whose two buffers are both closed takes nothing, and a slice
+cycle where any head holds a flush marker, one marker is taken (the first at or
+after the rotating slice) and no handle. A type whose two buffers are both closed takes nothing, and a slice
 whose head handle is of that type waits, so only its inserts stop.
 
 Release. A type's filling buffer closes, which releases its batch, when it
 holds 32 handles, when its first handle has waited ``FLUSH_CYCLES`` cycles, or
-when a flush marker is taken from any slice. A marker closes every non-empty
-filling buffer, so exactly the handles that entered the queue before it are
-released. The three causes have the same effect and need no priority. Closed
+when a flush marker names a ray that has a handle in it. The marker's
+{slice, row} is compared in the cycle it is taken with every entry below the
+fill of the eight filling buffers and with the two write-port registers, and
+the result is registered per type. In the next cycle only the buffers where the
+ray was found close, and those types take no handle in that cycle, so exactly
+the handles that came in before the marker are released and the other types
+keep filling. The causes have the same effect and need no priority. Closed
 buffers are served round robin over the types.
 
 Gather and dispatch. A batch is read one beat at a time, beat k holding queue
@@ -371,3 +375,34 @@ distribution queue, then the slice's receiving queue and admission), so a
 candidate taken on ``cand_`` in the cycle after the result is already judged
 against the new distance. The testbench measures 1 cycle at ports for accepts
 at the head and behind it (run ``latency``).
+
+Sizing of PENDING
+-----------------
+
+The number of pending slots a ray sets the slice's size and the rate. With the
+targeted flush, 8 candidate credits a slice and the admission refill in place,
+the bench's workload run (seeds 1 and 11) and a quick Yosys synthesis of the
+slice gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``PENDING``
+     - Slice cells (quick synthesis)
+     - Candidates per 1,000 cycles
+   * - 6
+     - about 23,500
+     - 1,475 and 1,477
+   * - 7
+     - about 25,000
+     - 1,478 and 1,550
+   * - 8
+     - 27,471
+     - 1,554 and 1,535
+
+Six slots would bring the slice nearest its first estimate of 21,000 cells, but
+the block then misses the sustained rate of 1,500, which is a requirement. We
+keep ``PENDING`` at 8, and the slice's planned size is corrected instead (see
+the first-synthesis counts in the run records). The cell counts at 6 and 7 are
+scaled from the counts measured before the candidate credits were raised
+(20,294 and 21,815) by the same 3,180 cells, so they are estimates.
