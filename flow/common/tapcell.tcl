@@ -1,0 +1,10 @@
+# Taps and end caps. Row pieces beside macros narrower than 14 um are removed,
+# so no cell sits in a row that has no tap.
+
+tapcell \
+  -distance 25 \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) \
+  -halo_width_y $::env(MACRO_ROWS_HALO_Y) \
+  -row_min_width 14

@@ -1,0 +1,74 @@
+# hit_scheduler top level, ORFS settings shared by revisions A and B
+
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+TOP_FLOW := $(PROJECT_ROOT)/flow/hit_scheduler
+GENERATED := $(TOP_FLOW)/generated/$(REVISION)
+
+export DESIGN_NAME = hit_scheduler
+export DESIGN_NICKNAME = hit_scheduler
+export PLATFORM = asap7
+
+# partition abstracts: LEF, and Liberty written one corner a session
+SLICE_VIEWS ?= $(PROJECT_ROOT)/build/ray_slice/abstract
+BATCH_VIEWS ?= $(PROJECT_ROOT)/build/batch_partition/abstract
+PARTITION_LEFS = $(SLICE_VIEWS)/ray_slice.lef $(BATCH_VIEWS)/batch_partition.lef
+PARTITION_SLOW_LIBS = $(SLICE_VIEWS)/ray_slice_slow.lib $(BATCH_VIEWS)/batch_partition_slow.lib
+PARTITION_FAST_LIBS = $(SLICE_VIEWS)/ray_slice_fast.lib $(BATCH_VIEWS)/batch_partition_fast.lib
+export ADDITIONAL_LEFS = $(PARTITION_LEFS)
+export ADDITIONAL_LIBS = $(PARTITION_SLOW_LIBS)
+
+# synthesis: the partitions are black boxes through their Liberty cells. Their RTL is read
+# all the same, since the frontend checks every body below the top, and so are the SRAM
+# models, as black boxes.
+export VERILOG_FILES := $(shell python3 $(PROJECT_ROOT)/flow/common/rtl_files.py hit_scheduler) \
+	$(wildcard $(PROJECT_ROOT)/rtl/macros/*.sv)
+export SYNTH_BLACKBOXES = fakeregfile_128x64 fakeram_256x64
+# Cells keep their module's name, so the floorplan can fence the hit collector.
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_ROOT)/constraints/hit_scheduler_func.sdc
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+
+# The functional SDC holds scan_en at 0. The flow leaves it free, so that repair also sees
+# the shift paths (hit_scheduler_func.sdc reads this variable).
+export HIT_SCHEDULER_FLOW = 1
+
+# timing corners for repair, partitions by their slow and fast views
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_SLOW_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_FAST_LIBS)
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/set_rc.tcl
+export HOLD_SLACK_MARGIN = 15
+
+# floorplan: outline, pins and partitions from floorplan.py
+include $(GENERATED)/floorplan.mk
+export FOOTPRINT_TCL = $(GENERATED)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(GENERATED)/partitions.tcl
+export PDN_TCL = $(GENERATED)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/check_power_sources.tcl
+export POWER_SOURCES = $(GENERATED)/power_sources.toml
+
+# scan: the partitions' swap at the floorplan; the top's own stitch once the cells have
+# places, since the partitions' chains are already wired to their ports
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+
+# placement
+# The routability mode's congestion estimate counts the partitions, which block M2 to M6,
+# as overflowed tiles, and its inflate-and-revert rounds then kept the overflow from
+# converging. Routing is judged at global route instead.
+export PLACE_DENSITY = 0.60
+export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/fence_hit.tcl
+# Repair puts buffers over the partitions, up to 71 um from a legal row (displacement in um).
+export DETAIL_PLACEMENT_ARGS = -max_displacement {110 110}
+
+# routing: signals to M7, M8 and M9 carry only the power mesh
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

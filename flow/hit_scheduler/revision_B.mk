@@ -1,0 +1,3 @@
+# hit_scheduler, revision B: the outline less its east strip
+REVISION = B
+include $(dir $(DESIGN_CONFIG))config.mk

@@ -1,0 +1,176 @@
+#!/usr/bin/env python3
+"""Write the ray slice floorplan (macros and pins) as Tcl for the flow's FOOTPRINT_TCL."""
+
+import argparse
+import math
+import sys
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+sys.path.insert(0, str(HERE.parent / "common"))
+import pin_sides as sides  # noqa: E402
+import sizing  # noqa: E402
+
+LEVEL = "ray_slice"
+UTILIZATION = 0.54
+
+
+def snap(value, grid):
+    return round(int(round(value / grid, 6)) * grid, 4)
+
+
+def snap_down(value, grid):
+    return round(math.floor(round(value / grid, 6)) * grid, 4)
+
+
+def macros(height=None):
+    """Macro groups in core coordinates: name -> [(master, pattern, index, x, y, orientation)]."""
+    core = sides.core(LEVEL)
+    width = round(core[2] - core[0], 4)
+    if height is None:
+        height = round(core[3] - core[1], 4)
+    payload_w, payload_h = sides.PAYLOAD
+    regfile_w, regfile_h = sides.REGFILE
+    middle = snap(width / 2, sides.SITE)
+
+    # payload banks: P0 at the west edge and P3 at the east edge, P1 and P2 back
+    # to back in the middle, so P0 and P1 share the west pin channel and P2 and P3
+    # the east one
+    payload = [
+        (0, 0.0, "MY"),
+        (1, snap(middle - payload_w, sides.SITE), "R0"),
+        (2, middle, "MY"),
+        (3, snap(width - payload_w, sides.SITE), "R0"),
+    ]
+
+    # distance pairs in a column at each side, flush with the north edge, over
+    # their payload banks; the record words back to back between them, level with
+    # the lower distance pair, so the update pipeline lies around them
+    east_x = snap(width - regfile_w, sides.SITE)
+    upper = snap_down(height - regfile_h, sides.ROW)
+    lower = snap_down(upper - regfile_h, sides.ROW)
+    distance = [
+        (0, 0.0, lower, "MY"),
+        (1, 0.0, upper, "MY"),
+        (2, east_x, lower, "R0"),
+        (3, east_x, upper, "R0"),
+    ]
+    record = [(0, snap(middle - regfile_w, sides.SITE), lower, "R0"), (1, middle, lower, "MY")]
+
+    placed = {
+        "payload": [("fakeram_256x64", "u_payload", i, x, 0.0, o) for i, x, o in payload],
+        "record": [("fakeregfile_128x64", "u_record", i, x, y, o) for i, x, y, o in record],
+        "distance": [("fakeregfile_128x64", "u_dist", i, x, y, o) for i, x, y, o in distance],
+    }
+    check(placed, width, height)
+    return placed
+
+
+def boxes(placed):
+    found = []
+    for group in placed.values():
+        for master, _, _, x, y, _ in group:
+            w, h = sides.PAYLOAD if master == "fakeram_256x64" else sides.REGFILE
+            found.append((x, y, x + w, y + h))
+    return found
+
+
+def size(stat):
+    """Die height that puts the planned cell area at the target utilization."""
+    planned, terms, counts = sizing.planned_cell_area(stat)
+    core = sides.core(LEVEL)
+    width = round(core[2] - core[0], 4)
+    print(f"{LEVEL}: cell area planned from {stat}")
+    for label, value in terms:
+        print(f"  {label:<45} {value:9.1f} um2")
+    print(f"  {'planned cell area':<45} {planned:9.1f} um2")
+    print(f"  macros {counts}")
+    die_height = sizing.snap_up(sides.REGFILE[1] * 2 + sides.PAYLOAD[1] + 2 * sides.MARGIN, 2.16)
+    while True:
+        height = sides.snap_down(die_height - 2 * sides.MARGIN, sides.ROW)
+        free = sizing.free_area(width, height, boxes(macros(height)), sides.HALO)
+        if planned / free <= UTILIZATION:
+            break
+        die_height = round(die_height + 2.16, 4)
+    print(f"  core {width:.3f} x {height:.3f} um, row area {free:.1f} um2 outside macros and halos")
+    print(f"  die {sides.SLICE_DIE[0]:.3f} x {die_height:.3f} um, planned utilization {100 * planned / free:.1f}%"
+          f" (target {100 * UTILIZATION:.0f}%)")
+    return die_height
+
+
+def check(placed, width, height):
+    """Macros inside the core, apart, and every pin channel at least ROW_MIN of rows wide."""
+    boxes = []
+    for group in placed.values():
+        for master, _, index, x, y, _ in group:
+            w, h = sides.PAYLOAD if master == "fakeram_256x64" else sides.REGFILE
+            if x < 0 or y < 0 or x + w > width + 1e-6 or y + h > height + 1e-6:
+                sys.exit(f"floorplan: {master} {index} at {x} {y} leaves the core")
+            boxes.append((x, y, x + w, y + h))
+    for i, a in enumerate(boxes):
+        for b in boxes[i + 1:]:
+            if a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]:
+                sys.exit(f"floorplan: macros overlap at {a} and {b}")
+    payload = sorted(placed["payload"], key=lambda m: m[3])
+    for left, right in ((payload[0], payload[1]), (payload[2], payload[3])):
+        rows = right[3] - (left[3] + sides.PAYLOAD[0]) - 2 * sides.HALO
+        if rows < sides.ROW_MIN:
+            sys.exit(f"floorplan: pin channel of {rows:.3f} um of rows, {sides.ROW_MIN} needed")
+
+
+def tcl_list(groups):
+    return "{" + " ".join("{" + " ".join(group) + "}" for group in groups) + "}"
+
+
+def write(out):
+    placed = macros()
+    lines = [
+        "# Generated by flow/ray_slice/floorplan.py from flow/common/pin_sides.py; edit those instead.",
+        "",
+        "set common [file join [file dirname [info script]] .. common]",
+        "source [file join $common macros.tcl]",
+        "source [file join $common pins.tcl]",
+        "",
+        "# Payload banks along the south edge near the gather logic, pairs back to back",
+        "# so that each pin channel serves two banks.",
+        'set payload [sram_instances fakeram_256x64 {u_payload} 4]',
+    ]
+    for _, _, index, x, y, orientation in placed["payload"]:
+        lines.append(f"place_sram [lindex $payload {index}] {x:.3f} {y:.3f} {orientation}")
+    lines += [
+        "",
+        "# Distance SRAMs in a column at each side, over their payload banks, and the",
+        "# record words back to back between them: every pin edge faces the update",
+        "# pipeline, which lies around the record words.",
+        'set record [sram_instances fakeregfile_128x64 {u_record} 2]',
+    ]
+    for _, _, index, x, y, orientation in placed["record"]:
+        lines.append(f"place_sram [lindex $record {index}] {x:.3f} {y:.3f} {orientation}")
+    lines.append('set distance [sram_instances fakeregfile_128x64 {u_dist} 4]')
+    for _, _, index, x, y, orientation in placed["distance"]:
+        lines.append(f"place_sram [lindex $distance {index}] {x:.3f} {y:.3f} {orientation}")
+
+    lines += ["", "# pins, by the shared pin-side table"]
+    for edge, layer, center, groups, part, parts in sides.resolve(LEVEL):
+        lines.append(f"place_pin_row {edge} {layer} {center:.3f} {sides.PIN_PITCH} {sides.GROUP_GAP} "
+                     f"{tcl_list(groups)}")
+    out.write_text("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", type=Path, default=HERE / "floorplan.tcl")
+    parser.add_argument("--size", type=Path, metavar="SYNTH_STAT",
+                        help="print the die height derived from a synthesis report, and stop")
+    args = parser.parse_args()
+    if args.size:
+        size(args.size)
+        return
+    faults = sides.check()
+    if faults:
+        sys.exit("\n".join(faults))
+    write(args.out)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,71 @@
+# Partition flow, from synthesis to placement, and the CI placement of the slice
+
+PARTITIONS := ray_slice batch_partition
+
+# DFFHQx4 has no scan twin, so it is barred and flops map to DFFHQN. The list
+# goes on make's command line because the platform sets DONT_USE_CELLS itself.
+PARTITION_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+PARTITION_CORES ?= 4
+OPENROAD_PYTHON = openroad -python -no_init -exit -threads $(PARTITION_CORES)
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(abspath $(BUILD))/$(1) \
+	NUM_CORES=$(PARTITION_CORES) \
+	DONT_USE_CELLS='$(PARTITION_DONT_USE)' \
+	$(if $(RTL_OVERRIDE_$(1)),RTL_OVERRIDE='$(abspath $(RTL_OVERRIDE_$(1)))') \
+	$(if $(RTL_DIR),RTL_DIR=$(abspath $(RTL_DIR)))
+
+results = $(BUILD)/$(1)/results/asap7/$(1)/base
+reports = $(BUILD)/$(1)/reports/asap7/$(1)/base
+logs = $(BUILD)/$(1)/logs/asap7/$(1)/base
+
+.PHONY: $(addprefix synth-,$(PARTITIONS)) $(addprefix floorplan-,$(PARTITIONS)) $(addprefix place-,$(PARTITIONS))
+
+$(addprefix synth-,$(PARTITIONS)): synth-%:
+	$(call orfs,$*) synth
+	set -o pipefail; python3 scripts/vt_mix.py $(call results,$*)/1_2_yosys.v | tee $(call reports,$*)/vt_mix.txt
+
+$(addprefix floorplan-,$(PARTITIONS)): floorplan-%: synth-%
+	$(call orfs,$*) floorplan
+	set -o pipefail; $(OPENROAD_PYTHON) scripts/floorplan_check.py --level $* --stage floorplan \
+		--odb $(call results,$*)/2_floorplan.odb | tee $(call reports,$*)/floorplan_check.txt
+
+$(addprefix place-,$(PARTITIONS)): place-%: floorplan-%
+	$(call orfs,$*) place
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/place_report.tcl RUN_LOG_NAME_STEM=3_place_report \
+		REPORT_DATABASE=3_place.odb REPORT_SDC=3_place.sdc
+	set -o pipefail; $(OPENROAD_PYTHON) scripts/floorplan_check.py --level $* --stage place \
+		--odb $(call results,$*)/3_place.odb | tee $(call reports,$*)/place_check.txt
+	set -o pipefail; $(OPENROAD_PYTHON) scripts/vt_mix.py $(call results,$*)/3_place.odb \
+		| tee $(call reports,$*)/vt_mix_place.txt
+
+# generated floorplans
+$(PARTITIONS:%=flow/%/floorplan.tcl): flow/%/floorplan.tcl: flow/%/floorplan.py flow/common/pin_sides.py \
+		flow/common/pins.tcl flow/common/macros.tcl
+	python3 $< --out $@
+
+floorplan-ray_slice: flow/ray_slice/floorplan.tcl
+floorplan-batch_partition: flow/batch_partition/floorplan.tcl
+
+# CI: the slice through placement in its own build folder, failing on a name in
+# the constraints that matches nothing, an unconstrained endpoint, an illegal
+# macro or an unconnected supply. Placement here skips timing-driven and
+# routability-driven modes, setup repair and the metric reports, which judge
+# quality, not legality.
+CI_EXTRA_SDC ?=
+ci_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/ray_slice/config.mk \
+	WORK_HOME=$(abspath $(BUILD))/ci/ray_slice \
+	NUM_CORES=$(PARTITION_CORES) \
+	DONT_USE_CELLS='$(PARTITION_DONT_USE)' \
+	GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 POST_RESIZE_TCL= SKIP_REPORT_METRICS=1 \
+	$(if $(RTL_DIR),RTL_DIR=$(abspath $(RTL_DIR)))
+
+.PHONY: ci-place-slice
+ci-place-slice: flow/ray_slice/floorplan.tcl
+	$(ci_orfs) place
+	$(ci_orfs) run RUN_SCRIPT=$(CURDIR)/flow/common/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks \
+		CI_DATABASE=3_place.odb \
+		CI_SDC_FILES="$(CURDIR)/constraints/ray_slice_func.sdc $(addprefix $(CURDIR)/,$(CI_EXTRA_SDC))"
