@@ -406,3 +406,28 @@ keep ``PENDING`` at 8, and the slice's planned size is corrected instead (see
 the first-synthesis counts in the run records). The cell counts at 6 and 7 are
 scaled from the counts measured before the candidate credits were raised
 (20,294 and 21,815) by the same 3,180 cells, so they are estimates.
+
+Rules settled by the protocol models
+------------------------------------
+
+The two Murphi models (Hit shader scheduler: protocol models) settled these
+points, which the RTL follows:
+
+* A ``ready_`` entry with ``ready_flush`` set is a flush marker for
+  ``ready_row`` and carries no handle. The flush request travels down the
+  update pipeline behind the ray's operations already admitted, and stage 4
+  sends the marker only if the ray still has ungathered handles. A marker sent
+  at admission could overtake the handle of an insert still in the pipeline,
+  which then waited for the timeout.
+* An insert that leaves the side buffer, fills its ray again and leaves a later
+  insert of that ray waiting raises a flush request of its own.
+* Culled slots leave the distance order and never hold up retirement. One
+  operation retires the whole run of done slots at the head. When a
+  terminating slot retires, the done slots behind it are freed at once.
+* An operation that both commits and retires culls first.
+* A ray's end waits behind its parked inserts. Results and drops never wait.
+* A terminate reads the distance SRAMs, like an accept.
+* A reported distance below the candidate's own distance is outside the
+  interface. Culling relies on it, and the block does not check it.
+* A candidate at exactly the maximum distance is dispatched but can never
+  commit.
