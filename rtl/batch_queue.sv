@@ -2,10 +2,11 @@
 // used in turn: one fills while the other waits for dispatch. A filling buffer
 // closes (its batch is released) when it is full, when its first handle has
 // waited the flush time, or when a flush marker finds its ray's handles in it.
-// A marker is taken alone and searched for in every filling buffer in the
-// cycle it is taken; the buffers that hold its ray close in the next cycle and
-// take no handle in it. Closed buffers are picked round robin over the types
-// and read out one beat of 8 handles at a time.
+// A marker is taken alone, and over the next four cycles every type's beat
+// read port walks its filling buffer one beat at a time looking for the ray,
+// while intake and the beat select wait. The buffers that hold the ray close in
+// the cycle after and take no handle in it. Closed buffers are picked round
+// robin over the types and read out one beat of 8 handles at a time.
 module batch_queue
   import hs_pkg::*;
   import batch_pkg::*;
@@ -56,7 +57,6 @@ module batch_queue
   logic                 marker_any;
   logic [SLICES-1:0]    marker_take;
   logic [SLICE_W+ROW_W-1:0] marker_key;
-  logic [TYPES-1:0]     marker_hit;
   logic [TYPES-1:0]     marker_close;
   logic [SLICES-1:0]    handle_offer;
   logic [1:0]           rank [SLICES];
@@ -96,6 +96,19 @@ module batch_queue
   logic                 select_final;
   logic                 next_final;
   logic [DISP_LANES*HANDLE_W-1:0] type_read [TYPES];
+  logic [TYPES*SELECT_W-1:0] select_onehot_next;
+  logic [TYPES*SELECT_W-1:0] read_onehot;
+  logic [TYPES*SELECT_W-1:0] read_onehot_next;
+
+  // marker search
+  logic                 search_busy;
+  logic [BEAT_W-1:0]    search_beat;
+  logic                 search_last;
+  logic                 search_next;
+  logic [BEAT_W-1:0]    search_beat_next;
+  logic [SLICE_W+ROW_W-1:0] search_key;
+  logic [TYPES-1:0]     search_found;
+  logic [TYPES-1:0]     beat_hit;
 
   function automatic logic [HANDLE_W-1:0] head_handle(input int s);
     return {SLICE_W'(s), head_row[s*ROW_W +: ROW_W], head_slot[s*SLOT_W +: SLOT_W]};
@@ -134,10 +147,11 @@ module batch_queue
     end
   end
 
-  // intake arbitration: a marker is taken alone, otherwise up to two handles a type
+  // intake arbitration: a marker is taken alone, otherwise up to two handles a
+  // type, and nothing while a search runs
   always_comb begin
-    marker_any   = |(head_valid & head_flush);
-    handle_offer = head_valid & ~head_flush & {SLICES{!marker_any}};
+    marker_any   = !search_busy && |(head_valid & head_flush);
+    handle_offer = head_valid & ~head_flush & {SLICES{!marker_any && !search_busy}};
     for (int s = 0; s < SLICES; s++) begin
       rank[s] = 2'd0;
       for (int o = 0; o < SLICES; o++) begin
@@ -211,13 +225,52 @@ module batch_queue
     end
   end
 
-  // a marker takes no handle in its own cycle, so the fill it is searched
-  // against is still the fill when the buffer closes
+  // search schedule, beat 0 to 3 in the four cycles after the marker
+  assign search_last      = search_busy && search_beat == BEAT_W'(BEATS - 1);
+  assign search_next      = marker_any || (search_busy && !search_last);
+  assign search_beat_next = marker_any ? '0 : search_beat + 1'b1;
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
+      search_busy <= 1'b0;
+      search_beat <= '0;
+    end else begin
+      search_busy <= search_next;
+      search_beat <= search_beat_next;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (marker_any) begin
+      search_key <= marker_key;
+    end
+  end
+
+  // Lane j of the beat read is queue position 8k+j. Intake waits from the
+  // marker to the close, so the fill stays put during the search, except that
+  // a buffer closing for another cause drops it to 0 and is then skipped.
+  always_comb begin
+    for (int t = 0; t < TYPES; t++) begin
+      beat_hit[t] = 1'b0;
+      for (int j = 0; j < DISP_LANES; j++) begin
+        if ({1'b0, search_beat, 3'(j)} < fill[t] && type_read[t][j*HANDLE_W+SLOT_W +: SLICE_W+ROW_W] == search_key) begin
+          beat_hit[t] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      search_found <= '0;
       marker_close <= '0;
     end else begin
-      marker_close <= marker_hit & {TYPES{marker_any}};
+      if (search_busy && !search_last) begin
+        search_found <= search_found | beat_hit;
+      end else begin
+        search_found <= '0;
+      end
+      marker_close <= (search_found | beat_hit) & {TYPES{search_last}};
     end
   end
 
@@ -273,7 +326,7 @@ module batch_queue
   // beat select
   assign select_advance = !select_valid || beat_load;
   assign next_final     = (active_beat == BEAT_W'(BEATS - 1)) || ({1'b0, active_beat + 1'b1, 3'd0} >= active_count);
-  assign beat_load      = select_valid && beat_ready;
+  assign beat_load      = select_valid && beat_ready && !search_busy;
 
   // buffer and batch state
   always_ff @(posedge core_clk) begin
@@ -299,6 +352,7 @@ module batch_queue
       active_beat        <= '0;
       select_valid       <= 1'b0;
       select_onehot      <= '0;
+      read_onehot        <= '0;
       select_type        <= '0;
       select_buffer      <= 1'b0;
       select_lane_valid  <= '0;
@@ -350,11 +404,11 @@ module batch_queue
       end
 
       // select the next beat a cycle ahead of its read
+      select_onehot <= select_onehot_next;
+      read_onehot   <= read_onehot_next;
       if (select_advance) begin
         select_valid <= active_valid;
         if (active_valid) begin
-          select_onehot <= '0;
-          select_onehot[{active_type, active_buffer, active_beat}] <= 1'b1;
           select_type   <= active_type;
           select_buffer <= active_buffer;
           select_final  <= next_final;
@@ -370,6 +424,24 @@ module batch_queue
     end
   end
 
+  // The read ports serve the search while it runs, so the beat select holds
+  // and the dispatched beat is read again after it.
+  always_comb begin
+    select_onehot_next = select_onehot;
+    if (select_advance && active_valid) begin
+      select_onehot_next = '0;
+      select_onehot_next[{active_type, active_buffer, active_beat}] = 1'b1;
+    end
+    if (search_next) begin
+      read_onehot_next = '0;
+      for (int t = 0; t < TYPES; t++) begin
+        read_onehot_next[{TYPE_W'(t), tail[t], search_beat_next}] = 1'b1;
+      end
+    end else begin
+      read_onehot_next = select_onehot_next;
+    end
+  end
+
   // storage, one instance per type
   for (genvar t = 0; t < TYPES; t++) begin : g_type
     batch_type_queue u_queue (
@@ -381,12 +453,8 @@ module batch_queue
       .write_odd         (write_odd[t]),
       .write_odd_index   (write_odd_index[t]),
       .write_odd_handle  (write_odd_handle[t]),
-      .read_select       (select_onehot[t*SELECT_W +: SELECT_W]),
-      .read_handle       (type_read[t]),
-      .search_key        (marker_key),
-      .search_buffer     (tail[t]),
-      .search_fill       (fill[t]),
-      .search_hit        (marker_hit[t])
+      .read_select       (read_onehot[t*SELECT_W +: SELECT_W]),
+      .read_handle       (type_read[t])
     );
   end
 

@@ -1,7 +1,5 @@
 // Ready queue storage of one shader type: two batch buffers in even and odd
-// halves. The search port looks for a {slice, row} among the handles of the
-// filling buffer, both in the entries and in the write ports that will land at
-// the next edge, so it sees exactly the handles taken before this cycle.
+// halves, read one beat of 8 handles at a time
 module batch_type_queue
   import hs_pkg::*;
   import batch_pkg::*;
@@ -19,21 +17,13 @@ module batch_type_queue
 
   // one-hot read select, bit {buffer, beat}
   input  logic [2*BEATS-1:0]              read_select,
-  output logic [DISP_LANES*HANDLE_W-1:0]  read_handle,
-
-  // search of the filling buffer
-  input  logic [SLICE_W+ROW_W-1:0]        search_key,
-  input  logic                            search_buffer,
-  input  logic [COUNT_W-1:0]              search_fill,
-  output logic                            search_hit
+  output logic [DISP_LANES*HANDLE_W-1:0]  read_handle
 );
 
   localparam int ENTRIES = 2 * HALF_ENTRIES;
 
   logic [HANDLE_W-1:0] even_entry [ENTRIES];
   logic [HANDLE_W-1:0] odd_entry  [ENTRIES];
-  logic [ENTRIES-1:0]  even_written;
-  logic [ENTRIES-1:0]  odd_written;
 
   // entries, one gated clock each
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
@@ -69,10 +59,8 @@ module batch_type_queue
       odd_q <= write_odd_handle;
     end
 
-    assign even_entry[i]   = even_q;
-    assign odd_entry[i]    = odd_q;
-    assign even_written[i] = even_enable;
-    assign odd_written[i]  = odd_enable;
+    assign even_entry[i] = even_q;
+    assign odd_entry[i]  = odd_q;
   end
 
   // beat read, lane 2m from the even half and lane 2m+1 from the odd half
@@ -85,35 +73,6 @@ module batch_type_queue
           read_handle[(2*m+1)*HANDLE_W +: HANDLE_W] |= {HANDLE_W{read_select[b*BEATS+k]}} & odd_entry[b*HALF_ENTRIES + k*(DISP_LANES/2) + m];
         end
       end
-    end
-  end
-
-  // search: an entry counts when it lies below the fill and is not being
-  // rewritten at this edge, since the write port already holds its new handle
-  always_comb begin
-    search_hit = 1'b0;
-    for (int k = 0; k < HALF_ENTRIES; k++) begin
-      logic [SLICE_W+ROW_W-1:0] even_ray;
-      logic [SLICE_W+ROW_W-1:0] odd_ray;
-      logic                even_live;
-      logic                odd_live;
-
-      even_ray    = search_buffer ? even_entry[HALF_ENTRIES + k][HANDLE_W-1:SLOT_W] : even_entry[k][HANDLE_W-1:SLOT_W];
-      odd_ray     = search_buffer ? odd_entry[HALF_ENTRIES + k][HANDLE_W-1:SLOT_W] : odd_entry[k][HANDLE_W-1:SLOT_W];
-      even_live   = (COUNT_W'(2 * k) < search_fill) && !(search_buffer ? even_written[HALF_ENTRIES + k] : even_written[k]);
-      odd_live    = (COUNT_W'(2 * k + 1) < search_fill) && !(search_buffer ? odd_written[HALF_ENTRIES + k] : odd_written[k]);
-      if (even_live && even_ray == search_key) begin
-        search_hit = 1'b1;
-      end
-      if (odd_live && odd_ray == search_key) begin
-        search_hit = 1'b1;
-      end
-    end
-    if (write_even && write_even_index[HALF_INDEX_W-1] == search_buffer && write_even_handle[HANDLE_W-1:SLOT_W] == search_key) begin
-      search_hit = 1'b1;
-    end
-    if (write_odd && write_odd_index[HALF_INDEX_W-1] == search_buffer && write_odd_handle[HANDLE_W-1:SLOT_W] == search_key) begin
-      search_hit = 1'b1;
     end
   end
 

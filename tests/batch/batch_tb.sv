@@ -753,6 +753,18 @@ module batch_tb;
     if (batches != 10 || last_batch_lanes[9] != 2) begin
       fail($sformatf("marker behind its handle in the odd half: %0d batches", batches));
     end
+
+    // the ray's only handle in the last beat of a nearly full buffer
+    for (int n = 0; n < 29; n++) begin
+      void'(new_handle(1, 0, 1'b0, 40 + n % 8));
+    end
+    void'(new_handle(1, 0, 1'b0, 60));
+    wait_cycles(60);
+    new_marker(1, 60);
+    wait_cycles(100);
+    if (batches != 11 || last_batch_lanes[10] != 30 || batch_types[10] != 0) begin
+      fail($sformatf("marker for a handle in the last beat: %0d batches", batches));
+    end
   endtask
 
   task automatic test_single_marker_latency();
