@@ -317,18 +317,22 @@ Intake. Each ``ready_`` link has an 8-entry receiving FIFO plus a head
 register, and the slice starts with 8 credits. Each cycle the queue takes up
 to two handles a type and one a slice, with the slice priority rotating. In a
 cycle where any head holds a flush marker, one marker is taken (the first at or
-after the rotating slice) and no handle. A type whose two buffers are both closed takes nothing, and a slice
+after the rotating slice) and no handle, and the queue then takes nothing for
+the four cycles of its search. A type whose two buffers are both closed takes nothing, and a slice
 whose head handle is of that type waits, so only its inserts stop.
 
 Release. A type's filling buffer closes, which releases its batch, when it
 holds 32 handles, when its first handle has waited ``FLUSH_CYCLES`` cycles, or
 when a flush marker names a ray that has a handle in it. The marker's
-{slice, row} is compared in the cycle it is taken with every entry below the
-fill of the eight filling buffers and with the two write-port registers, and
-the result is registered per type. In the next cycle only the buffers where the
-ray was found close, and those types take no handle in that cycle, so exactly
-the handles that came in before the marker are released and the other types
-keep filling. The causes have the same effect and need no priority. Closed
+{slice, row} is registered, and in the four cycles after the marker every
+type's beat read port reads its filling buffer one beat at a time. Each of the
+eight lanes is compared with the key when its position is below the fill, so a
+type has eight comparators. The queue takes nothing and the beat select holds
+during the search, so the fill stays as it was at the marker. In the cycle
+after the last beat only the buffers where the ray was found close, and those
+types take no handle in that cycle. Exactly the handles that came in before the
+marker are released and the other types keep filling. A marker costs five
+cycles of intake and four of dispatch reads. The causes have the same effect and need no priority. Closed
 buffers are served round robin over the types.
 
 Gather and dispatch. A batch is read one beat at a time, beat k holding queue
@@ -398,7 +402,7 @@ slice gave:
      - 1,478 and 1,550
    * - 8
      - 27,471
-     - 1,554 and 1,535
+     - 1,572 and 1,526
 
 Six slots would bring the slice nearest its first estimate of 21,000 cells, but
 the block then misses the sustained rate of 1,500, which is a requirement. We

@@ -43,7 +43,7 @@ SLICES = 4
 # flow/LEVEL/floorplan.py --size SYNTH_STAT prints the derivation.
 SLICE_DIE = (100.656, 159.84)
 SLICE_PITCH = round(SLICE_DIE[0] + SLICE_CHANNEL, 4)
-BATCH_DIE = (round(SLICES * SLICE_PITCH - SLICE_CHANNEL, 4), 56.16)
+BATCH_DIE = (round(SLICES * SLICE_PITCH - SLICE_CHANNEL, 4), 51.84)
 DIE = {"ray_slice": SLICE_DIE, "batch_partition": BATCH_DIE}
 
 # pin pitch along an edge, um (three M5 tracks), and the gap between groups
