@@ -38,3 +38,17 @@ ci-early:
 	signoff run signoff/ray_slice.toml --early $(slice_ci_results)/3_place.odb -j $(CI_CORES) --out $(CI_DIR)/early-ray_slice
 	signoff run signoff/batch_partition.toml --early $(batch_ci_results)/1_2_yosys.v -j $(CI_CORES) --out $(CI_DIR)/early-batch_partition
 	signoff run signoff/hit_scheduler.toml --early $(top_ci_results)/1_2_yosys.v -j $(CI_CORES) --out $(CI_DIR)/early-hit_scheduler
+
+# The project's own floorplan, scan and revision checks, each also seen to
+# fail on a bad input: the placed slice with one scan input cut, and a
+# revision B with a pin out of order and a cell in the strip.
+ci-checks:
+	set -o pipefail; $(OPENROAD_PYTHON) scripts/floorplan_check.py --level ray_slice --stage place \
+		--odb $(slice_ci_results)/3_place.odb | tee $(CI_DIR)/floorplan_check.txt
+	FAULT_IN=$(slice_ci_results)/3_place.odb FAULT_OUT=$(CI_DIR)/scan_fault.odb \
+		openroad -no_init -exit tests/cases/scan_faults.tcl > $(CI_DIR)/scan_fault.log 2>&1
+	if $(OPENROAD_PYTHON) scripts/floorplan_check.py --level ray_slice --stage place \
+		--odb $(CI_DIR)/scan_fault.odb > $(CI_DIR)/floorplan_check_fault.txt 2>&1; then \
+		echo "floorplan_check passed a cut scan chain"; exit 1; \
+	else echo "floorplan_check rejects a cut scan chain: $$(grep -m1 FAIL $(CI_DIR)/floorplan_check_fault.txt)"; fi
+	$(MAKE) --no-print-directory check-top-revisions-cases

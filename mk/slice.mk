@@ -51,7 +51,7 @@ $(addprefix slice-test-,$(SLICE_PENDING)): slice-test-%: $(SLICE_RTL) $(SLICE_TB
 		-Itests/slice -Mdir $(SLICE_BUILD)/p$*/obj -o slice_tb \
 		tests/slice/slice.vlt $(SLICE_BUILD)/p$*/hs_pkg.sv $(SLICE_RTL) tests/slice/slice_tb.sv
 	set -o pipefail; $(SLICE_BUILD)/p$*/obj/slice_tb | tee $(SLICE_BUILD)/p$*/slice_tb.log
-	grep -q '^PASS$$' $(SLICE_BUILD)/p$*/slice_tb.log
+	grep -q '^BENCH PASS$$' $(SLICE_BUILD)/p$*/slice_tb.log
 
 slice-synth: $(SLICE_RTL) tests/slice/slice_synth.tcl
 	mkdir -p $(SLICE_BUILD)/synth

@@ -508,7 +508,7 @@ module slice_tb;
     if (failures != 0) begin
       $fatal(1, "slice tests failed");
     end
-    $display("PASS");
+    $display("BENCH PASS");
     $finish;
   end
 

@@ -1,0 +1,68 @@
+Runs
+====
+
+One line a run that reached a stage worth recording. Slack is at the SS corner
+with 5% derates and the specification's uncertainty, from the flow's own
+timing after the stage named (ideal clocks before the clock tree). Hold before
+hold repair. Overflow and DRC are not reached before routing. Area is the
+standard-cell area placed, macros aside. Each run is rebuilt by the make
+target named, at the commit named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - first synthesis
+     - 613ebb1
+     - every level
+     - synthesis
+     - not timed
+     - 
+     - 
+     - 
+     - 
+     - 3,906 / 8,366 / not separated
+     - r01
+   * - ``place-ray_slice`` (first RTL)
+     - 613ebb1
+     - ``ray_slice``
+     - placement
+     - +114.2
+     - 0
+     - -7.4
+     - not run
+     - not run
+     - 4,580
+     - r02
+   * - ``place-batch_partition`` (first RTL)
+     - 613ebb1
+     - ``batch_partition``
+     - placement
+     - +6.9
+     - 0
+     - -2.2
+     - not run
+     - not run
+     - 10,233
+     - r02
+   * - ``place-ray_slice``
+     - 7fe0cc8
+     - ``ray_slice``
+     - placement
+     - +77.6
+     - 0
+     - -7.5
+     - not run
+     - not run
+     - 5,476
+     - r04
