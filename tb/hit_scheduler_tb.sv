@@ -1665,6 +1665,11 @@ module hit_scheduler_tb;
     tick(600);
     check_live_counter(REG_CAND, "CAND_COUNT after the fabric reset");
 
+    // Back up the batch partition first, so that its intake heads hold
+    // handles when the core reset arrives.
+    disp_mode = 2;
+    tick(400);
+
     // core reset alone, in mid-traffic, then the same rays again
     reset_offer_alloc = 1;
     reset_offer_result = 1;
@@ -1679,6 +1684,7 @@ module hit_scheduler_tb;
         if (!err) fail("write during the core reset answered OKAY");
       end
     join
+    disp_mode = 0;
     ahb_xfer(0, REG_STATUS, '0, data, err, aborted);
     if (!err && data[0]) fail("STATUS shows init done right after the core reset");
     ahb_xfer(0, REG_ID, '0, data, err, aborted);
