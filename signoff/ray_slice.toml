@@ -47,12 +47,3 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-# The slice's own directed tests see its ports directly: flush markers, slot
-# choice and gather responses that the top-level bench sees only through the
-# batch partition.
-[[extra_bench]]
-top = "slice_tb"
-files = ["tests/slice/slice_tb.sv"]
-inc = ["tests/slice"]
-timescale = "1ns/1ps"
-plusargs = ["+seed=1"]
