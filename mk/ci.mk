@@ -29,10 +29,16 @@ ci-synth-batch:
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) \
 		DESIGN_CONFIG=$(CURDIR)/flow/batch_partition/config.mk \
 		WORK_HOME=$(abspath $(CI_DIR))/batch_partition NUM_CORES=2 \
-		DONT_USE_CELLS='$(PARTITION_DONT_USE)' synth
+		DONT_USE_CELLS='$(PARTITION_DONT_USE)' $(abspath $(batch_ci_results))/1_2_yosys.v
 
+# The partitions have no views yet in a fresh clone, so the top's synthesis
+# takes them as black boxes by their RTL ports, which is all that the early
+# constraint checks read.
 ci-synth-top: $(TOP_GENERATED)
-	$(call top_orfs,A,$(CI_DIR)/hit_scheduler) NUM_CORES=2 synth
+	$(call top_orfs,A,$(CI_DIR)/hit_scheduler) NUM_CORES=2 \
+		PARTITION_LEFS= PARTITION_SLOW_LIBS= PARTITION_FAST_LIBS= \
+		SYNTH_BLACKBOXES='fakeregfile_128x64 fakeram_256x64 ray_slice batch_partition' \
+		$(abspath $(top_ci_results))/1_2_yosys.v
 
 ci-early:
 	signoff run signoff/ray_slice.toml --early $(slice_ci_results)/3_place.odb -j $(CI_CORES) --out $(CI_DIR)/early-ray_slice

@@ -7,5 +7,7 @@ include $(dir $(DESIGN_CONFIG))../common/partition.mk
 
 export SDC_FILE = $(PROJECT_ROOT)/constraints/batch_partition_func.sdc
 
-# Wirelength-driven global placement (trial, see the run record)
+# Global placement by wirelength. Timing-driven placement of the same netlist
+# and floorplan spread the links across the partition and left 2,661 nets over
+# slew and 3,216 failing endpoints before repair, against 1,214 and 457.
 export GPL_TIMING_DRIVEN = 0

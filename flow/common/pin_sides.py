@@ -51,7 +51,8 @@ PIN_PITCH = 0.144
 GROUP_GAP = 0.576
 
 # port groups
-TEST = ["rst_n", "scan_en", "scan_in", "scan_out"]
+TEST = ["scan_en", "scan_in", "scan_out"]
+CLOCK_RESET = [["core_clk"], ["rst_n"]]
 SLICE_STATUS = ["status_init_done", "status_cull", "status_error"]
 READY = ["ready_valid", "ready_flush", "ready_row", "ready_slot", "ready_type", "ready_credit"]
 GATHER_REQ = ["gather_req_valid", "gather_req_row", "gather_req_slot", "gather_req_credit"]
@@ -90,24 +91,25 @@ def plans():
     slice_plan = [
         # Candidate distribution and ray allocation lie in the top's north strip.
         ("north", "M5", ("center", slice_middle), [ALLOC, CAND]),
-        # Links to the batch partition face their logic channels, the clock at
-        # the middle. Test, status and hits run in the link channel: west to the
-        # top's scan pins and registers, east to the hit collector.
+        # Links to the batch partition face their logic channels. The clock and
+        # the reset, which reach every register, enter at the middle. Scan,
+        # status and hits run in the link channel: west to the top's scan pins
+        # and registers, east to the hit collector.
         *slice_links,
-        ("south", "M5", ("center", slice_middle), [["core_clk"]]),
+        ("south", "M5", ("center", slice_middle), CLOCK_RESET),
         ("south", "M5", ("end", "west links"), [TEST, SLICE_STATUS]),
         ("south", "M5", ("start", "east links"), [HIT]),
     ]
     batch_plan = [
-        # each slice's links straight under that slice, the clock at the middle
+        # each slice's links straight under that slice, clock and reset at the middle
         *[(edge, layer, (kind, round(at + s * SLICE_PITCH, 4)), groups, s)
           for s in range(SLICES) for edge, layer, (kind, at), groups in
           [("north", layer, anchor, groups) for _, layer, anchor, groups in slice_links]],
-        ("north", "M5", ("center", batch_middle), [["core_clk"]]),
+        ("north", "M5", ("center", batch_middle), CLOCK_RESET),
         # dispatch and results toward the block's south pins
         ("south", "M5", ("center", round(BATCH_DIE[0] * 0.3, 4)), [DISP]),
         ("south", "M5", ("center", round(BATCH_DIE[0] * 0.75, 4)), [RES]),
-        # registers, reset and scan from the top's west column
+        # registers and scan from the top's west column
         ("west", "M4", ("center", round(BATCH_DIE[1] / 2, 4)), [TEST, BATCH_CONFIG]),
     ]
     return {"ray_slice": slice_plan, "batch_partition": batch_plan}

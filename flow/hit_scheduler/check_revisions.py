@@ -3,9 +3,10 @@
 
 Passes when the north, south and west pins of B have exactly A's layer and coordinates, the
 east pins keep A's order, the partitions stand where they stand in A, and nothing of B (pin,
-instance, power or signal wire) reaches into the strip, the east 10% of A's width. In A every
-partition and every north and south pin must already lie west of the strip. Reads the files
-that dump_layout.tcl writes. Exit status 0 on a pass, 1 on a failed rule, 2 on unreadable input.
+instance, power or signal wire) reaches into the strip, the east 10% of A's width. Supply
+pins, which are the grid's straps, count only for the strip. In A every partition and every
+north and south pin must already lie west of the strip. Reads the files that dump_layout.tcl
+writes. Exit status 0 on a pass, 1 on a failed rule, 2 on unreadable input.
 """
 
 import argparse
@@ -40,7 +41,7 @@ class Layout:
                     self.pins[fields[1]].append((fields[2], tuple(map(float, fields[3:7]))))
                 elif kind == "inst" and len(fields) == 8:
                     self.insts[fields[1]] = (fields[2], fields[3], tuple(map(float, fields[4:8])))
-                elif kind in ("swire", "wire") and len(fields) == 7:
+                elif kind in ("swire", "wire", "supply_pin") and len(fields) == 7:
                     self.shapes.append((kind, fields[1], fields[2], tuple(map(float, fields[3:7]))))
                 else:
                     raise ValueError("unknown line")

@@ -60,12 +60,19 @@ export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
 
 # placement
+export PLACE_DENSITY = 0.60
+
 # The routability mode's congestion estimate counts the partitions, which block M2 to M6,
 # as overflowed tiles, and its inflate-and-revert rounds then kept the overflow from
 # converging. Routing is judged at global route instead.
-export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
+
+# setup repair with ideal clocks, after the design repair
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/common/place_repair.tcl
+
+# New buffers join no group, so the hit collector's own join its fence before legalization.
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/fence_hit.tcl
+
 # Repair puts buffers over the partitions, up to 71 um from a legal row (displacement in um).
 export DETAIL_PLACEMENT_ARGS = -max_displacement {110 110}
 

@@ -15,10 +15,12 @@ proc box {shape} {
 
 puts $out "die [box [$block getDieArea]]"
 
+# Supply pins are the grid's straps, anywhere on the die, so they are told apart.
 foreach bterm [$block getBTerms] {
+  set kind [expr {[$bterm getSigType] in {POWER GROUND} ? "supply_pin" : "pin"}]
   foreach pin [$bterm getBPins] {
     foreach shape [$pin getBoxes] {
-      puts $out "pin [$bterm getName] [[$shape getTechLayer] getName] [box $shape]"
+      puts $out "$kind [$bterm getName] [[$shape getTechLayer] getName] [box $shape]"
     }
   }
 }

@@ -34,7 +34,8 @@ class Description:
     south_margin: float = 4.32  # port buffers of disp_ and res_
     west_column: float = 12.96  # ray allocation, AHB-Lite, CDC, reset synchronizers
     north_strip: float = 16.2  # candidate distribution, at least
-    hit_column: float = 17.28  # hit collector, east of slice 3 in both revisions
+    hit_column: float = 30.24  # hit collector, east of slice 3 in both revisions
+    hit_reach: float = 60.0  # the collector's fence ends this far north of the link channel
     strip_fraction: float = 0.10
     aspect: float = 2.0
 
@@ -149,7 +150,8 @@ def build(desc, revision):
         link_channel=Rect(core.x0, batch.y1, core.x1, slice_y),
         north_strip=Rect(core.x0, slices[0].y1, core.x1, core.y1),
         west_column=Rect(core.x0, core.y0, part_x, core.y1),
-        hit_region=Rect(round(batch.x1 + halo_x(desc), 4), core.y0, core.x1, core.y1),
+        hit_region=Rect(round(batch.x1 + halo_x(desc), 4), core.y0, core.x1,
+                    round(slice_y + desc.hit_reach, 4)),
     )
     plan_pins(desc, plan)
     plan_clock(plan)

@@ -28,6 +28,6 @@ place_sram [lindex $distance 3] 91.206 125.010 R0
 place_pin_row north M5 50.328 0.144 0.576 {{alloc_valid alloc_row alloc_max_dist} {cand_valid cand_hit cand_last cand_row cand_dist cand_prim cand_inst cand_type cand_credit}}
 place_pin_row south M5 25.434 0.144 0.576 {{ready_valid ready_flush ready_row ready_slot ready_type ready_credit} {gather_req_valid gather_req_row gather_req_slot gather_req_credit} {result_valid result_row result_slot result_action result_dist result_credit}}
 place_pin_row south M5 75.222 0.144 0.576 {{gather_rsp_valid gather_rsp_culled gather_rsp_dist gather_rsp_prim gather_rsp_inst}}
-place_pin_row south M5 50.328 0.144 0.576 {{core_clk}}
-place_pin_row south M5 12.042 0.144 0.576 {{rst_n scan_en scan_in scan_out} {status_init_done status_cull status_error}}
+place_pin_row south M5 50.328 0.144 0.576 {{core_clk} {rst_n}}
+place_pin_row south M5 12.114 0.144 0.576 {{scan_en scan_in scan_out} {status_init_done status_cull status_error}}
 place_pin_row south M5 93.150 0.144 0.576 {{hit_valid hit_row hit_found hit_terminated hit_dist hit_prim hit_inst hit_credit}}
