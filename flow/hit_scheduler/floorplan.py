@@ -203,9 +203,9 @@ def plan_clock(plan):
                 round((plan.link_channel.y0 + plan.link_channel.y1) / 2, 4)]
     taps = {}
     slice_clock = [center for edge, _, center, groups, *_ in pin_sides.resolve("ray_slice")
-                   if groups == [["core_clk"]]][0]
+                   if ["core_clk"] in groups][0]
     batch_clock = [center for edge, _, center, groups, *_ in pin_sides.resolve("batch_partition")
-                   if groups == [["core_clk"]]][0]
+                   if ["core_clk"] in groups][0]
     for index, rect in enumerate(plan.slices):
         taps[f"u_slice{index}"] = [round(rect.x0 + slice_clock, 4), rect.y0]
     taps["u_batch"] = [round(plan.batch.x0 + batch_clock, 4), plan.batch.y1]
