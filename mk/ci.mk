@@ -1,7 +1,7 @@
 # CI: the checks that run on every landing, in about twenty minutes
 
 CI_DIR   := $(BUILD)/ci
-CI_CORES ?= 4
+CI_CORES ?= 3
 LEVELS   := ray_slice batch_partition hit_scheduler
 
 slice_ci_results := $(CI_DIR)/ray_slice/results/asap7/ray_slice/base
@@ -13,7 +13,7 @@ top_ci_results   := $(CI_DIR)/hit_scheduler/results/asap7/hit_scheduler/base
 # Function checks and the layout-side work run side by side; the early
 # constraint checks need the placed slice and the synthesized netlists.
 test:
-	$(MAKE) --no-print-directory -j 3 ci-function ci-layout refcheck
+	$(MAKE) --no-print-directory -j 8 ci-function ci-layout refcheck
 	$(MAKE) --no-print-directory ci-early ci-checks
 	@echo "CI: every check passed"
 
