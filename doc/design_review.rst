@@ -27,7 +27,7 @@ First review
      - serious
      - Outline sized from the partitions at their utilizations, with the east
        strip of revision B kept free of them.
-     - Floorplan check script; placed top of revision A and B (runs/)
+     - Floorplan generator and check; revision check on its cases (the placed B is not yet compared)
    * - 2
      - The batch partition came out near 30,000 cells against 19,000.
      - serious
@@ -81,13 +81,13 @@ First review
      - Registers in the core domain behind a held handshake; ERROR while the
        core is in reset; no request after a fabric reset until the acknowledge
        is low.
-     - Run ``resets``; sign-off crossings check
+     - Run ``resets``; the sign-off crossings check needs the routed netlist and has not run
    * - 10
      - Ray records were never cleared after reset.
      - serious
      - Each slice sweeps its 128 rows after a core reset; ``cand_ready`` and
        ``alloc_ready`` stay low until then.
-     - Run ``resets`` (reopen after reset); four-state simulation
+     - Run ``resets`` (reopen after reset); the slice's four-state check (``make slice-test``); no top-level four-state run yet
    * - 11
      - A terminate culled held slots that nothing then freed.
      - serious
@@ -121,7 +121,7 @@ First review
      - Registered partition scan ports and one chain per partition.
      - minor
      - Scan ports unregistered, chains sized per partition (at most 500 flops).
-     - Scan shift simulation; floorplan and scan check
+     - Floorplan and scan check (chain lengths, ends); no scan shift simulation yet
    * - 17
      - Opens and ends with two candidates a ray exceeded one update a cycle.
      - minor
@@ -132,7 +132,7 @@ First review
      - minor
      - The batch partition spans the slice row; east-west buses use the north
        strip and the channel.
-     - Global route of the top (first full pass)
+     - Not run yet (global route of the top)
    * - 19
      - The third follower on one ray read on the write's edge.
      - minor
@@ -200,5 +200,15 @@ Second reading
        batches.
      - serious
      - A flush marker is sent once per blocked ray, behind its handles, only if
-       some are not yet gathered, and releases only what was queued before it.
-     - Run ``workload`` (lanes per batch)
+       some are not yet gathered, and releases only the partial batches that
+       hold that ray's handles, with what was queued before it.
+     - Runs ``workload`` and ``single_type`` (lanes per batch), ``slots``
+       (flush per row and per side-buffer entry)
+   * - 28
+     - With a terminate, results that arrive after its slot retires are lost,
+       so equal distances, or a terminate reporting a distance beyond a later
+       slot's candidate distance, give outcomes that depend on result order.
+     - minor
+     - None. This is what a terminate means. The interface lists both cases,
+       and the bench's model judges each hit from the order seen at the ports.
+     - Run ``directed`` (model-derived cases); listed as a known weakness

@@ -24,6 +24,8 @@ lefdef.cell_outline_layer = "OUTLINE (0/0)"
 options.lefdef_config = lefdef
 
 view = pya.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
 view.load_layout(def_file, options, True)
 view.max_hier()
 
@@ -35,10 +37,12 @@ while not layer.at_end():
     outline = node.source_layer == 0 and node.source_datatype == 0
     node.visible = outline or name.startswith("M1")
     if outline:
-        node.dither_pattern = 1
-        node.frame_color = 0x808080
+        node.dither_pattern = 0
+        node.fill_color = 0xd0d0d0
+        node.frame_color = 0x404040
     layer.next()
 view.zoom_box(view.active_cellview().cell.bbox().to_dtype(view.active_cellview().layout().dbu))
-height = int(width * view.box().height() / max(view.box().width(), 1))
+box = view.active_cellview().cell.dbbox()
+height = int(width * box.height() / max(box.width(), 1))
 view.save_image(png, width, max(height, 100))
 print(f"layout_picture: wrote {png}")
