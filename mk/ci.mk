@@ -13,6 +13,7 @@ top_ci_results   := $(CI_DIR)/hit_scheduler/results/asap7/hit_scheduler/base
 # Function checks and the layout-side work run side by side; the early
 # constraint checks need the placed slice and the synthesized netlists.
 test:
+	$(MAKE) --no-print-directory bench-build
 	$(MAKE) --no-print-directory -j 8 ci-function ci-layout refcheck
 	$(MAKE) --no-print-directory ci-early ci-checks
 	@echo "CI: every check passed"
@@ -26,7 +27,7 @@ ci-layout:
 	$(MAKE) --no-print-directory -j 3 ci-place-slice ci-synth-batch ci-synth-top
 
 ci-synth-batch:
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	$(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 		DESIGN_CONFIG=$(CURDIR)/flow/batch_partition/config.mk \
 		WORK_HOME=$(abspath $(CI_DIR))/batch_partition NUM_CORES=2 \
 		DONT_USE_CELLS='$(PARTITION_DONT_USE)' $(abspath $(batch_ci_results))/1_2_yosys.v

@@ -55,7 +55,7 @@ floorplan-batch_partition: flow/batch_partition/floorplan.tcl
 # routability-driven modes, setup repair and the metric reports, which judge
 # quality, not legality.
 CI_EXTRA_SDC ?=
-ci_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ci_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/ray_slice/config.mk \
 	WORK_HOME=$(abspath $(BUILD))/ci/ray_slice \
 	NUM_CORES=$(PARTITION_CORES) \
@@ -65,6 +65,8 @@ ci_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: ci-place-slice
 ci-place-slice: flow/ray_slice/floorplan.tcl
+	$(ci_orfs) synth
+	$(ci_orfs) floorplan
 	$(ci_orfs) place
 	$(ci_orfs) run RUN_SCRIPT=$(CURDIR)/flow/common/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks \
 		CI_DATABASE=3_place.odb \

@@ -14,7 +14,7 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 TOP_VIEW_ARGS = $(if $(SLICE_VIEWS),SLICE_VIEWS=$(abspath $(SLICE_VIEWS))) \
 	$(if $(BATCH_VIEWS),BATCH_VIEWS=$(abspath $(BATCH_VIEWS)))
 
-top_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+top_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW_DIR)/revision_$(1).mk \
 	WORK_HOME=$(abspath $(2)) \
 	NUM_CORES=$(TOP_CORES) \
