@@ -66,3 +66,25 @@ target named, at the commit named.
      - not run
      - 5,476
      - r04
+   * - ``place-batch_partition``
+     - dd3a34d
+     - ``batch_partition``
+     - placement repair, stopped
+     - -165.0
+     - -1,829.6
+     - not read
+     - not run
+     - not run
+     - not read
+     - r04
+   * - ``place-top-A`` (stand-in partition views)
+     - 01138f3
+     - ``hit_scheduler``
+     - detailed placement
+     - +60.1
+     - 0
+     - not read
+     - not run
+     - not run
+     - not read
+     - r05
