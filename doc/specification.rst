@@ -435,3 +435,60 @@ points, which the RTL follows:
   interface. Culling relies on it, and the block does not check it.
 * A candidate at exactly the maximum distance is dispatched but can never
   commit.
+
+Partition budgets
+-----------------
+
+A path between two levels runs from a flop, across at most one channel of
+12 um, into a flop after little logic. Each partition therefore keeps 576 ps
+of the 1,176 ps period on its own side of every port and leaves 600 ps to the
+other side and the channel: input and output delays of 600 ps in ``func``,
+and 4.0 ns of the 10 ns in ``shift``, counted from the mean clock arrival at
+the partition's registers. A port is driven by a BUFx2 cell and loaded with
+4 fF, as at the top. The two 576 ps shares add to 1,152 ps, which leaves 24 ps
+for the channel wire and the difference in clock arrival between the two
+partitions. A 12 um wire on M5 or M6 takes a few picoseconds in this kit, and
+the skew target of 100 ps across the hierarchy does not fit that margin, so
+the top's clock trunk must keep the partitions' clock pins within about 20 ps
+of each other. This is checked on flat timing once the trees are built.
+
+Outline
+-------
+
+The outline comes from the partitions' outlines at their utilizations
+(``flow/hit_scheduler/floorplan.py`` and the shared pin-side table). Across,
+from west to east, revision B holds the core margin, the west column (ray
+allocation, registers, AHB-Lite front end, reset synchronizers), the slice row
+as wide as the batch partition, and the hit collector's column. Revision A adds
+the east strip of 10% of its width. The height is half the width of revision A.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision A (um)
+     - Revision B (um)
+   * - Die
+     - 522.720 x 261.360
+     - 470.448 x 261.360
+   * - East strip
+     - x from 470.448
+     - given up
+   * - Slice (each of four)
+     - 100.656 x 159.840
+     - the same
+   * - Batch partition
+     - 422.064 x 51.840
+     - the same
+   * - Channel between slices
+     - 6.48
+     - the same
+   * - Channel between the slice row and the batch partition
+     - 10.8
+     - the same
+   * - North strip (candidate distribution)
+     - 32.4
+     - the same
+
+North, south and west pins have the same coordinates in both revisions, and
+east pins keep their order. The partitions sit at the same places in both.
