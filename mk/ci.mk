@@ -11,12 +11,15 @@ top_ci_results   := $(CI_DIR)/hit_scheduler/results/asap7/hit_scheduler/base
 .PHONY: test ci-function ci-layout ci-early ci-checks $(LEVELS:%=ci-function-%) ci-synth-batch ci-synth-top
 
 # Function checks and the layout-side work run side by side; the early
-# constraint checks need the placed slice and the synthesized netlists.
+# constraint checks need the placed slice and the synthesized netlists. The
+# eleven steps are the three function runs, the three layout steps, the model
+# checks, the three early runs and the project's own checks; make stops at the
+# first that fails, so the closing count is printed only when all passed.
 test:
 	$(MAKE) --no-print-directory bench-build
 	$(MAKE) --no-print-directory -j 8 ci-function ci-layout refcheck
 	$(MAKE) --no-print-directory ci-early ci-checks
-	@echo "CI: every check passed"
+	@echo "ci: 11 passed, 0 failed"
 
 ci-function: $(LEVELS:%=ci-function-%)
 
