@@ -44,7 +44,7 @@ response buffers add about 9,000 flops. The planned sizes in the specification
 are taken from these counts. The locked planned sizes (42,000, 38,000 and
 24,000 cells) allow 1.5 times that in the synthesized netlist.
 
-Later RTL changes for the rate (record r03) raised the counts to 35,034 cells
+Later RTL changes for the rate (run record: Sustained rate) raised the counts to 35,034 cells
 for the slice and 63,803 for the batch partition (58,415 without buffers and
 tie cells), which is above the 57,000 that the batch partition's bound allows.
 That is listed in signoff/pending.

@@ -66,6 +66,6 @@ Cost and what is open
 
 The search of the eight filling buffers costs about 9,800 cells in the batch
 partition and the deeper candidate queue about 3,200 a slice. The batch
-partition then exceeds its cell bound (record r01). The single-type run gives
+partition then exceeds its cell bound (run record: First synthesis of every level). The single-type run gives
 1,687, and every bench run passes. Traffic with many long rays still releases
 partial batches of about 17 lanes.

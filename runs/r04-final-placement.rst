@@ -1,7 +1,7 @@
 Placement of the rate-carrying RTL
 ==================================
 
-After the changes for the sustained rate (record r03) both partitions grew and
+After the changes for the sustained rate (run record: Sustained rate) both partitions grew and
 were placed again from new outlines (``make place-ray_slice`` and
 ``make place-batch_partition``, outlines from ``floorplan.py --size`` on the
 new synthesis).
@@ -46,14 +46,49 @@ runs from one slice's intake head to another's:
    -1314.9  11  u_intake  u_intake  u_intake.head_valid[0] -> u_intake.g_slice[1].head[12]/D
 
 The intake now takes one flush marker a cycle, the first at or after a
-rotating slice, and no handle in that cycle. That is a priority chain over the
-four slices' heads, and those heads stand under their own slices, across the
-422 um width of the partition. The first RTL took every marker at once and
-placed with +6.9 ps. The fix we would make next is to register the choice: a
-small marker queue inside the partition takes every marker head at once, as
-before, and the search then serves one marker at a time, so no intake head
-waits on another slice's head in the same cycle. This was not done in this
-run, and the batch partition misses the trial target of -59 ps.
+rotating slice, and no handle in that cycle, which is a priority chain over the
+four slices' heads standing under their own slices across the 422 um width.
+
+A second placement of the same RTL with repair run to its end (wirelength-driven
+global placement, as the partition's configuration sets with its reason) ended
+at -209.9 ps, TNS -17.5 ns, with these path classes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Worst path
+     - Cells
+     - Slack (ps)
+   * - Reset
+     - ``rst_n`` to ``u_queue.beat_lane_valid[0]``
+     - 12
+     - -209.9
+   * - Output link
+     - ``u_gather.gather_req_row[29]`` to its port
+     - 5
+     - -110.9
+   * - Input link
+     - ``ready_row[11]`` to ``u_intake.g_slice[1].head[7]``
+     - 
+     - -68.1
+   * - Intake
+     - ``u_intake.head_valid[0]`` to ``u_intake.g_slice[0].head[10]``
+     - 
+     - -26.3
+
+The reset reaches about 6,000 synchronous-reset flops across the whole
+partition in one cycle with the same 600 ps outside budget as data. The
+changes we would make next, in order: a local reset pipeline inside the batch
+partition (registered copies per unit), dedicated output flops for the link
+ports whose flop also feeds internal logic, and a marker queue in the intake
+that takes every marker at once and searches one at a time. None was made in
+this run, and the batch partition misses the trial target of -59 ps. The first
+RTL had placed with +6.9 ps on the same kind of floorplan, so placement
+variation in this thin shape is also large.
+
+A third placement of the same RTL with the slice placed again at the same time
+gave +100.2 ps for the slice.
 
 .. list-table::
    :header-rows: 1
@@ -68,5 +103,5 @@ run, and the batch partition misses the trial target of -59 ps.
      - -59
    * - ``batch_partition``
      - 55,758
-     - -165 after repair, stopped
+     - -165 after repair (stopped); -209.9 with repair run to its end
      - -59

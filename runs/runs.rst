@@ -32,7 +32,7 @@ target named, at the commit named.
      - 
      - 
      - 3,906 / 8,366 / not separated
-     - r01
+     - First synthesis of every level
    * - ``place-ray_slice`` (first RTL)
      - 613ebb1
      - ``ray_slice``
@@ -43,7 +43,7 @@ target named, at the commit named.
      - not run
      - not run
      - 4,580
-     - r02
+     - First placement of the partitions
    * - ``place-batch_partition`` (first RTL)
      - 613ebb1
      - ``batch_partition``
@@ -54,7 +54,7 @@ target named, at the commit named.
      - not run
      - not run
      - 10,233
-     - r02
+     - First placement of the partitions
    * - ``place-ray_slice``
      - 7fe0cc8
      - ``ray_slice``
@@ -65,18 +65,18 @@ target named, at the commit named.
      - not run
      - not run
      - 5,476
-     - r04
+     - Placement of the rate-carrying RTL
    * - ``place-batch_partition``
      - dd3a34d
      - ``batch_partition``
-     - placement repair, stopped
-     - -165.0
-     - -1,829.6
+     - placement
+     - -209.9
+     - -17,500
      - not read
      - not run
      - not run
      - not read
-     - r04
+     - Placement of the rate-carrying RTL
    * - ``place-top-A`` (stand-in partition views)
      - 01138f3
      - ``hit_scheduler``
@@ -87,4 +87,4 @@ target named, at the commit named.
      - not run
      - not run
      - not read
-     - r05
+     - Placement of the top, revision A

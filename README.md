@@ -25,16 +25,16 @@ mutant bar is met at the batch partition only.
 
 ## Targets and measured results
 
-Figures are from the runs named (records in `runs/`). A placement figure is
+Figures are from the runs named (records in `runs/`, by title). A placement figure is
 from the flow's own timing with ideal clocks and estimated wires, so it is an
 estimate of the routed result, and it rests on the typical-only SRAM views.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, 1.176 ns, 5% OCV, 35 ps uncertainty | no worse than -59 ps at placement (trial), 0 at sign-off | `ray_slice` +77.6 ps; `batch_partition` +6.9 ps on the first RTL, not met on the present RTL (see below); top A +60.1 ps with stand-in partition views | `place-ray_slice` at 7fe0cc8, r02, r04 |
-| Sustained rate | at least 1,500 candidates per 1,000 cycles | 1,572 (seed 1), 1,526 (seed 11) | bench `workload` at dd3a34d, r03 |
+| Setup at SS, 1.176 ns, 5% OCV, 35 ps uncertainty | no worse than -59 ps at placement (trial), 0 at sign-off | `ray_slice` +77.6 ps; `batch_partition` +6.9 ps on the first RTL, -209.9 ps on the present RTL (see below); top A +60.1 ps with stand-in partition views | `place-ray_slice` at 7fe0cc8; run records: First placement of the partitions, Placement of the rate-carrying RTL |
+| Sustained rate | at least 1,500 candidates per 1,000 cycles | 1,572 (seed 1), 1,526 (seed 11) | bench `workload` at dd3a34d; run record: Sustained rate |
 | Result to committed distance | at most 10 cycles | 7 cycles by design, culling seen 1 cycle after the result at the ports | bench `latency`; specification |
-| Cells (planned 42,000, 38,000, 24,000; 1.5 times allowed) | 63,000, 57,000, 36,000 | 35,034 a slice; 55,758 (51,240 without buffers) batch; 14,087 top | flow synthesis, r01 |
+| Cells (planned 42,000, 38,000, 24,000; 1.5 times allowed) | 63,000, 57,000, 36,000 | 35,034 a slice; 55,758 (51,240 without buffers) batch; 14,087 top | flow synthesis; run record: First synthesis of every level |
 | SLVT share | at most 32% of cells | 5.6% in the placed slice | `place-ray_slice` |
 | Utilization | slice 54%, batch 52% | slice 50.9% placed (53.5% planned); batch 50.9% planned | floorplan check |
 | Outline | 2:1; B narrowed by 10% from the east | A 522.720 x 261.360 um, B 470.448 x 261.360 um | `flow/hit_scheduler/floorplan.py` |
@@ -46,11 +46,12 @@ estimate of the routed result, and it rests on the typical-only SRAM views.
 | Revision B pins and strip | no differences, nothing in the strip | checked on small cases only | `make check-top-revisions-cases` |
 
 The batch partition's present RTL (with the targeted flush that brought the
-rate to the goal) misses timing at placement by about 165 ps after repair. The
-intake now takes one flush marker a cycle over all four slices, which puts a
-priority chain across the 422 um wide partition into the intake heads. The
-first RTL, which took every marker at once, placed with +6.9 ps. Registering
-the marker choice is the next change.
+rate to the goal) misses timing at placement by 210 ps. The worst paths are
+its synchronous reset, which reaches about 6,000 flops across the 422 um wide
+partition in one cycle, the link outputs whose flops also feed internal logic,
+and the new one-marker-a-cycle intake. The first RTL placed with +6.9 ps. A
+local reset pipeline, dedicated output flops and a marker queue are the next
+changes (run record: Placement of the rate-carrying RTL).
 
 ## Using it
 
