@@ -22,7 +22,6 @@ top_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	$(TOP_VIEW_ARGS)
 
 top_results = $(BUILD)/hit_scheduler_$(1)/results/asap7/hit_scheduler/base
-top_netlist = $(abspath $(TOP_SYNTH))/results/asap7/hit_scheduler/base/1_2_yosys.v
 
 TOP_GENERATED := $(foreach revision,$(TOP_REVISIONS),$(addprefix $(TOP_FLOW_DIR)/generated/$(revision)/,\
 	floorplan.mk partitions.tcl pins.tcl pdn.tcl power_sources.toml outline.json))
@@ -34,21 +33,34 @@ TOP_CASES := tests/cases/top_revisions
 
 # Both revisions come from one description; the generated Tcl is committed.
 floorplan-top-tcl: $(TOP_GENERATED)
-$(TOP_GENERATED) &: $(TOP_FLOW_DIR)/floorplan.py
+$(TOP_GENERATED) &: $(TOP_FLOW_DIR)/floorplan.py flow/common/pin_sides.py rtl/hs_pkg.sv \
+		rtl/ray_slice.sv rtl/batch_partition.sv
 	python3 $(TOP_FLOW_DIR)/floorplan.py --print
 
 # One synthesis serves both revisions, which share the frozen RTL.
-synth-top: $(TOP_GENERATED)
+TOP_SYNTH_ODB := $(TOP_SYNTH)/results/asap7/hit_scheduler/base/1_synth.odb
+synth-top: $(TOP_SYNTH_ODB)
+$(TOP_SYNTH_ODB): $(wildcard rtl/*.sv rtl/macros/*.sv) constraints/hit_scheduler_func.sdc \
+		$(TOP_FLOW_DIR)/config.mk $(TOP_GENERATED)
 	$(call top_orfs,A,$(TOP_SYNTH)) synth
 
-$(addprefix floorplan-top-,$(TOP_REVISIONS)): floorplan-top-%: synth-top
-	$(call top_orfs,$*,$(BUILD)/hit_scheduler_$*) SYNTH_NETLIST_FILES=$(top_netlist) floorplan
+# Each revision starts from a copy of the synthesized database. ORFS's do- targets run a
+# stage without its own dependency checks, which would otherwise redo synthesis in every
+# revision's folder.
+$(BUILD)/hit_scheduler_%/results/asap7/hit_scheduler/base/2_floorplan.odb: $(TOP_SYNTH_ODB) $(TOP_GENERATED)
+	mkdir -p $(@D)
+	cp $(TOP_SYNTH_ODB) $(TOP_SYNTH_ODB:.odb=.sdc) $(@D)/
+	$(call top_orfs,$*,$(BUILD)/hit_scheduler_$*) do-floorplan
 
-$(addprefix place-top-,$(TOP_REVISIONS)): place-top-%: floorplan-top-%
-	$(call top_orfs,$*,$(BUILD)/hit_scheduler_$*) SYNTH_NETLIST_FILES=$(top_netlist) place
-	DB=$(call top_results,$*)/3_place.odb OUT=$(call top_results,$*)/3_place.layout \
+$(BUILD)/hit_scheduler_%/results/asap7/hit_scheduler/base/3_place.odb: \
+		$(BUILD)/hit_scheduler_%/results/asap7/hit_scheduler/base/2_floorplan.odb
+	$(call top_orfs,$*,$(BUILD)/hit_scheduler_$*) do-place
+	DB=$@ OUT=$(@D)/3_place.layout \
 		openroad -no_init -threads $(TOP_CORES) -exit $(TOP_FLOW_DIR)/dump_layout.tcl \
 		> $(BUILD)/hit_scheduler_$*/dump_layout.log
+
+$(addprefix floorplan-top-,$(TOP_REVISIONS)): floorplan-top-%: $(BUILD)/hit_scheduler_%/results/asap7/hit_scheduler/base/2_floorplan.odb
+$(addprefix place-top-,$(TOP_REVISIONS)): place-top-%: $(BUILD)/hit_scheduler_%/results/asap7/hit_scheduler/base/3_place.odb
 
 # North, south and west pins of A and B agree, east pins keep their order, and nothing of B
 # lies in the strip. The cases are a small pair that must pass and a B that must fail, with

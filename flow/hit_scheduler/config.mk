@@ -67,10 +67,9 @@ export PLACE_DENSITY = 0.60
 # converging. Routing is judged at global route instead.
 export GPL_ROUTABILITY_DRIVEN = 0
 
-# setup repair with ideal clocks, after the design repair
-export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/common/place_repair.tcl
-
-# New buffers join no group, so the hit collector's own join its fence before legalization.
+# Setup repair with ideal clocks after the design repair, on a legal placement. New buffers
+# join no group, so the hit collector's own join its fence before each legalization.
+export POST_RESIZE_TCL = $(TOP_FLOW)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/fence_hit.tcl
 
 # Repair puts buffers over the partitions, up to 71 um from a legal row (displacement in um).
