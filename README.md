@@ -66,6 +66,9 @@ changes (run record: Placement of the rate-carrying RTL).
 | `make abstract-ray_slice`, `make abstract-batch_partition` | A partition's LEF and Liberty views from its placement |
 | `make place-top-A`, `make place-top-B` | The top of revision A or B through placement |
 
+`make test` took 25 minutes on a fresh clone with an empty `build/` (15 cores,
+shared with other runs); the top level's mutant run is the longest part.
+
 `build/` is where every run writes. It may be a link to a cache folder; a fresh
 clone starts with it empty.
 
