@@ -14,8 +14,8 @@ as four hardened `ray_slice` partitions, one `batch_partition` and the top
 The picture is revision A after placement (first metal and partition outlines;
 the four slices in a row above the batch partition, the top's own rows around
 them), drawn by `scripts/layout_picture.py`. That run placed the top against
-stand-in partition views of the sizes then planned, before the partitions grew
-to their present outlines.
+stand-in partition views that have the partitions' outlines and ports but not
+their timing, so its slack figure is an estimate.
 
 **Status: not signed off.** Every level is synthesized and placed. No level
 has a clock tree, routing or GDS yet, so the full `signoff` run cannot pass,
