@@ -23,3 +23,15 @@ than by a period. Revision B was still placing when this was recorded, so the
 comparison of the two revisions' pins has run on its small test cases only.
 The top has not been placed against the partitions' real views, whose outlines
 are now final (slice 100.656 x 159.840 um, batch partition 422.064 x 51.840 um).
+
+Final runs of both revisions
+----------------------------
+
+Later runs of the same flow, with setup repair on a legalized placement and the
+hit collector's buffers fenced, placed both revisions against the same
+stand-in views: revision A at +27.3 ps and revision B at +24.3 ps, TNS 0. The
+worst paths are the hit collector's arbitration into its edge queue (A) and the
+edge queue's read mux into ``hit_inst`` (B). ``make check-top-revisions`` on
+the two placed databases compared 362 north, 1,096 south and 372 west pins
+with no difference and 89 east pins in order, and found nothing of B in the
+strip.

@@ -88,3 +88,14 @@ target named, at the commit named.
      - not run
      - not read
      - Placement of the top, revision A
+   * - ``place-top-A``, ``place-top-B`` (stand-in partition views)
+     - dc448e7
+     - ``hit_scheduler``
+     - detailed placement
+     - +27.3 (A), +24.3 (B)
+     - 0
+     - not read
+     - not run
+     - not run
+     - not read
+     - Placement of the top, revision A

@@ -31,7 +31,7 @@ estimate of the routed result, and it rests on the typical-only SRAM views.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, 1.176 ns, 5% OCV, 35 ps uncertainty | no worse than -59 ps at placement (trial), 0 at sign-off | `ray_slice` +77.6 ps; `batch_partition` +6.9 ps on the first RTL, -209.9 ps on the present RTL (see below); top A +60.1 ps with stand-in partition views | `place-ray_slice` at 7fe0cc8; run records: First placement of the partitions, Placement of the rate-carrying RTL |
+| Setup at SS, 1.176 ns, 5% OCV, 35 ps uncertainty | no worse than -59 ps at placement (trial), 0 at sign-off | `ray_slice` +77.6 ps; `batch_partition` +6.9 ps on the first RTL, -209.9 ps on the present RTL (see below); top +27.3 ps (A) and +24.3 ps (B) with stand-in partition views | `place-ray_slice` at 7fe0cc8; run records: First placement of the partitions, Placement of the rate-carrying RTL |
 | Sustained rate | at least 1,500 candidates per 1,000 cycles | 1,572 (seed 1), 1,526 (seed 11) | bench `workload` at dd3a34d; run record: Sustained rate |
 | Result to committed distance | at most 10 cycles | 7 cycles by design, culling seen 1 cycle after the result at the ports | bench `latency`; specification |
 | Cells (planned 42,000, 38,000, 24,000; 1.5 times allowed) | 63,000, 57,000, 36,000 | 35,034 a slice; 55,758 (51,240 without buffers) batch; 14,087 top | flow synthesis; run record: First synthesis of every level |
@@ -43,7 +43,7 @@ estimate of the routed result, and it rests on the typical-only SRAM views.
 | Coverage | 90% of lines and branches | passes at the top | `signoff run --only coverage` at 80fd0c5 |
 | Insertion delay, skew | 595 ps, 100 ps | not measured (no clock tree yet) | |
 | Static IR drop | 2% top, 1% partitions | not measured (no routed grid yet) | |
-| Revision B pins and strip | no differences, nothing in the strip | checked on small cases only | `make check-top-revisions-cases` |
+| Revision B pins and strip | no differences, nothing in the strip | no differences on 362 north, 1,096 south and 372 west pins, 89 east pins in order, nothing in the strip | `make check-top-revisions` on the placed A and B (stand-in partition views) |
 
 The batch partition's present RTL (with the targeted flush that brought the
 rate to the goal) misses timing at placement by 210 ps. The worst paths are
