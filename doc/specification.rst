@@ -68,7 +68,17 @@ them), and the reset synchronizers.
 
 Each reset input goes through a two-stage synchronizer in its own domain and
 then a pipelined synchronous reset tree. The partitions get a registered
-``rst_n``. Every flop has a synchronous reset or none. The core reset is also
+``rst_n``. Every flop has a synchronous reset or none.
+
+The batch partition registers ``rst_n`` once more at its edge and again in
+each unit (intake, queue, gather sequencer, each slice's response buffer,
+dispatch, result router), so that no reset net reaches more than a few hundred
+flops in one cycle. Its logic therefore enters and leaves reset two cycles
+after its ``rst_n``. ``disp_valid`` and ``res_ready`` take their reset from the
+edge register and are low from the second edge that samples ``rst_n`` low;
+every other output of the partition is quiet from the third. The slices send
+nothing on ``ready_`` while they sweep, and ``res_ready`` rises only after
+``cfg_run``, so no transfer meets the partition's logic in reset. The core reset is also
 synchronized into the fabric domain, where it makes the front end answer
 ERROR.
 
@@ -313,26 +323,34 @@ its own clock gate in place of a hold mux. A beat reads lane 2m from the even
 half and lane 2m+1 from the odd half, with a one-hot select registered a cycle
 ahead.
 
-Intake. Each ``ready_`` link has an 8-entry receiving FIFO plus a head
-register, and the slice starts with 8 credits. Each cycle the queue takes up
-to two handles a type and one a slice, with the slice priority rotating. In a
-cycle where any head holds a flush marker, one marker is taken (the first at or
-after the rotating slice) and no handle, and the queue then takes nothing for
-the four cycles of its search. A type whose two buffers are both closed takes nothing, and a slice
-whose head handle is of that type waits, so only its inserts stop.
+Intake. Each ``ready_`` link goes straight into an input register, then a
+7-entry receiving FIFO and a head register. The slice starts with 8 credits,
+which cover the FIFO and the head, because the input register always empties
+into one of them. Each slice also has one marker register. A flush marker moves
+into it from the head as soon as it is empty, or straight from the input
+register when the FIFO and the head are empty, and returns its credit then.
+Each cycle the queue takes up to two handles a type and one a slice, with the
+slice priority rotating. A slice whose marker register is full keeps its
+handles back until that marker's search starts, so a marker never waits on
+another slice's heads. A type whose two buffers are both closed takes nothing,
+and a slice whose head handle is of that type waits, so only its inserts stop.
 
 Release. A type's filling buffer closes, which releases its batch, when it
 holds 32 handles, when its first handle has waited ``FLUSH_CYCLES`` cycles, or
-when a flush marker names a ray that has a handle in it. The marker's
-{slice, row} is registered, and in the four cycles after the marker every
-type's beat read port reads its filling buffer one beat at a time. Each of the
-eight lanes is compared with the key when its position is below the fill, so a
-type has eight comparators. The queue takes nothing and the beat select holds
-during the search, so the fill stays as it was at the marker. In the cycle
-after the last beat only the buffers where the ray was found close, and those
-types take no handle in that cycle. Exactly the handles that came in before the
-marker are released and the other types keep filling. A marker costs five
-cycles of intake and four of dispatch reads. The causes have the same effect and need no priority. Closed
+when a flush marker names a ray that has a handle in it. Markers are searched
+one at a time. When no search runs, the queue starts one for the first waiting
+marker at or after the rotating slice, reading the marker registers only. The
+marker's {slice, row} is registered, and in the four cycles after the start
+every type's beat read port reads its filling buffer one beat at a time. Each
+of the eight lanes is compared with the key when its position is below the fill
+that the buffer had before the start, so a type has eight comparators. The
+queue takes no handle and the beat select holds during those four cycles. In
+the cycle after the last beat only the buffers where the ray was found close,
+and those types take no handle in that cycle. Every handle of the ray is found,
+because all of them came ahead of the marker on its own link, and released
+batches hold only handles queued before the search started. A marker costs
+four cycles of intake and four of dispatch reads, and while it waits it holds
+back only its own slice. The causes have the same effect and need no priority. Closed
 buffers are served round robin over the types.
 
 Gather and dispatch. A batch is read one beat at a time, beat k holding queue
@@ -348,7 +366,7 @@ all culled sends no beat and is not counted. At most four beats are taken on
 ``disp_`` between a lane's gather request and its own dispatch.
 
 Results. ``res_ready`` comes from a flop and is high only when ``cfg_run`` was
-high in the previous cycle and the 4-row receiving FIFO has room. Each lane
+high two cycles before and the 4-row receiving FIFO has room. Each lane
 goes to slice ``ray_id[1:0]``, up to two a cycle a slice under its 8 result
 credits, with drops and results taking turns.
 
@@ -363,10 +381,14 @@ Latencies and rates (directed partition tests with a stand-in slice):
      - Cycle t+2
    * - ``gather_rsp_`` to ``disp_valid`` (final beat, port idle)
      - 4 cycles
+   * - A lone handle and its marker, ``ready_`` to ``disp_valid``
+     - 19 cycles (13 to ``gather_req_``)
+   * - Flush time 1, ``ready_`` to ``disp_valid``
+     - 15 cycles
    * - Sustained, 1.52 handles offered a cycle over 8 types
-     - 1.51 handles a cycle, a batch every 21 cycles
+     - 1.50 handles a cycle, a batch every 21 cycles
    * - One shader type only
-     - 1.54 handles a cycle
+     - 1.52 handles a cycle
 
 Result-to-commit latency
 ------------------------
@@ -451,6 +473,14 @@ partitions. A 12 um wire on M5 or M6 takes a few picoseconds in this kit, and
 the skew target of 100 ps across the hierarchy does not fit that margin, so
 the top's clock trunk must keep the partitions' clock pins within about 20 ps
 of each other. This is checked on flat timing once the trees are built.
+
+Three inputs of the batch partition keep logic ahead of their first flop:
+``disp_ready``, which pops the dispatch edge FIFO in the same cycle,
+``res_*``, which drives the row write enable and the per-slice lane masks, and
+``gather_rsp_*``, which drives the bank select and write enables. Input
+registers for the last two would take 376 and 624 flops, where the batch
+partition's scan chains have 38 free positions. These paths placed with at
+least 2.9 ps of slack (run record: Batch partition timing).
 
 Outline
 -------

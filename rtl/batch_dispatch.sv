@@ -49,6 +49,8 @@ module batch_dispatch
   output logic                                    status_batch
 );
 
+  logic                   reset_n;
+
   // storage entries
   logic [HANDLE_W-1:0]    store_handle [STORE_BEATS][DISP_LANES];
   logic [TYPE_W-1:0]      store_type [STORE_BEATS];
@@ -98,6 +100,8 @@ module batch_dispatch
   // output register
   logic                   output_valid;
   logic                   output_resolved;
+  logic                   output_last;
+  logic                   output_last_next;
   logic                   output_valid_next;
   logic                   output_resolved_next;
   logic                   head_ready;
@@ -112,6 +116,12 @@ module batch_dispatch
   endfunction
 
   assign store_room = used_count != (STORE_W+1)'(STORE_BEATS);
+
+  // local reset copy
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    reset_n <= rst_n;
+  end
 
   // handle fields, written when the beat leaves the queue
   for (genvar e = 0; e < STORE_BEATS; e++) begin : g_store
@@ -178,7 +188,7 @@ module batch_dispatch
   end
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       assemble_valid   <= 1'b0;
       assemble_pending <= '0;
     end else if (!assemble_valid) begin
@@ -262,21 +272,23 @@ module batch_dispatch
   always_comb begin
     head_ready           = used[read_ptr] && evaluated[read_ptr];
     head_discard         = head_ready && empty[read_ptr];
-    output_send          = disp_valid && disp_ready;
+    output_send          = output_valid && output_resolved && disp_ready;
     output_load          = head_ready && !empty[read_ptr] && (!output_valid || output_send);
     pop                  = head_discard || output_load;
     head_bypass          = resolve_prev && !prev_in_output && prev_ptr == read_ptr;
     output_valid_next    = output_load || (output_valid && !output_send);
     if (output_load) begin
       output_resolved_next = resolved[read_ptr] || head_bypass;
+      output_last_next     = head_bypass ? resolve_last : last[read_ptr];
     end else begin
       output_resolved_next = output_resolved || (resolve_prev && prev_in_output);
+      output_last_next     = (resolve_prev && prev_in_output) ? resolve_last : output_last;
     end
   end
 
   // entry state
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       used           <= '0;
       assembled      <= '0;
       evaluated      <= '0;
@@ -371,29 +383,47 @@ module batch_dispatch
     end
   end
 
-  // output register
+  // Output register state. The port flops below drive only their ports, so
+  // the handshake and the batch count use these copies, kept apart in synthesis.
+  (* keep *)
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       output_valid    <= 1'b0;
       output_resolved <= 1'b0;
-      disp_valid      <= 1'b0;
-      disp_first      <= 1'b0;
-      disp_last       <= 1'b0;
-      disp_lane_valid <= '0;
-      disp_type       <= '0;
+      output_last     <= 1'b0;
       status_batch    <= 1'b0;
     end else begin
       output_valid    <= output_valid_next;
       output_resolved <= output_resolved_next;
-      disp_valid      <= output_valid_next && output_resolved_next;
-      status_batch    <= output_send && disp_last;
+      output_last     <= output_last_next;
+      status_batch    <= output_send && output_last;
+    end
+  end
+
+  // Port flops. disp_valid takes the reset a stage early, from the partition
+  // edge, so that the port is quiet a cycle sooner after rst_n falls.
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      disp_valid <= 1'b0;
+    end else begin
+      disp_valid <= output_valid_next && output_resolved_next;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      disp_first      <= 1'b0;
+      disp_last       <= 1'b0;
+      disp_lane_valid <= '0;
+      disp_type       <= '0;
+    end else begin
+      disp_last <= output_last_next;
       if (output_load) begin
         disp_first      <= first[read_ptr];
-        disp_last       <= head_bypass ? resolve_last : last[read_ptr];
         disp_lane_valid <= lane_valid[read_ptr] & lane_ok[read_ptr];
         disp_type       <= store_type[read_ptr];
-      end else if (resolve_prev && prev_in_output) begin
-        disp_last <= resolve_last;
       end
     end
   end

@@ -39,11 +39,12 @@ module batch_gather
 
   localparam int RESERVE_W = $clog2(RESPONSE_DEPTH + 1);
 
+  logic                  reset_n;
   logic [HANDLE_W-1:0]   request_handle [DISP_LANES];
   logic [DISP_LANES-1:0] request_todo;
   logic [DISP_LANES-1:0] issued;
   logic [CREDIT_W-1:0]   credit [SLICES];
-  logic [1:0]            credit_return [SLICES];
+  logic [SLICES*LINK_LANES-1:0] credit_return;
   logic [RESERVE_W-1:0]  reserved [SLICES];
   logic [1:0]            issue_count [SLICES];
   logic [SLICES-1:0]     issue_first;
@@ -54,6 +55,12 @@ module batch_gather
   logic [HANDLE_W-1:0]   second_handle [SLICES];
 
   assign request_idle = request_todo == '0;
+
+  // local reset copy
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    reset_n <= rst_n;
+  end
 
   // two lowest waiting lanes of each slice
   always_comb begin
@@ -85,7 +92,7 @@ module batch_gather
 
   // request register
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       request_todo <= '0;
     end else if (beat_load) begin
       request_todo <= beat_lane_valid;
@@ -104,7 +111,7 @@ module batch_gather
 
   // request outputs, entry 0 older
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       gather_req_valid <= '0;
     end else begin
       for (int s = 0; s < SLICES; s++) begin
@@ -136,17 +143,17 @@ module batch_gather
 
   // request credits and reserved response entries
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       for (int s = 0; s < SLICES; s++) begin
-        credit[s]        <= CREDIT_W'(GATHER_CREDITS);
-        credit_return[s] <= '0;
-        reserved[s]      <= '0;
+        credit[s]   <= CREDIT_W'(GATHER_CREDITS);
+        reserved[s] <= '0;
       end
+      credit_return <= '0;
     end else begin
+      credit_return <= gather_req_credit;
       for (int s = 0; s < SLICES; s++) begin
-        credit_return[s] <= 2'(gather_req_credit[2*s]) + 2'(gather_req_credit[2*s+1]);
-        credit[s]        <= credit[s] + CREDIT_W'(credit_return[s]) - CREDIT_W'(issue_count[s]);
-        reserved[s]      <= reserved[s] + RESERVE_W'(issue_count[s]) - RESERVE_W'(response_pop[2*s +: 2]);
+        credit[s]   <= credit[s] + CREDIT_W'(credit_return[2*s]) + CREDIT_W'(credit_return[2*s+1]) - CREDIT_W'(issue_count[s]);
+        reserved[s] <= reserved[s] + RESERVE_W'(issue_count[s]) - RESERVE_W'(response_pop[2*s +: 2]);
       end
     end
   end

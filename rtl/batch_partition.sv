@@ -64,13 +64,22 @@ module batch_partition
   input  logic [RES_LANES*DIST_W-1:0]              res_dist
 );
 
-  // handles between the blocks
+  // Reset pipeline: one stage here and one in each unit (and each slice's
+  // response buffer), so that no reset net spans the partition in one cycle.
+  // The unit copies carry a keep attribute, because synthesis would otherwise
+  // merge the identical flops back into one.
+  logic                                    reset_edge_n;
+
+  // handles and flush markers between the blocks
   logic [SLICES-1:0]                       head_valid;
   logic [SLICES-1:0]                       head_flush;
   logic [SLICES*TYPE_W-1:0]                head_type;
   logic [SLICES*ROW_W-1:0]                 head_row;
   logic [SLICES*SLOT_W-1:0]                head_slot;
   logic [SLICES-1:0]                       head_pop;
+  logic [SLICES-1:0]                       marker_valid;
+  logic [SLICES*ROW_W-1:0]                 marker_row;
+  logic [SLICES-1:0]                       marker_take;
 
   // beats between the blocks
   logic                                    beat_ready;
@@ -96,9 +105,13 @@ module batch_partition
   // chains are stitched after synthesis
   assign scan_out = '0;
 
+  always_ff @(posedge core_clk) begin
+    reset_edge_n <= rst_n;
+  end
+
   batch_intake u_intake (
     .core_clk     (core_clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_edge_n),
     .ready_valid  (ready_valid),
     .ready_flush  (ready_flush),
     .ready_row    (ready_row),
@@ -110,12 +123,15 @@ module batch_partition
     .head_type    (head_type),
     .head_row     (head_row),
     .head_slot    (head_slot),
-    .head_pop     (head_pop)
+    .head_pop     (head_pop),
+    .marker_valid (marker_valid),
+    .marker_row   (marker_row),
+    .marker_take  (marker_take)
   );
 
   batch_queue u_queue (
     .core_clk         (core_clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_edge_n),
     .scan_en          (scan_en),
     .cfg_flush_cycles (cfg_flush_cycles),
     .head_valid       (head_valid),
@@ -124,6 +140,9 @@ module batch_partition
     .head_row         (head_row),
     .head_slot        (head_slot),
     .head_pop         (head_pop),
+    .marker_valid     (marker_valid),
+    .marker_row       (marker_row),
+    .marker_take      (marker_take),
     .beat_ready       (beat_ready),
     .beat_load        (beat_load),
     .beat_handle      (beat_handle),
@@ -137,7 +156,7 @@ module batch_partition
 
   batch_gather u_gather (
     .core_clk          (core_clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_edge_n),
     .scan_en           (scan_en),
     .beat_load         (beat_load),
     .beat_handle       (beat_handle),
@@ -161,7 +180,7 @@ module batch_partition
 
   batch_dispatch u_dispatch (
     .core_clk        (core_clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_edge_n),
     .scan_en         (scan_en),
     .beat_load       (beat_load),
     .beat_handle     (beat_handle),
@@ -194,7 +213,7 @@ module batch_partition
 
   batch_result u_result (
     .core_clk      (core_clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_edge_n),
     .scan_en       (scan_en),
     .cfg_run       (cfg_run),
     .res_valid     (res_valid),

@@ -15,8 +15,9 @@ package batch_pkg;
   localparam int HALF_ENTRIES = BATCH / 2;
   localparam int HALF_INDEX_W = 5;
 
-  // receiving buffers, in entries
-  localparam int READY_DEPTH    = 8;
+  // receiving buffers, in entries. A ready_ link's 8 credits cover the FIFO and
+  // its head register, and the input register ahead of them always drains.
+  localparam int READY_DEPTH    = 7;
   localparam int RESPONSE_DEPTH = 8;
   localparam int RES_DEPTH      = 4;
 

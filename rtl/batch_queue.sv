@@ -2,11 +2,13 @@
 // used in turn: one fills while the other waits for dispatch. A filling buffer
 // closes (its batch is released) when it is full, when its first handle has
 // waited the flush time, or when a flush marker finds its ray's handles in it.
-// A marker is taken alone, and over the next four cycles every type's beat
-// read port walks its filling buffer one beat at a time looking for the ray,
-// while intake and the beat select wait. The buffers that hold the ray close in
-// the cycle after and take no handle in it. Closed buffers are picked round
-// robin over the types and read out one beat of 8 handles at a time.
+// Markers wait in the intake, one per slice, and are searched one at a time:
+// in the four cycles after a search starts no handle is taken, and every
+// type's beat read port walks its filling buffer one beat at a time looking
+// for the ray while the beat select waits. The buffers that hold the
+// ray close in the cycle after and take no handle in it. Closed buffers are
+// picked round robin over the types and read out one beat of 8 handles at a
+// time.
 module batch_queue
   import hs_pkg::*;
   import batch_pkg::*;
@@ -23,6 +25,11 @@ module batch_queue
   input  logic [SLICES*ROW_W-1:0]         head_row,
   input  logic [SLICES*SLOT_W-1:0]        head_slot,
   output logic [SLICES-1:0]               head_pop,
+
+  // waiting flush markers
+  input  logic [SLICES-1:0]               marker_valid,
+  input  logic [SLICES*ROW_W-1:0]         marker_row,
+  output logic [SLICES-1:0]               marker_take,
 
   // beats toward the gather sequencer
   input  logic                            beat_ready,
@@ -41,6 +48,7 @@ module batch_queue
   logic [TYPES-1:0]     tail;
   logic [TYPES-1:0]     head;
   logic [FLUSH_W-1:0]   age [TYPES];
+  logic [FLUSH_W-1:0]   flush_cycles;
   logic [FLUSH_W-1:0]   flush_limit;
   logic [COUNT_W-1:0]   fill [TYPES];
   logic [TYPES-1:0]     space_two;
@@ -53,9 +61,9 @@ module batch_queue
   logic [1:0]           taken [TYPES];
 
   // intake
+  logic                 reset_n;
   logic [1:0]           intake_rotate;
-  logic                 marker_any;
-  logic [SLICES-1:0]    marker_take;
+  logic                 search_start;
   logic [SLICE_W+ROW_W-1:0] marker_key;
   logic [TYPES-1:0]     marker_close;
   logic [SLICES-1:0]    handle_offer;
@@ -89,14 +97,13 @@ module batch_queue
   logic [TYPE_W-1:0]    pick_type;
   logic                 select_valid;
   logic                 select_advance;
-  logic [TYPES*SELECT_W-1:0] select_onehot;
   logic [TYPE_W-1:0]    select_type;
   logic                 select_buffer;
+  logic [BEAT_W-1:0]    select_beat;
   logic [DISP_LANES-1:0] select_lane_valid;
   logic                 select_final;
   logic                 next_final;
   logic [DISP_LANES*HANDLE_W-1:0] type_read [TYPES];
-  logic [TYPES*SELECT_W-1:0] select_onehot_next;
   logic [TYPES*SELECT_W-1:0] read_onehot;
   logic [TYPES*SELECT_W-1:0] read_onehot_next;
 
@@ -108,11 +115,18 @@ module batch_queue
   logic [BEAT_W-1:0]    search_beat_next;
   logic [SLICE_W+ROW_W-1:0] search_key;
   logic [TYPES-1:0]     search_found;
+  logic [1:0]           search_taken [TYPES];
   logic [TYPES-1:0]     beat_hit;
 
   function automatic logic [HANDLE_W-1:0] head_handle(input int s);
     return {SLICE_W'(s), head_row[s*ROW_W +: ROW_W], head_slot[s*SLOT_W +: SLOT_W]};
   endfunction
+
+  // local reset copy
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    reset_n <= rst_n;
+  end
 
   // tail buffer of each type; fill and space are registered copies of its count.
   // A buffer that a marker closes this cycle takes no handle, so the batch
@@ -132,26 +146,29 @@ module batch_queue
     end
   end
 
-  // one marker a cycle, first at or after the rotating slice
+  // The next search takes the first waiting marker at or after the rotating
+  // slice. It is picked from registers only, so the heads of one slice never
+  // wait on those of another through a marker.
   always_comb begin
-    marker_take = '0;
-    marker_key  = '0;
+    search_start = !search_busy && marker_valid != '0;
+    marker_take  = '0;
+    marker_key   = '0;
     for (int i = SLICES - 1; i >= 0; i--) begin
       logic [SLICE_W-1:0] s;
       s = SLICE_W'(intake_rotate + 2'(i));
-      if (head_valid[s] && head_flush[s]) begin
+      if (marker_valid[s]) begin
         marker_take    = '0;
-        marker_take[s] = 1'b1;
-        marker_key     = {s, head_row[s*ROW_W +: ROW_W]};
+        marker_take[s] = search_start;
+        marker_key     = {s, marker_row[s*ROW_W +: ROW_W]};
       end
     end
   end
 
-  // intake arbitration: a marker is taken alone, otherwise up to two handles a
-  // type, and nothing while a search runs
+  // Intake arbitration: up to two handles a type, and nothing while a search
+  // runs. A slice with a waiting marker keeps its handles back, so the search
+  // finds exactly the handles that came before its marker.
   always_comb begin
-    marker_any   = !search_busy && |(head_valid & head_flush);
-    handle_offer = head_valid & ~head_flush & {SLICES{!marker_any && !search_busy}};
+    handle_offer = head_valid & ~head_flush & ~marker_valid & {SLICES{!search_busy}};
     for (int s = 0; s < SLICES; s++) begin
       rank[s] = 2'd0;
       for (int o = 0; o < SLICES; o++) begin
@@ -161,7 +178,7 @@ module batch_queue
       end
       accept[s] = handle_offer[s] && ({1'b0, rank[s]} < {1'b0, space[head_type[s*TYPE_W +: TYPE_W]]});
     end
-    head_pop = marker_any ? marker_take : accept;
+    head_pop = accept;
   end
 
   // first and second handle of each type this cycle
@@ -186,7 +203,7 @@ module batch_queue
 
   // write ports: position p goes to half p[0], entry {tail, p[4:1]}
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       write_even <= '0;
       write_odd  <= '0;
     end else begin
@@ -225,13 +242,13 @@ module batch_queue
     end
   end
 
-  // search schedule, beat 0 to 3 in the four cycles after the marker
+  // search schedule, beat 0 to 3 in the four cycles after the start
   assign search_last      = search_busy && search_beat == BEAT_W'(BEATS - 1);
-  assign search_next      = marker_any || (search_busy && !search_last);
-  assign search_beat_next = marker_any ? '0 : search_beat + 1'b1;
+  assign search_next      = search_start || (search_busy && !search_last);
+  assign search_beat_next = search_start ? '0 : search_beat + 1'b1;
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       search_busy <= 1'b0;
       search_beat <= '0;
     end else begin
@@ -240,20 +257,26 @@ module batch_queue
     end
   end
 
+  // Handles taken as a search starts reach their entries a cycle after beat 0
+  // is read, so their positions are left out of the compare.
   always_ff @(posedge core_clk) begin
-    if (marker_any) begin
+    if (search_start) begin
       search_key <= marker_key;
+      for (int t = 0; t < TYPES; t++) begin
+        search_taken[t] <= close[t] ? 2'd0 : taken[t];
+      end
     end
   end
 
   // Lane j of the beat read is queue position 8k+j. Intake waits from the
-  // marker to the close, so the fill stays put during the search, except that
-  // a buffer closing for another cause drops it to 0 and is then skipped.
+  // cycle after the start to the close, so the fill stays put during the
+  // search, except that a buffer closing for another cause drops it to 0 and
+  // is then skipped.
   always_comb begin
     for (int t = 0; t < TYPES; t++) begin
       beat_hit[t] = 1'b0;
       for (int j = 0; j < DISP_LANES; j++) begin
-        if ({1'b0, search_beat, 3'(j)} < fill[t] && type_read[t][j*HANDLE_W+SLOT_W +: SLICE_W+ROW_W] == search_key) begin
+        if ({1'b0, search_beat, 3'(j)} + COUNT_W'(search_taken[t]) < fill[t] && type_read[t][j*HANDLE_W+SLOT_W +: SLICE_W+ROW_W] == search_key) begin
           beat_hit[t] = 1'b1;
         end
       end
@@ -261,7 +284,7 @@ module batch_queue
   end
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       search_found <= '0;
       marker_close <= '0;
     end else begin
@@ -297,16 +320,12 @@ module batch_queue
     end
   end
 
-  // a flush time of 0 behaves as 1
+  // flush time, registered as it comes; 0 behaves as 1
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      flush_limit <= FLUSH_CYCLES_RESET - 1'b1;
-    end else if (cfg_flush_cycles == '0) begin
-      flush_limit <= '0;
-    end else begin
-      flush_limit <= cfg_flush_cycles - 1'b1;
-    end
+    flush_cycles <= cfg_flush_cycles;
   end
+
+  assign flush_limit = (flush_cycles == '0) ? '0 : flush_cycles - 1'b1;
 
   // round robin over released types
   always_comb begin
@@ -330,7 +349,7 @@ module batch_queue
 
   // buffer and batch state
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       for (int t = 0; t < TYPES; t++) begin
         count[t][0] <= '0;
         count[t][1] <= '0;
@@ -351,10 +370,10 @@ module batch_queue
       active_count       <= '0;
       active_beat        <= '0;
       select_valid       <= 1'b0;
-      select_onehot      <= '0;
       read_onehot        <= '0;
       select_type        <= '0;
       select_buffer      <= 1'b0;
+      select_beat        <= '0;
       select_lane_valid  <= '0;
       select_final       <= 1'b0;
     end else begin
@@ -404,13 +423,13 @@ module batch_queue
       end
 
       // select the next beat a cycle ahead of its read
-      select_onehot <= select_onehot_next;
-      read_onehot   <= read_onehot_next;
+      read_onehot <= read_onehot_next;
       if (select_advance) begin
         select_valid <= active_valid;
         if (active_valid) begin
           select_type   <= active_type;
           select_buffer <= active_buffer;
+          select_beat   <= active_beat;
           select_final  <= next_final;
           for (int j = 0; j < DISP_LANES; j++) begin
             select_lane_valid[j] <= {1'b0, active_beat, 3'(j)} < active_count;
@@ -425,20 +444,32 @@ module batch_queue
   end
 
   // The read ports serve the search while it runs, so the beat select holds
-  // and the dispatched beat is read again after it.
+  // and the dispatched beat is read again after it. The select is kept
+  // encoded and decoded into the one-hot read select.
   always_comb begin
-    select_onehot_next = select_onehot;
-    if (select_advance && active_valid) begin
-      select_onehot_next = '0;
-      select_onehot_next[{active_type, active_buffer, active_beat}] = 1'b1;
+    logic              next_valid;
+    logic [TYPE_W-1:0] next_type;
+    logic              next_buffer;
+    logic [BEAT_W-1:0] next_beat;
+
+    if (select_advance) begin
+      next_valid  = active_valid;
+      next_type   = active_type;
+      next_buffer = active_buffer;
+      next_beat   = active_beat;
+    end else begin
+      next_valid  = select_valid;
+      next_type   = select_type;
+      next_buffer = select_buffer;
+      next_beat   = select_beat;
     end
+    read_onehot_next = '0;
     if (search_next) begin
-      read_onehot_next = '0;
       for (int t = 0; t < TYPES; t++) begin
         read_onehot_next[{TYPE_W'(t), tail[t], search_beat_next}] = 1'b1;
       end
-    end else begin
-      read_onehot_next = select_onehot_next;
+    end else if (next_valid) begin
+      read_onehot_next[{next_type, next_buffer, next_beat}] = 1'b1;
     end
   end
 

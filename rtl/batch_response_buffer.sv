@@ -23,6 +23,7 @@ module batch_response_buffer
   localparam int PTR_W      = $clog2(BANK_DEPTH);
   localparam int FILL_W     = $clog2(RESPONSE_DEPTH + 1);
 
+  logic                  reset_n;
   logic [RESPONSE_W-1:0] entry [2][BANK_DEPTH];
   logic [PTR_W-1:0]      write_ptr [2];
   logic [PTR_W-1:0]      read_ptr [2];
@@ -36,6 +37,12 @@ module batch_response_buffer
   logic [1:0]            bank_pop;
   logic [RESPONSE_W-1:0] bank_data [2];
   logic [RESPONSE_W-1:0] bank_head [2];
+
+  // local reset copy
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    reset_n <= rst_n;
+  end
 
   // the older response goes to write_bank, the younger to the other bank
   assign push_count  = 2'(response_valid[0]) + 2'(response_valid[1]);
@@ -87,7 +94,7 @@ module batch_response_buffer
 
   // pointers and fill level
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       write_ptr[0] <= '0;
       write_ptr[1] <= '0;
       read_ptr[0]  <= '0;

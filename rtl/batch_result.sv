@@ -42,6 +42,11 @@ module batch_result
   localparam int LEVEL_W = $clog2(RES_DEPTH + 1);
   localparam int DROP_W  = ROW_W + SLOT_W;
 
+  logic                  reset_n;
+  logic                  run;
+  logic                  accept;
+  logic                  accept_next;
+
   // receiving FIFO
   logic [RESULT_W-1:0]   row_lane [RES_DEPTH][RES_LANES];
   logic [RES_LANES-1:0]  row_mask [RES_DEPTH][SLICES];
@@ -76,6 +81,12 @@ module batch_result
   logic [RESULT_W-1:0]   first_result [SLICES];
   logic [RESULT_W-1:0]   second_result [SLICES];
 
+  // local reset copy
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    reset_n <= rst_n;
+  end
+
   // input lanes, action 3 is discarded
   always_comb begin
     for (int i = 0; i < RES_LANES; i++) begin
@@ -86,7 +97,7 @@ module batch_result
         in_mask[s][i] = legal[i] && res_ray[i*RAY_W +: SLICE_W] == SLICE_W'(s);
       end
     end
-    push = res_ready && res_valid != '0;
+    push = accept && res_valid != '0;
   end
 
   for (genvar r = 0; r < RES_DEPTH; r++) begin : g_row
@@ -172,14 +183,14 @@ module batch_result
       if (count > LEVEL_W'(1)) begin
         follow[s] = row_mask[follow_ptr][s];
       end else begin
-        follow[s] = push ? in_mask[s] : '0;
+        follow[s] = accept ? in_mask[s] : '0;
       end
     end
   end
 
   // FIFO state and res_ready
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       for (int r = 0; r < RES_DEPTH; r++) begin
         for (int s = 0; s < SLICES; s++) begin
           row_mask[r][s] <= '0;
@@ -191,7 +202,6 @@ module batch_result
       write_ptr    <= '0;
       read_ptr     <= '0;
       count        <= '0;
-      res_ready    <= 1'b0;
       status_error <= 1'b0;
     end else begin
       if (push) begin
@@ -203,7 +213,7 @@ module batch_result
       end
       for (int s = 0; s < SLICES; s++) begin
         if (count == '0) begin
-          head_wait[s] <= push ? in_mask[s] : '0;
+          head_wait[s] <= accept ? in_mask[s] : '0;
         end else if (head_pop) begin
           head_wait[s] <= follow[s];
         end else begin
@@ -211,15 +221,40 @@ module batch_result
         end
       end
       count        <= count + LEVEL_W'(push) - LEVEL_W'(head_pop);
-      // ready only if a row taken now and one taken next cycle both fit
-      res_ready    <= cfg_run && ({1'b0, count} + (LEVEL_W+1)'(res_ready) < (LEVEL_W+1)'(RES_DEPTH));
-      status_error <= res_ready && illegal != '0;
+      status_error <= accept && illegal != '0;
+    end
+  end
+
+  // ready only if a row taken now and one taken next cycle both fit
+  assign accept_next = run && ({1'b0, count} + (LEVEL_W+1)'(accept) < (LEVEL_W+1)'(RES_DEPTH));
+
+  // res_ready drives only its port, and accept is its copy for the FIFO
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      run    <= 1'b0;
+      accept <= 1'b0;
+    end else begin
+      run    <= cfg_run;
+      accept <= accept_next;
+    end
+  end
+
+  // The port takes the reset a stage early, from the partition edge, so that
+  // it falls a cycle sooner after rst_n. It cannot rise before the FIFO is
+  // out of reset, because run is still low then.
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      res_ready <= 1'b0;
+    end else begin
+      res_ready <= accept_next;
     end
   end
 
   // drop registers and credits
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       for (int s = 0; s < SLICES; s++) begin
         drop_count[s] <= '0;
         credit[s]     <= CREDIT_W'(RESULT_CREDITS);
@@ -257,7 +292,7 @@ module batch_result
 
   // result_ outputs, entry 0 older
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       result_valid <= '0;
     end else begin
       for (int s = 0; s < SLICES; s++) begin

@@ -1,11 +1,15 @@
 # Pin placement helpers for the partition floorplans
 
-# The bits of one port, lowest first. For a bus shared out over the slices,
-# part and parts pick one slice's equal share.
+# The bits of one port, most significant first, as get_ports gives a bus. For
+# a bus shared out over the slices, part and parts pick one slice's equal
+# share, counted from bit 0, so that slice s's bits lie in zone s.
 proc port_bits {name {part 0} {parts 1}} {
   set bits {}
   foreach port [get_ports -quiet $name] {
-    lappend bits [list 0 [get_full_name $port]]
+    set full [get_full_name $port]
+    set index 0
+    regexp {\[(\d+)\]$} $full -> index
+    lappend bits [list $index $full]
   }
   if {![llength $bits]} {
     foreach port [get_ports -quiet "${name}\[*\]"] {
@@ -22,7 +26,7 @@ proc port_bits {name {part 0} {parts 1}} {
   if {$share * $parts != [llength $bits]} {
     utl::error FLW 911 "pins: $name has [llength $bits] bits, not a multiple of $parts"
   }
-  return [lrange $bits [expr {$part * $share}] [expr {($part + 1) * $share - 1}]]
+  return [lreverse [lrange $bits [expr {$part * $share}] [expr {($part + 1) * $share - 1}]]]
 }
 
 # Places groups of ports in one row along a die edge, centred on center (um

@@ -538,20 +538,27 @@ module batch_tb;
     rst_n   = 1'b0;
     cfg_run = 1'b0;
     clear_model();
-    repeat (cycles) begin
+    for (int edge_count = 1; edge_count <= cycles; edge_count++) begin
       @(posedge core_clk);
       #0.1;
-      // the synchronous reset has taken effect after the first edge
-      if (disp_valid || result_valid != '0 || gather_req_valid != '0 || ready_credit != '0 || res_ready || status_batch || status_error) begin
+      // The reset passes two registers inside, so it has taken effect after
+      // the third edge, and after the second at disp_valid and res_ready.
+      if (edge_count >= 2 && (disp_valid || res_ready)) begin
+        fail("disp_valid or res_ready high after the second edge of reset");
+      end
+      if (edge_count >= 3 && (result_valid != '0 || gather_req_valid != '0 || ready_credit != '0 || status_batch || status_error)) begin
         fail("an output is active during reset");
       end
     end
-    // a handle and a marker in the first cycle after the reset ends
+    rst_n = 1'b1;
+    // a handle and a marker in the first cycle after the reset ends, which is
+    // the cycle ahead of the third edge that samples rst_n high
     if (early_handle) begin
+      repeat (2) @(posedge core_clk);
+      #0.1;
       first_disp_cycle = -1;
       new_marker(1, row_of(new_handle(1, 2, 1'b0)));
     end
-    rst_n = 1'b1;
     // the slices sweep their rows before cfg_run rises
     repeat (20) @(posedge core_clk);
     #0.1;
