@@ -99,3 +99,14 @@ target named, at the commit named.
      - not run
      - not read
      - Placement of the top, revision A
+   * - ``place-batch_partition`` (timing RTL)
+     - 6d1c257
+     - ``batch_partition``
+     - placement
+     - -19.7 (pins in the wrong zones); -2.5 (pins fixed)
+     - -19.7; -9.9
+     - -2.5 (ideal clocks); not read
+     - not run
+     - not run
+     - 10,697
+     - Batch partition timing
