@@ -68,7 +68,9 @@ First review
      - serious
      - The slot keeps the candidate distance as its key; the commit takes the
        reported distance; ties by instance, then primitive.
-     - Run ``directed``; message model
+     - Run ``directed`` (the order-key case, and full rays whose retirement
+       order is read back at every start pair of the slot search); message
+       model
    * - 8
      - A commit could not set the committed primitive and instance.
      - serious
@@ -87,7 +89,8 @@ First review
      - serious
      - Each slice sweeps its 128 rows after a core reset; ``cand_ready`` and
        ``alloc_ready`` stay low until then.
-     - Run ``resets`` (reopen after reset); the slice's four-state check (``make slice-test``); no top-level four-state run yet
+     - Run ``resets`` (reopen after reset); the four-state checks of the top
+       (``make xcheck``) and of the slice (``make slice-test``)
    * - 11
      - A terminate culled held slots that nothing then freed.
      - serious
@@ -174,7 +177,10 @@ Second reading
      - serious
      - A commit turns terminating slots beyond the new committed distance into
        plain ones; only a retired terminate culls later candidates.
-     - Run ``directed`` (both orders); message model
+     - Run ``directed`` (both orders, and a terminate behind a closer
+       outstanding candidate from every even slot); every run's scoreboard (a
+       terminated hit needs the results of every closer candidate dispatched
+       before the terminate); message model
    * - 24
      - Separate ready pins on the candidate lanes let a ray's end overtake its
        last candidate.
@@ -194,7 +200,8 @@ Second reading
      - ``res_ready`` stays low until the sweep ends; results for free slots are
        dropped and flagged; the shader side must not return lanes dispatched
        before the reset.
-     - Run ``resets``
+     - Run ``resets`` (every slice's intake holds a handle of a blocked shader
+       type when the core reset arrives)
    * - 27
      - One full ray held the flush request high and broke all traffic into tiny
        batches.
@@ -203,7 +210,8 @@ Second reading
        some are not yet gathered, and releases only the partial batches that
        hold that ray's handles, with what was queued before it.
      - Runs ``workload`` and ``single_type`` (lanes per batch), ``slots``
-       (flush per row and per side-buffer entry)
+       (flush per row and per side-buffer entry, and in every row of every
+       slice a flush with each number of queued handles from 1 to 8)
    * - 28
      - With a terminate, results that arrive after its slot retires are lost,
        so equal distances, or a terminate reporting a distance beyond a later
@@ -212,3 +220,48 @@ Second reading
      - None. This is what a terminate means. The interface lists both cases,
        and the bench's model judges each hit from the order seen at the ports.
      - Run ``directed`` (model-derived cases); listed as a known weakness
+
+Surviving mutants
+-----------------
+
+The mutant runs of the signoff command (``signoff run --only mutants``, with
+the bench that holds directed cases 15 to 17 and the batch partition's RTL of
+commit 6d1c257) kill 27 of 30 mutants at each level. The survivors are
+weaknesses of the bench, listed here:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutant
+     - Why the bench does not see it
+   * - ``ray_slice``
+     - Payload bank 2's read enable stuck at 1
+     - Adds idle reads only, which no top-level port shows.
+   * - ``ray_slice``
+     - Side-buffer entry 0 not marked waiting when placed
+     - Costs an extra trip through the held register and a second flush check,
+       so cycles only.
+   * - ``ray_slice``
+     - Row 64's ungathered count misses its lane-1 decrement
+     - The count drifts up, and a flush marker goes missing only when the drift
+       reaches 8 modulo 16 while handles are queued.
+   * - ``hit_scheduler``
+     - Dispatch lane 7 distance bit 31 stuck at 0
+     - No legal distance sets the sign bit.
+   * - ``hit_scheduler``
+     - One term of a queue half's two-handle space
+     - A type takes nothing for one cycle at fill 29, which costs intake cycles
+       only.
+   * - ``hit_scheduler``
+     - Slice 1 row 120's ungathered add inverted
+     - A flush marker for that row goes missing only when the count happens to
+       read 0.
+   * - ``batch_partition``
+     - Three mutants in the result router and the queue
+     - The level passes its bar (27 of 30); not analysed further.
+
+Two earlier survivors in the slice (a row's ungathered count never reset) are
+killed only because Verilator starts that count at a random value, which the
+flush sweep of run ``slots`` then finds. With another start value they could
+survive.

@@ -376,6 +376,9 @@ The front end holds one transfer at a time. It drives ``ahb_hreadyout`` low in
 the data phase until the core domain has done the access, then completes it.
 Software should write ``FLUSH_CYCLES`` while no traffic is in flight. A write to
 ``ERROR`` in the same cycle as a new error leaves the new error set.
+``ahb_hrdata`` is loaded in the cycle that completes a transfer, read or write,
+and holds its value through wait states and idle cycles until the next
+transfer completes. It reads 0 after a fabric reset.
 
 Resets
 ------

@@ -561,6 +561,81 @@ def open_then_candidate(c):
     c.beat(end(172))
 
 
+@case(15, "A terminate behind a closer candidate in the highest slot waits for it, from every even slot")
+def terminate_behind_last_slot(c):
+    # Eight candidates fill a fresh ray: the even slots from the start pair
+    # first, then the odd ones. The four closest retire and free the even
+    # slots, one of the last four stays outstanding and the rest are
+    # answered, and a far candidate takes the even slot at the start pair.
+    # Every ray moves the slice's start pair on by one. Over sixteen rays a
+    # slice puts the outstanding one in the highest slot with the far one in
+    # each even slot, whatever start pair the case begins with.
+    for rnd in range(16):
+        held = 4 + (rnd // 4 - rnd % 4) % 4
+        rays = [256 + rnd * 4 + s for s in range(4)]
+        base = [0x20000 + rnd * 0x100 + s * 0x10 for s in range(4)]
+        for r in rays:
+            c.open(r, F(100))
+        for k in range(8):
+            policy = "hold" if k == held else "ignore"
+            c.beat(*[cand(r, F(1 + k), base[n] + k, n, 1, policy) for n, r in enumerate(rays)])
+        c.settle()
+        c.beat(*[cand(r, F(10), base[n] + 8, n, 1) for n, r in enumerate(rays)])
+        c.settle()
+        c.results(*[res(r, base[n] + 8, TERMINATE, F(10)) for n, r in enumerate(rays)])
+        c.wait(RESULT_SETTLE)
+        c.results(*[res(r, base[n] + held, ACCEPT, F(1 + held)) for n, r in enumerate(rays)])
+        c.beat(*[end(r) for r in rays])
+
+
+@case(16, "Distance order of a full ray survives the record's rank encoding, at every start pair")
+def full_ray_ranks(c):
+    # A full ray whose closest candidate took the first odd slot after the
+    # start pair's ones, with the first and third inserts next. After the
+    # closest retires, a terminate on the third insert must wait for the first.
+    # A lone candidate of another ray moves the start pair on by one a round.
+    order = [2, 4, 3, 5, 6, 7, 1, 8]
+    for rnd in range(4):
+        rays = [224 + rnd * 4 + s for s in range(4)]
+        others = [240 + rnd * 4 + s for s in range(4)]
+        base = [0x1A00 + rnd * 0x40 + s * 0x10 for s in range(4)]
+        for r in rays + others:
+            c.open(r, F(100))
+        c.beat(*[cand(r, F(1), base[n] + 15, n, 2, "ignore", last=True) for n, r in enumerate(others)])
+        for k in range(8):
+            policy = "hold" if k in (0, 2) else "ignore"
+            c.beat(*[cand(r, F(order[k]), base[n] + k, n, 2, policy) for n, r in enumerate(rays)])
+        c.settle()
+        c.results(*[res(r, base[n] + 2, TERMINATE, F(3)) for n, r in enumerate(rays)])
+        c.wait(RESULT_SETTLE)
+        c.results(*[res(r, base[n], ACCEPT, F(2)) for n, r in enumerate(rays)])
+        c.beat(*[end(r) for r in rays])
+
+
+@case(17, "A terminate right behind the closest candidate of a full ray waits for it, at every start pair")
+def terminate_behind_closest(c):
+    # A full ray whose fourth insert is the closest and whose fifth, next in
+    # distance, terminates while the fourth is still outstanding. The rest
+    # are answered. A lone candidate of another ray moves the start pair on
+    # by one a round, so the two land in a different pair of slots each time.
+    order = [3, 4, 5, 1, 2, 6, 7, 8]
+    for rnd in range(4):
+        rays = [320 + rnd * 4 + s for s in range(4)]
+        others = [336 + rnd * 4 + s for s in range(4)]
+        base = [0x21000 + rnd * 0x40 + s * 0x10 for s in range(4)]
+        for r in rays + others:
+            c.open(r, F(100))
+        c.beat(*[cand(r, F(1), base[n] + 15, n, 3, "ignore", last=True) for n, r in enumerate(others)])
+        for k in range(8):
+            policy = "hold" if k in (3, 4) else "ignore"
+            c.beat(*[cand(r, F(order[k]), base[n] + k, n, 3, policy) for n, r in enumerate(rays)])
+        c.settle()
+        c.results(*[res(r, base[n] + 4, TERMINATE, F(2)) for n, r in enumerate(rays)])
+        c.wait(RESULT_SETTLE)
+        c.results(*[res(r, base[n] + 3, ACCEPT, F(1)) for n, r in enumerate(rays)])
+        c.beat(*[end(r) for r in rays])
+
+
 # ---------------------------------------------------------------------------
 
 def build():

@@ -194,6 +194,8 @@ module hit_scheduler_tb;
   bit          cd_disp     [RAYS][MAX_CANDS];
   bit          cd_done     [RAYS][MAX_CANDS];
   logic [2:0]  cd_slot     [RAYS][MAX_CANDS];
+  int unsigned cd_disp_cyc [RAYS][MAX_CANDS];
+  int          cd_res_idx  [RAYS][MAX_CANDS];
   int          rs_cand     [RAYS][MAX_RESULTS];
   logic [1:0]  rs_act      [RAYS][MAX_RESULTS];
   logic [31:0] rs_rep      [RAYS][MAX_RESULTS];
@@ -350,6 +352,7 @@ module hit_scheduler_tb;
   bit          ahb_err_first;
   bit          ahb_probe;
   int unsigned ahb_idle_from;
+  logic [31:0] ahb_rdata_seen;
 
   // ---------------------------------------------------------------------
   // helpers
@@ -481,6 +484,7 @@ module hit_scheduler_tb;
         cd_cyc[r][k] = cycle;
         cd_disp[r][k] = 0;
         cd_done[r][k] = 0;
+        cd_res_idx[r][k] = MAX_RESULTS;
         sb_ncand[r] = k + 1;
       end
     end
@@ -565,6 +569,7 @@ module hit_scheduler_tb;
 
     cd_disp[r][k] = 1;
     cd_slot[r][k] = s;
+    cd_disp_cyc[r][k] = cycle;
     sl_busy[r][s] = 1;
     sl_cand[r][s] = k;
     sb_outst[r]++;
@@ -602,6 +607,7 @@ module hit_scheduler_tb;
       return;
     end
     rs_cand[r][j] = k;
+    cd_res_idx[r][k] = j;
     rs_act[r][j] = a;
     rs_rep[r][j] = rep;
     rs_cyc[r][j] = cycle;
@@ -616,6 +622,21 @@ module hit_scheduler_tb;
     sb_nres[r] = j + 1;
   endfunction
 
+  // A terminating slot retires only after every slot ahead of it in
+  // distance order has its result. A candidate dispatched by the time the
+  // terminate was taken is in that order, so if it is closer (or as close
+  // and older) its result must be among the first n results.
+  function automatic bit terminate_may_retire(int r, int t, int jt, int n);
+    for (int k = 0; k < sb_ncand[r]; k++) begin
+      if (k != t && cd_disp[r][k] && cd_disp_cyc[r][k] <= rs_cyc[r][jt] &&
+          (cd_dist[r][k] < cd_dist[r][t] || (cd_dist[r][k] == cd_dist[r][t] && k < t)) &&
+          cd_res_idx[r][k] > n) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
   // Judges a hit from the results in the order they were taken. See the
   // reference model for why this is exact for a search that a terminate
   // did not end, and a prefix test for one that it did.
@@ -625,6 +646,8 @@ module hit_scheduler_tb;
     logic [23:0] cm_p;
     bit          cm_f;
     logic [31:0] stand [MAX_RESULTS];
+    int          stand_cand [MAX_RESULTS];
+    int          stand_res [MAX_RESULTS];
     int          nstand;
     int          m;
     int          k;
@@ -657,16 +680,24 @@ module hit_scheduler_tb;
         for (int n = 0; n < nstand; n++) begin
           if (stand[n] <= cm_d) begin
             stand[m] = stand[n];
+            stand_cand[m] = stand_cand[n];
+            stand_res[m] = stand_res[n];
             m++;
           end
         end
         nstand = m;
         if (rs_act[r][j] == ACT_TERMINATE) begin
           stand[nstand] = cd_dist[r][k];
+          stand_cand[nstand] = k;
+          stand_res[nstand] = j;
           nstand++;
         end
       end
-      if (nstand > 0 && cm_f && found && cm_d == d && cm_i == i && cm_p == p) prefix_ok = 1;
+      if (nstand > 0 && cm_f && found && cm_d == d && cm_i == i && cm_p == p) begin
+        for (int n = 0; n < nstand; n++) begin
+          if (terminate_may_retire(r, stand_cand[n], stand_res[n], j)) prefix_ok = 1;
+        end
+      end
     end
 
     why = "";
@@ -675,7 +706,7 @@ module hit_scheduler_tb;
       if (found != cm_f || d != cm_d || (found && (i != cm_i || p != cm_p))) why = "committed hit is not the best result";
       else if (nstand > 0) why = "a winning terminate stands but the hit is not terminated";
     end else if (!prefix_ok) begin
-      why = "no prefix of the results ends the search with this hit";
+      why = "no prefix of the results ends the search with this hit, with the terminate retired in distance order";
     end
     ok = (why == "");
     if (trace) $display("TR %0d SB %0d %0d %0d %08x %05x %06x", cycle, r, ok, cm_f, cm_d, cm_i, cm_p);
@@ -1248,7 +1279,16 @@ module hit_scheduler_tb;
     if (fab_in_reset) begin
       fab_in_reset = 0;
       ahb_idle_from = fcycle + 1;
+      ahb_rdata_seen = ahb_hrdata;
+      if (ahb_hrdata != 0) fail($sformatf("ahb_hrdata reads %08x after the fabric reset", ahb_hrdata));
     end
+
+    // Read data comes from a flop that loads as a transfer completes, so it
+    // holds through wait states and idle cycles.
+    if (ahb_hrdata != ahb_rdata_seen && !(ahb_state == 2 && ahb_hreadyout)) begin
+      fail($sformatf("ahb_hrdata changed from %08x to %08x outside the last cycle of a data phase", ahb_rdata_seen, ahb_hrdata));
+    end
+    ahb_rdata_seen = ahb_hrdata;
     case (ahb_state)
       0: begin
         if (fcycle >= ahb_idle_from && (!ahb_hreadyout || ahb_hresp)) fail("ahb_hreadyout low or ERROR on an idle bus");
@@ -1665,8 +1705,11 @@ module hit_scheduler_tb;
     tick(600);
     check_live_counter(REG_CAND, "CAND_COUNT after the fabric reset");
 
-    // Back up the batch partition first, so that its intake heads hold
-    // handles when the core reset arrives.
+    // Back up the batch partition with one shader type first, so that the
+    // intake head of every slice holds a handle that the queue cannot take
+    // when the core reset arrives.
+    g_type_mode = 1;
+    g_single_type = 4;
     disp_mode = 2;
     tick(400);
 
@@ -1685,6 +1728,7 @@ module hit_scheduler_tb;
       end
     join
     disp_mode = 0;
+    g_type_mode = 0;
     ahb_xfer(0, REG_STATUS, '0, data, err, aborted);
     if (!err && data[0]) fail("STATUS shows init done right after the core reset");
     ahb_xfer(0, REG_ID, '0, data, err, aborted);
@@ -2103,12 +2147,16 @@ module hit_scheduler_tb;
     int          left [RAYS];
     int          order [$];
     beat_t       b;
+    group_t      g;
     int          r;
     int          s;
     int          j;
     open_t       o;
     int unsigned beats_before;
     logic [23:0] probe;
+
+    // the longest run
+    if (max_cycles < 150000) max_cycles = 150000;
 
     // Every ray is opened, then takes eight candidates in random lane
     // order. Ray 0 takes four and the rays of slice 0 stay open.
@@ -2232,6 +2280,109 @@ module hit_scheduler_tb;
       end_ray(4 + k * 36);
     end
     for (int k = 0; k < SIDE_ENTRIES - 1; k++) wait_closed(4 + k * 36, 2000);
+
+    // Flush markers with every number of queued handles, in every row of
+    // every slice. A ray is filled and its eight handles are dispatched by
+    // the first marker, with their results held. Then, for q from 1 to 7,
+    // its q closest results return, q new candidates take the freed slots
+    // and stay queued, and a candidate that finds the ray full must raise a
+    // marker that releases them. Those candidates lie beyond the maximum
+    // distance, so they are culled once they find a free slot, and the last
+    // one ends the ray. Two rows of each slice go at a time, each ray with
+    // a shader type of its own, so no batch fills to 32 and no marker
+    // releases the handles of another ray.
+    reg_write(REG_FLUSH, 4095);
+    for (int group = 0; group < ROWS / 2; group++) begin
+      int          rays [TYPES];
+      logic [23:0] first_prim [TYPES];
+      int          sent [TYPES];
+      int          released [TYPES];
+      for (int n = 0; n < TYPES; n++) begin
+        rays[n] = (group * 2 + n / SLICES) * SLICES + n % SLICES;
+        first_prim[n] = 24'h80_0000 + 24'((group * TYPES + n) * 64);
+        sent[n] = 0;
+        released[n] = 0;
+        open_ray(rays[n], DIST_FAR, 0);
+      end
+      for (int q = 0; q < PENDING; q++) begin
+        int count;
+        count = (q == 0) ? PENDING : q;
+        if (q > 0) begin
+          for (int n = 0; n < TYPES; n++) begin
+            g = '0;
+            g.gap = 1;
+            for (int k = 0; k < q; k++) begin
+              g.valid[k] = 1;
+              g.ray[k] = 9'(rays[n]);
+              g.prim[k] = first_prim[n] + 24'(released[n] + k);
+              g.action[k] = ACT_IGNORE;
+            end
+            group_q.push_back(g);
+            released[n] += q;
+          end
+          wait_queues(3000);
+          tick(10);
+        end
+        for (int n = 0; n < TYPES; n++) begin
+          for (int k = 0; k < count; k += CAND_LANES) begin
+            b = '0;
+            b.gap = 1;
+            for (int l = 0; l < CAND_LANES && k + l < count; l++) begin
+              b.hit[l] = 1;
+              b.ray[l] = 9'(rays[n]);
+              b.distance[l] = DIST_ONE + 32'((sent[n] + k + l) << 12);
+              b.prim[l] = first_prim[n] + 24'(sent[n] + k + l);
+              b.inst[l] = 20'(l);
+              b.stype[l] = 3'(n);
+              b.policy[l] = 3'(POL_HOLD);
+            end
+            beat_q.push_back(b);
+          end
+        end
+        wait_queues(3000);
+        for (int part = 0; part < TYPES / CAND_LANES; part++) begin
+          b = '0;
+          b.gap = 1;
+          for (int l = 0; l < CAND_LANES; l++) begin
+            b.hit[l] = 1;
+            b.last[l] = (q == PENDING - 1);
+            b.ray[l] = 9'(rays[part * 4 + l]);
+            b.distance[l] = DIST_FAR + 32'd1;
+            b.prim[l] = first_prim[part * 4 + l] + 24'(63 - q);
+            b.stype[l] = 3'(part * 4 + l);
+            b.policy[l] = 3'(POL_IGNORE);
+          end
+          beat_q.push_back(b);
+        end
+        wait_queues(3000);
+        for (int n = 0; n < TYPES; n++) begin
+          for (int k = 0; k < count; k++) begin
+            logic [23:0] prim;
+            prim = first_prim[n] + 24'(sent[n] + k);
+            wait_dispatched(prim, 2 * FLUSH_WAIT);
+            if (case_disp.exists(prim) && case_disp_cyc[prim] - cand_hs_cyc[first_prim[n] + 24'(63 - q)] > FLUSH_WAIT) begin
+              fail($sformatf("ray %0d full with %0d queued candidates, but they left %0d cycles later, FLUSH_CYCLES is 4095",
+                             rays[n], count, case_disp_cyc[prim] - cand_hs_cyc[first_prim[n] + 24'(63 - q)]));
+            end
+          end
+          sent[n] += count;
+        end
+      end
+      for (int n = 0; n < TYPES; n++) begin
+        g = '0;
+        g.gap = 1;
+        for (int k = 0; k < PENDING; k++) begin
+          g.valid[k] = 1;
+          g.ray[k] = 9'(rays[n]);
+          g.prim[k] = first_prim[n] + 24'(released[n] + k);
+          g.action[k] = ACT_IGNORE;
+        end
+        group_q.push_back(g);
+      end
+      wait_queues(3000);
+      for (int n = 0; n < TYPES; n++) wait_closed(rays[n], 400);
+    end
+    reg_write(REG_FLUSH, 16);
     dir_active = 0;
     check_counters("slots");
   endtask
@@ -2514,6 +2665,7 @@ module hit_scheduler_tb;
     ahb_req_size = 3'b010;
     ahb_probe = 0;
     ahb_idle_from = 0;
+    ahb_rdata_seen = '0;
     ahb_aborted_q = 0;
     ahb_err_q = 0;
     ahb_cycles_q = 0;
