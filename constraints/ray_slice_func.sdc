@@ -14,7 +14,11 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_128x64 *
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
 
 # port drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The partition's views are written without a driving cell, which the timing
+# model would otherwise count into every arc.
+if {![info exists ::env(PARTITION_VIEW)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Budgets count from the mean clock arrival at the registers. A path between

@@ -41,6 +41,33 @@ $(addprefix place-,$(PARTITIONS)): place-%: floorplan-%
 	set -o pipefail; $(OPENROAD_PYTHON) scripts/vt_mix.py $(call results,$*)/3_place.odb \
 		| tee $(call reports,$*)/vt_mix_place.txt
 
+# Clock tree, routing and GDS. ORFS restarts each from the saved database of
+# the stage before, so a change reruns only the stages after it.
+.PHONY: $(addprefix cts-,$(PARTITIONS)) $(addprefix route-,$(PARTITIONS)) $(addprefix final-,$(PARTITIONS))
+
+# Timing of a saved stage at each corner, written again only after the stage
+stage_report = test $(call reports,$(1))/$(5) -nt $(call results,$(1))/$(2) || \
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/stage_report.tcl RUN_LOG_NAME_STEM=$(basename $(5)) \
+		REPORT_DATABASE=$(2) REPORT_SDC=$(3) REPORT_PARASITICS=$(4) REPORT_NAME=$(5)
+
+$(addprefix cts-,$(PARTITIONS)): cts-%:
+	$(call orfs,$*) cts
+	$(call stage_report,$*,4_cts.odb,4_cts.sdc,placement,4_cts_timing.rpt)
+
+$(addprefix route-,$(PARTITIONS)): route-%: cts-%
+	$(call orfs,$*) grt
+	$(call orfs,$*) route
+
+# The slice's detailed route runs on eight threads.
+route-ray_slice: PARTITION_CORES = 8
+
+$(addprefix final-,$(PARTITIONS)): final-%: route-%
+	$(call orfs,$*) finish
+	set -o pipefail; $(OPENROAD_PYTHON) scripts/floorplan_check.py --level $* --stage final \
+		--odb $(call results,$*)/6_final.odb | tee $(call reports,$*)/final_check.txt
+	set -o pipefail; $(OPENROAD_PYTHON) scripts/vt_mix.py $(call results,$*)/6_final.odb \
+		| tee $(call reports,$*)/vt_mix_final.txt
+
 # generated floorplans
 $(PARTITIONS:%=flow/%/floorplan.tcl): flow/%/floorplan.tcl: flow/%/floorplan.py flow/common/pin_sides.py \
 		flow/common/pins.tcl flow/common/macros.tcl
@@ -71,3 +98,21 @@ ci-place-slice: flow/ray_slice/floorplan.tcl
 	$(ci_orfs) run RUN_SCRIPT=$(CURDIR)/flow/common/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks \
 		CI_DATABASE=3_place.odb \
 		CI_SDC_FILES="$(CURDIR)/constraints/ray_slice_func.sdc $(addprefix $(CURDIR)/,$(CI_EXTRA_SDC))"
+
+# Timing ECO on the routed database, written to a flow variant of its own and
+# finished there by the flow's final report and GDS steps
+ECO_VARIANT ?= eco
+.PHONY: $(addprefix eco-,$(PARTITIONS))
+$(addprefix eco-,$(PARTITIONS)): eco-%:
+	mkdir -p $(BUILD)/$*/results/asap7/$*/$(ECO_VARIANT)
+	$(call orfs,$*) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
+		RUN_LOG_NAME_STEM=6_eco ECO_SOURCE=$(abspath $(call results,$*))
+	$(call orfs,$*) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
+# Whole sign-off of a routed partition, both modes and every corner.
+# SIGNOFF_VARIANT=eco judges the ECO's results.
+SIGNOFF_CORES ?= 8
+SIGNOFF_VARIANT ?= base
+.PHONY: $(addprefix signoff-,$(PARTITIONS))
+$(addprefix signoff-,$(PARTITIONS)): signoff-%:
+	signoff run signoff/$*.toml -D variant=$(SIGNOFF_VARIANT) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$*

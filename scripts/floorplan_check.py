@@ -91,7 +91,7 @@ def master_kind(master):
     return "cell"
 
 
-def check_utilization(block, level, report):
+def check_utilization(block, level, stage, report):
     dbu = block.getDbUnitsPerMicron()
     cells = 0.0
     for inst in block.getInsts():
@@ -107,10 +107,15 @@ def check_utilization(block, level, report):
         return
     value = 100.0 * cells / rows
     target = UTILIZATION[level]
-    low = target / (1 + sizing.GROWTH) - 2.0
     high = target + 2.0
+    if stage == "final":
+        low = target - 2.0
+        when = "in the routed block"
+    else:
+        low = target / (1 + sizing.GROWTH) - 2.0
+        when = "before the routed block"
     report.note(f"utilization {value:.1f}% ({cells:.0f} um2 of cells in {rows:.0f} um2 of rows), "
-                f"target {target:.0f}%, allowed {low:.1f} to {high:.1f} before the routed block")
+                f"target {target:.0f}%, allowed {low:.1f} to {high:.1f} {when}")
     if not low <= value <= high:
         report.fail("utilization", f"{value:.1f}% outside {low:.1f} to {high:.1f}")
 
@@ -422,7 +427,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--level", required=True, choices=sorted(UTILIZATION))
     parser.add_argument("--odb", required=True, type=Path)
-    parser.add_argument("--stage", choices=["floorplan", "place"], default="place")
+    parser.add_argument("--stage", choices=["floorplan", "place", "final"], default="place")
     args = parser.parse_args()
 
     report = Report()
@@ -437,7 +442,7 @@ def main():
         db = odb.dbDatabase.create()
         odb.read_db(db, str(args.odb))
         block = db.getChip().getBlock()
-        check_utilization(block, args.level, report)
+        check_utilization(block, args.level, args.stage, report)
         boxes = check_macros(block, report)
         check_keepouts(block, boxes, args.stage, report)
         check_pins(block, args.level, report)

@@ -1,10 +1,14 @@
 include = "signoff/batch_partition.limits.toml"
 design = "designs/batch_partition.json"
 
+# The routed results of the flow, or of its timing ECO with -D variant=eco
+[vars]
+variant = "base"
+
 [files]
 synth = "build/batch_partition/results/asap7/batch_partition/base/1_2_yosys.v"
-odb = "build/batch_partition/results/asap7/batch_partition/base/6_final.odb"
-gds = "build/batch_partition/results/asap7/batch_partition/base/6_final.gds"
+odb = "build/batch_partition/results/asap7/batch_partition/$variant/6_final.odb"
+gds = "build/batch_partition/results/asap7/batch_partition/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -20,6 +24,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
 
+# The bench that tests this partition where it stands holds the slices, so
+# it needs the SRAM models.
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]

@@ -1,10 +1,14 @@
 include = "signoff/ray_slice.limits.toml"
 design = "designs/ray_slice.json"
 
+# The routed results of the flow, or of its timing ECO with -D variant=eco
+[vars]
+variant = "base"
+
 [files]
 synth = "build/ray_slice/results/asap7/ray_slice/base/1_2_yosys.v"
-odb = "build/ray_slice/results/asap7/ray_slice/base/6_final.odb"
-gds = "build/ray_slice/results/asap7/ray_slice/base/6_final.gds"
+odb = "build/ray_slice/results/asap7/ray_slice/$variant/6_final.odb"
+gds = "build/ray_slice/results/asap7/ray_slice/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -20,12 +24,25 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
 
+# The batch partition discards an illegal result action and sets error bit 3
+# itself, so a slice never sees one and ties its own copy of the bit low.
+[[allow]]
+what = "constant_output"
+names = ["status_error[3]"]
+reason = "illegal result actions never reach a slice; the batch partition reports them"
+
+# SRAM views: the kit's LEF and typical Liberty, our own models. Their power
+# stands in the limits.
 [[macro]]
 name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
 model = ["rtl/macros/fakeram_256x64.sv"]
 
 # Partition budgets: flop, one channel of at most 12 um, flop. The sending

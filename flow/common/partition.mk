@@ -40,8 +40,9 @@ export SCAN_ENABLE_FREE = 1
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export LAYER_PARASITICS_FILE = $(COMMON)/set_rc.tcl
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 8
 
 # floorplan, taps and power
 export DIE_AREA := $(shell python3 $(COMMON)/pin_sides.py die $(DESIGN_NAME))
@@ -59,6 +60,25 @@ export POST_GLOBAL_PLACE_TCL = $(COMMON)/scan_stitch.tcl
 # setup repair at placement, before legalization
 export POST_RESIZE_TCL = $(COMMON)/place_repair.tcl
 
+# Clock tree from the partition's clock pin. SRAM clock pins are held off the
+# tree builder and hung on the register tree after it. Repair waits for the
+# post-tree hook, which reads the constraints again against the built tree.
+export PRE_CTS_TCL = $(COMMON)/cts_detach_srams.tcl
+export POST_CTS_TCL = $(COMMON)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export PARTITION_SDC = $(SDC_FILE)
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export POST_GLOBAL_ROUTE_TCL = $(COMMON)/grt_report.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# Fill without decap, which placed after routing can break spacing to wires.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+
+# final report with the extracted parasitics read for every corner
+export POST_FINAL_REPORT_TCL = $(COMMON)/final_corners.tcl
+export SKIP_REPORT_METRICS = 1
