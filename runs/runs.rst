@@ -110,3 +110,14 @@ target named, at the commit named.
      - not run
      - 10,697
      - Batch partition timing
+   * - ``final-ray_slice``
+     - ce8333e
+     - ``ray_slice``
+     - GDS
+     - +1.3 (extracted)
+     - 0
+     - -1.2 at FF (2 endpoints)
+     - 0
+     - 0
+     - 6,224
+     - Ray slice to GDS
