@@ -71,6 +71,13 @@ for {set chain 0} {$chain < $fabric_chain} {incr chain} {
 port_budget $core [get_ports [concat scan_en $core_chains]] 588
 port_budget $fabric [get_ports "scan_in\[$fabric_chain\] scan_out\[$fabric_chain\]"] 1250
 
+# With scan_en held at 0 no flop takes its scan input, so nothing from scan_in is captured
+# and scan_out carries no data that a receiver takes in this mode. The scan flop's setup
+# arc from its scan input has no condition on the enable, so case analysis alone leaves
+# these paths timed. Their setup is checked in shift mode, and hold stays here.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
+
 # Both resets are asynchronous and enter only through their two-stage reset synchronizers.
 # The wire to the first stage is bounded so that the stage keeps its settling time.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]

@@ -1,7 +1,10 @@
-# Top-level flow targets: synth-top, floorplan-top-A, place-top-A, the same for B, and the
-# revision check
+# Top-level flow targets: synth-top, then floorplan-, place-, cts-, route- and final-top-A
+# (GDS), the same for B, the revision check and the sign-off runs
 
 TOP_REVISIONS := A B
+top_nothing :=
+top_space := $(top_nothing) $(top_nothing)
+top_comma := ,
 TOP_CORES ?= 4
 TOP_FLOW_DIR := flow/hit_scheduler
 TOP_SYNTH := $(BUILD)/hit_scheduler_synth
@@ -29,7 +32,7 @@ TOP_GENERATED := $(foreach revision,$(TOP_REVISIONS),$(addprefix $(TOP_FLOW_DIR)
 TOP_CASES := tests/cases/top_revisions
 
 .PHONY: floorplan-top-tcl synth-top check-top-revisions check-top-revisions-cases
-.PHONY: $(addprefix floorplan-top-,$(TOP_REVISIONS)) $(addprefix place-top-,$(TOP_REVISIONS))
+.PHONY: $(foreach stage,floorplan place cts grt route final signoff,$(addprefix $(stage)-top-,$(TOP_REVISIONS)))
 
 # Both revisions come from one description; the generated Tcl is committed.
 floorplan-top-tcl: $(TOP_GENERATED)
@@ -59,16 +62,83 @@ $(BUILD)/hit_scheduler_%/results/asap7/hit_scheduler/base/3_place.odb: \
 		openroad -no_init -threads $(TOP_CORES) -exit $(TOP_FLOW_DIR)/dump_layout.tcl \
 		> $(BUILD)/hit_scheduler_$*/dump_layout.log
 
-$(addprefix floorplan-top-,$(TOP_REVISIONS)): floorplan-top-%: $(BUILD)/hit_scheduler_%/results/asap7/hit_scheduler/base/2_floorplan.odb
-$(addprefix place-top-,$(TOP_REVISIONS)): place-top-%: $(BUILD)/hit_scheduler_%/results/asap7/hit_scheduler/base/3_place.odb
+top_base = $(BUILD)/hit_scheduler_%/results/asap7/hit_scheduler/base
+
+# Stage databases reached through the pattern rules are not intermediate files.
+.SECONDARY: $(foreach revision,$(TOP_REVISIONS),$(foreach stage,2_floorplan 3_place 4_cts 5_1_grt 5_route 6_final,\
+	$(BUILD)/hit_scheduler_$(revision)/results/asap7/hit_scheduler/base/$(stage).odb)) $(TOP_SYNTH_ODB)
+
+# Each later stage restarts from the database of the one before. The clock scripts, the
+# SDC and the views are dependencies of the stage that reads them.
+$(top_base)/4_cts.odb: $(top_base)/3_place.odb $(addprefix $(TOP_FLOW_DIR)/,clock_trunk.tcl \
+		balance_clock.tcl post_cts.tcl fence_hit.tcl) constraints/hit_scheduler_func.sdc
+	$(call top_orfs,$*,$(BUILD)/hit_scheduler_$*) do-cts
+
+$(top_base)/5_1_grt.odb: $(top_base)/4_cts.odb
+	$(call top_orfs,$*,$(BUILD)/hit_scheduler_$*) do-grt
+
+$(top_base)/5_route.odb: $(top_base)/5_1_grt.odb
+	$(call top_orfs,$*,$(BUILD)/hit_scheduler_$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(top_base)/6_final.gds: $(top_base)/5_route.odb
+	$(call top_orfs,$*,$(BUILD)/hit_scheduler_$*) do-finish
+	$(call top_orfs,$*,$(BUILD)/hit_scheduler_$*) do-gds
+	DB=$(@D)/6_final.odb OUT=$(@D)/6_final.layout \
+		openroad -no_init -threads $(TOP_CORES) -exit $(TOP_FLOW_DIR)/dump_layout.tcl \
+		> $(BUILD)/hit_scheduler_$*/dump_layout_final.log
+
+$(addprefix floorplan-top-,$(TOP_REVISIONS)): floorplan-top-%: $(top_base)/2_floorplan.odb
+$(addprefix place-top-,$(TOP_REVISIONS)): place-top-%: $(top_base)/3_place.odb
+$(addprefix cts-top-,$(TOP_REVISIONS)): cts-top-%: $(top_base)/4_cts.odb
+$(addprefix grt-top-,$(TOP_REVISIONS)): grt-top-%: $(top_base)/5_1_grt.odb
+$(addprefix route-top-,$(TOP_REVISIONS)): route-top-%: $(top_base)/5_route.odb
+$(addprefix final-top-,$(TOP_REVISIONS)): final-top-%: $(top_base)/6_final.gds
 
 # North, south and west pins of A and B agree, east pins keep their order, and nothing of B
 # lies in the strip. The cases are a small pair that must pass and a B that must fail, with
 # exit status 1 (a failed rule) rather than 2 (unreadable input).
+TOP_REVISION_STAGE ?= 6_final
 check-top-revisions:
-	python3 $(TOP_FLOW_DIR)/check_revisions.py $(call top_results,A)/3_place.layout $(call top_results,B)/3_place.layout
+	python3 $(TOP_FLOW_DIR)/check_revisions.py $(call top_results,A)/$(TOP_REVISION_STAGE).layout \
+		$(call top_results,B)/$(TOP_REVISION_STAGE).layout
 
 check-top-revisions-cases:
 	python3 $(TOP_FLOW_DIR)/check_revisions.py $(TOP_CASES)/A.layout $(TOP_CASES)/B.layout
 	python3 $(TOP_FLOW_DIR)/check_revisions.py $(TOP_CASES)/A.layout $(TOP_CASES)/B_bad.layout; \
 		status=$$?; test $$status -eq 1 || { echo "bad case gave exit status $$status, not 1"; exit 1; }
+
+# Whole sign-off of one revision, on its final database. SLICE_VIEWS and BATCH_VIEWS, when
+# given, point sign-off at the same partition views as the flow; views from another folder
+# than build/LEVEL/abstract bring their GDS along.
+top_view_vars = $(if $(2),-D $(3)_views=$(2) $(if $(filter $(abspath $(BUILD)/$(1)/abstract),\
+	$(abspath $(2))),,-D $(3)_gds=$(2)/$(1).gds))
+TOP_SIGNOFF_VARS = -D revision=$* $(call top_view_vars,ray_slice,$(SLICE_VIEWS),slice) \
+	$(call top_view_vars,batch_partition,$(BATCH_VIEWS),batch)
+$(addprefix signoff-top-,$(TOP_REVISIONS)): signoff-top-%: $(top_base)/6_final.gds
+	set -o pipefail; signoff run signoff/hit_scheduler.toml $(TOP_SIGNOFF_VARS) -j $(TOP_CORES) \
+		--out $(BUILD)/top_signoff_$* 2>&1 | tee $(BUILD)/top_signoff_$*.log
+
+# ECO round on a routed revision, against the parasitics of its last sign-off run. It writes
+# the eco flow variant's 6_1_fill.odb, and the flow's own final report and GDS steps follow.
+TOP_ECO_SETUP_MARGIN ?= 10
+TOP_ECO_HOLD_MARGIN ?= 10
+.PHONY: $(addprefix eco-top-,$(TOP_REVISIONS))
+$(addprefix eco-top-,$(TOP_REVISIONS)): eco-top-%:
+	$(call top_orfs,$*,$(BUILD)/hit_scheduler_$*) FLOW_VARIANT=eco run \
+		RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+		ECO_SOURCE_DB=$(abspath $(call top_results,$*))/6_final.odb \
+		ECO_SPEF_DIR=$(abspath $(BUILD))/top_signoff_$*/parasitics \
+		ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
+	$(call top_orfs,$*,$(BUILD)/hit_scheduler_$*) FLOW_VARIANT=eco do-6_report do-gds
+
+# Picture of a routed revision (outlines and first metal), for the README
+TOP_PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(wildcard $(or $(SLICE_VIEWS),$(BUILD)/ray_slice/abstract)/ray_slice.lef) \
+	$(wildcard $(or $(BATCH_VIEWS),$(BUILD)/batch_partition/abstract)/batch_partition.lef)
+.PHONY: $(addprefix picture-top-,$(TOP_REVISIONS))
+$(addprefix picture-top-,$(TOP_REVISIONS)): picture-top-%: $(top_base)/6_final.gds
+	klayout -zz -r scripts/layout_picture.py -rd def=$(call top_results,$*)/6_final.def \
+		-rd lefs=$(subst $(top_space),$(top_comma),$(strip $(TOP_PICTURE_LEFS))) \
+		-rd png=$(BUILD)/hit_scheduler_$*/top_routed_$*.png -rd width=600

@@ -16,6 +16,8 @@ PARTITION_SLOW_LIBS = $(SLICE_VIEWS)/ray_slice_slow.lib $(BATCH_VIEWS)/batch_par
 PARTITION_FAST_LIBS = $(SLICE_VIEWS)/ray_slice_fast.lib $(BATCH_VIEWS)/batch_partition_fast.lib
 export ADDITIONAL_LEFS = $(PARTITION_LEFS)
 export ADDITIONAL_LIBS = $(PARTITION_SLOW_LIBS)
+# the clock balance after the tree reads the views' own insertion delay
+export SLICE_VIEWS BATCH_VIEWS
 
 # synthesis: the partitions are black boxes through their Liberty cells. Their RTL is read
 # all the same, since the frontend checks every body below the top, and so are the SRAM
@@ -28,6 +30,8 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_ROOT)/constraints/hit_scheduler_func.sdc
+# The flow unsets SDC_FILE before the tree, which reads the SDC again.
+export TOP_SDC_FILE := $(PROJECT_ROOT)/constraints/hit_scheduler_func.sdc
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT
 export ADDER_MAP_FILE =
@@ -74,7 +78,35 @@ export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/fence_hit.tcl
 
 # Repair puts buffers over the partitions, up to 71 um from a legal row (displacement in um).
 export DETAIL_PLACEMENT_ARGS = -max_displacement {110 110}
+# The same for the hooks of later stages, where the flow no longer passes it on.
+export TOP_DETAIL_PLACEMENT_ARGS := $(DETAIL_PLACEMENT_ARGS)
+
+# clock tree: the core clock's trunk and partition branches are placed by the project's own
+# script, and the tree builder grows only the top's register trees below them. Timing is
+# repaired after the SDC is read again with the tree built.
+export TOP_FLOW_DIR := $(TOP_FLOW)
+export PRE_CTS_TCL = $(TOP_FLOW)/clock_trunk.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 
 # routing: signals to M7, M8 and M9 carry only the power mesh
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Global routing keeps its result when overflow is left, so that the detailed router shows
+# where the overflow lands. The overflow is read from the stage's log.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 \
+	-allow_congestion -verbose
+
+# GDS: the partitions' own layouts are merged, from their final results beside the views
+# under build/LEVEL/abstract, else from the views' folder. A partition whose GDS does not
+# exist (a stand-in view) is left empty, and sign-off's layout checks then fail on it.
+partition_gds = $(if $(filter $(PROJECT_ROOT)/build/$(1)/abstract,$(abspath $(2))),\
+	$(PROJECT_ROOT)/build/$(1)/results/asap7/$(1)/base/6_final.gds,$(2)/$(1).gds)
+SLICE_GDS ?= $(call partition_gds,ray_slice,$(SLICE_VIEWS))
+BATCH_GDS ?= $(call partition_gds,batch_partition,$(BATCH_VIEWS))
+export ADDITIONAL_GDS = $(wildcard $(SLICE_GDS) $(BATCH_GDS))
+top_nothing :=
+top_space := $(top_nothing) $(top_nothing)
+export GDS_ALLOW_EMPTY = $(subst $(top_space),|,$(strip $(if $(wildcard $(SLICE_GDS)),,ray_slice) \
+	$(if $(wildcard $(BATCH_GDS)),,batch_partition) fake.*))

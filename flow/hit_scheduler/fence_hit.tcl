@@ -47,7 +47,8 @@ proc hit_fence_ends {net downstream {seen {}}} {
 
 proc hit_fence_inside {ends members} {
   foreach end $ends {
-    if {[string match port:hit_* $end]} {
+    # An open output (a clock tree's dummy load) reaches nothing outside.
+    if {[string match port:hit_* $end] || $end eq "<open>"} {
       continue
     }
     if {![dict exists $members $end]} {
