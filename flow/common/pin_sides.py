@@ -39,11 +39,15 @@ SLICE_CHANNEL = 6.48
 LINK_CHANNEL = 10.8
 SLICES = 4
 
-# Die sizes, um. The heights come from a synthesis at the target utilization:
-# flow/LEVEL/floorplan.py --size SYNTH_STAT prints the derivation.
+# Die sizes, um. The slice's height comes from a synthesis at the target
+# utilization: flow/LEVEL/floorplan.py --size SYNTH_STAT prints the derivation.
+# The batch partition's does not. Sized that way (51.84 um), it held 58% of its
+# rows after the clock tree and hold repair, 85% in its densest 40 um, and
+# global routing did not converge, so it is sized from the cell area after the
+# tree (12,450 um2) at 50%, which needs 60.48 um.
 SLICE_DIE = (100.656, 159.84)
 SLICE_PITCH = round(SLICE_DIE[0] + SLICE_CHANNEL, 4)
-BATCH_DIE = (round(SLICES * SLICE_PITCH - SLICE_CHANNEL, 4), 51.84)
+BATCH_DIE = (round(SLICES * SLICE_PITCH - SLICE_CHANNEL, 4), 60.48)
 DIE = {"ray_slice": SLICE_DIE, "batch_partition": BATCH_DIE}
 
 # pin pitch along an edge, um (three M5 tracks), and the gap between groups
