@@ -508,7 +508,7 @@ the east strip of 10% of its width. The height is half the width of revision A.
      - 100.656 x 159.840
      - the same
    * - Batch partition
-     - 422.064 x 51.840
+     - 422.064 x 60.480
      - the same
    * - Channel between slices
      - 6.48
@@ -517,8 +517,17 @@ the east strip of 10% of its width. The height is half the width of revision A.
      - 10.8
      - the same
    * - North strip (candidate distribution)
-     - 32.4
+     - 23.76
      - the same
 
 North, south and west pins have the same coordinates in both revisions, and
 east pins keep their order. The partitions sit at the same places in both.
+
+The batch partition was first sized like the slice, from its synthesized area
+at the 52% target with 10% of growth, which gave 51.84 um. After the clock tree
+and hold repair it held 58% of its rows, 85% in its densest 40 um strip, and
+global routing did not converge there (run record: Batch partition routing).
+It is now sized from its cell area after the tree, 12,450 um2, at 50%, which
+gives 60.48 um. The top takes the 8.64 um from its north strip, so the top's
+outline is unchanged. The batch partition's utilization therefore stands two
+points under its 52% target by design; the routed figure is in the run table.
