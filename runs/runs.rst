@@ -121,3 +121,14 @@ target named, at the commit named.
      - 0
      - 6,224
      - Ray slice to GDS
+   * - ``cts-batch_partition``, ``route-batch_partition`` (51.84 um outline)
+     - ce8333e
+     - ``batch_partition``
+     - global route, stopped
+     - +0.2 (after the tree)
+     - 0
+     - -8.8 at FF (9 endpoints)
+     - about 10,000 gcells
+     - not run
+     - 12,450
+     - Batch partition routing
