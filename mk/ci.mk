@@ -11,7 +11,7 @@ top_ci_results   := $(CI_DIR)/hit_scheduler/results/asap7/hit_scheduler/base
 .PHONY: test ci-all ci-function ci-layout ci-early ci-checks $(LEVELS:%=ci-function-%) $(LEVELS:%=ci-early-%) \
 	ci-synth-batch ci-synth-top ci-check-cases
 
-# Everything after the bench build runs in one make, so that each early
+# Everything runs in one make, so that each early
 # constraint run starts as soon as its netlist or placement exists, beside the
 # function runs. The thirteen steps are the three function runs, the three
 # layout steps, the model checks, the top's four-state check, the three early
@@ -19,7 +19,6 @@ top_ci_results   := $(CI_DIR)/hit_scheduler/results/asap7/hit_scheduler/base
 # and the bad inputs of the checks that need no database. Make stops at the
 # first that fails, so the closing count is printed only when all passed.
 test:
-	$(MAKE) --no-print-directory bench-build
 	$(MAKE) --no-print-directory -j 10 ci-all
 	@echo "ci: 13 passed, 0 failed"
 
