@@ -75,14 +75,27 @@ miss at FF, on the read address of distance SRAM 1.
 Run times on 8 threads with the machine loaded: clock tree 4.4 minutes, global
 route 11, detailed route 92, fill, final report and GDS 6, views 3.5.
 
-What failed or was not checked
-------------------------------
+Sign-off
+--------
 
-The first whole sign-off run on this database was stopped before it ended.
-Among the items it had judged, the constant output ``status_error[3]``
-(tied low in every slice, which never sees an illegal result action), the
-slew of one fan-out net (0.349 ns against 0.32), 15 ``scan_out`` ports with
-no port buffer (the chains are stitched after the flow buffers the ports), and
-the clock-pin slew at the typical corner (115 ps against 60 on 21 pins of one
-overloaded leaf) failed, besides the hold miss above. The repairs follow as a
-scripted ECO on the routed database.
+``make signoff-ray_slice`` (the whole run, both modes and every corner, 4
+jobs) passed lock, design, bench, coverage, mutants, gatesim, size, equiv,
+rtl, structure, crossings, placement, macros, grid, antenna, power, ir, lvs,
+corners, parasitics, sdc, constrained and exceptions. Gate-level simulation of
+the synthesized and the final netlist took 40 minutes of the run. These stay
+open:
+
+.. code-block:: text
+
+   routing     rules/Corner_Spacing/M3  _06329_ and net5482 at 27.747 55.287 um
+   drc         rule/M3.S.6  1 at (27.75, 55.29)
+   slack       hold/func/FF  -0.000934 ns  u_gather.entry[46] -> u_dist.u_macro/raddr_in[3] (also shift)
+   clocks      slew/func/TT  114.95 ps (at most 60)  21 of 7350 pins over (also shift)
+   electrical  slew/func/SS  5 pins over, worst 0.3494 ns (at most 0.32); port_buffers: 15 scan_out ports
+   record      no row in runs/signoff.csv
+
+The hold miss comes from the late SRAM clock above. The clock slew is one
+overloaded leaf of the BUFx12 tree. The 15 ``scan_out`` ports have no buffer
+because the chains are stitched after the flow has buffered the ports. The
+repairs follow as a scripted ECO on the routed database (``make
+eco-ray_slice``), judged by a run of its own.
