@@ -17,41 +17,64 @@ them), drawn by `scripts/layout_picture.py`. That run placed the top against
 stand-in partition views that have the partitions' outlines and ports but not
 their timing, so its slack figure is an estimate.
 
-**Status: not signed off.** Every level is synthesized and placed. No level
-has a clock tree, routing or GDS yet, so the full `signoff` run cannot pass,
-and every check that needs the routed database stands in `signoff/pending`.
-The function checks (lock, design, bench) pass at every level, and the
-mutant bar is met at the batch partition only.
+**Status: not signed off.** The slice is routed to GDS and its whole sign-off
+run passes 23 checks and leaves six open (one M3 spacing, a 0.9 ps hold miss
+at FF, clock-pin slew at the typical corner, port buffers on the scan outputs
+and one slew net, the record). The batch partition is placed and has its clock
+tree on a taller outline after its first global route failed to converge; it
+is not routed. The top has been taken through its clock tree, not routed, and
+its clock insertion is over the limit. Every open item stands in
+`signoff/pending` with its figure. The function checks (lock, design, bench,
+mutants, coverage) pass at every level.
 
 ## Targets and measured results
 
-Figures are from the runs named (records in `runs/`, by title). A placement figure is
-from the flow's own timing with ideal clocks and estimated wires, so it is an
-estimate of the routed result, and it rests on the typical-only SRAM views.
+Figures are from the runs named (records in `runs/`, by title). A placement or
+clock-tree figure is from the flow's own timing with estimated wires, so it is
+an estimate of the routed result, and every figure rests on the typical-only
+SRAM views.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, 1.176 ns, 5% OCV, 35 ps uncertainty | no worse than -59 ps at placement (trial), 0 at sign-off | `ray_slice` +77.6 ps; `batch_partition` +6.9 ps on the first RTL, -209.9 ps on the present RTL (see below); top +27.3 ps (A) and +24.3 ps (B) with stand-in partition views | `place-ray_slice` at 7fe0cc8; run records: First placement of the partitions, Placement of the rate-carrying RTL |
-| Sustained rate | at least 1,500 candidates per 1,000 cycles | 1,572 (seed 1), 1,526 (seed 11) | bench `workload` at dd3a34d; run record: Sustained rate |
+| Setup at SS, 1.176 ns, 5% OCV, 35 ps uncertainty | no worse than -59 ps at placement (trial), 0 at sign-off | `ray_slice` +1.3 ps routed and extracted (+77.6 at placement); `batch_partition` -2.5 ps at placement on the 51.84 um outline, +6.8 ps on the 60.48 um outline; top +27.3 ps (A) and +24.3 ps (B) at placement with stand-in partition views | run records: Ray slice to GDS, Batch partition timing, Batch partition routing, Placement of the top, revision A |
+| Hold at FF and SS | 0 at sign-off | `ray_slice` -0.9 ps at FF on one SRAM address pin, +17.0 ps at SS | `make signoff-ray_slice` on the routed slice (ce8333e) |
+| Sustained rate | at least 1,500 candidates per 1,000 cycles | 1,528 (seed 1), 1,539 (seed 11) | bench `workload` at 6d1c257; run record: Batch partition timing |
 | Result to committed distance | at most 10 cycles | 7 cycles by design, culling seen 1 cycle after the result at the ports | bench `latency`; specification |
-| Cells (planned 42,000, 38,000, 24,000; 1.5 times allowed) | 63,000, 57,000, 36,000 | 35,034 a slice; 55,758 (51,240 without buffers) batch; 14,087 top | flow synthesis; run record: First synthesis of every level |
-| SLVT share | at most 32% of cells | 5.6% in the placed slice | `place-ray_slice` |
-| Utilization | slice 54%, batch 52% | slice 50.9% placed (53.5% planned); batch 50.9% planned | floorplan check |
+| Cells (planned 42,000, 38,000, 24,000; 1.5 times allowed) | 63,000, 57,000, 36,000 | 43,843 in the routed slice (35,034 after synthesis); 56,244 batch after synthesis; 14,087 top after synthesis | run records: Ray slice to GDS, Batch partition timing, First synthesis of every level |
+| SLVT share | at most 32% of cells | 5.4% in the routed slice | `make final-ray_slice` |
+| Utilization | slice 54%, batch 52% | slice 57.9% routed; batch outline sized at 50% after the tree (see below) | floorplan check; run record: Batch partition routing |
 | Outline | 2:1; B narrowed by 10% from the east | A 522.720 x 261.360 um, B 470.448 x 261.360 um | `flow/hit_scheduler/floorplan.py` |
-| Channels | at most 12 um | 6.48 um between slices, 10.8 um to the batch partition | shared pin-side table |
-| Mutants | 26 of 30 and 14 of 20 | slice 23 of 30, batch passes, top 25 of 30 | `signoff run --only mutants` at dd3a34d |
-| Coverage | 90% of lines and branches | passes at the top | `signoff run --only coverage` at 80fd0c5 |
-| Insertion delay, skew | 595 ps, 100 ps | not measured (no clock tree yet) | |
-| Static IR drop | 2% top, 1% partitions | not measured (no routed grid yet) | |
-| Revision B pins and strip | no differences, nothing in the strip | no differences on 362 north, 1,096 south and 372 west pins, 89 east pins in order, nothing in the strip | `make check-top-revisions` on the placed A and B (stand-in partition views) |
+| Channels | at most 12 um | 6.48 um between slices, 10.8 um to the batch partition | `make top-floorplan-check` on the placed A and B |
+| Mutants | 26 of 30 and 14 of 20 | 27 of 30 at every level (control 17, 19 and 20 of 20 for slice, batch, top) | `signoff run --only mutants` at e17e6d5 |
+| Coverage | 90% of lines and branches | at least 99.6% at every level | `signoff run --only coverage` at e17e6d5 |
+| Insertion delay, skew | 595 ps, 100 ps | slice alone 281 to 375 ps at SS (94 ps) with its SRAMs up to 460 ps; the top's clock groups 653 to 709 ps with stand-in views | run record: Ray slice to GDS; top clock tree (no record yet) |
+| Static IR drop | 2% top, 1% partitions | the slice passes the sign-off ir check | `make signoff-ray_slice` |
+| Revision B pins and strip | no differences, nothing in the strip | no differences on 362 north, 1,096 south and 372 west pins, 89 east pins in order, nothing in the strip | `make check-top-revisions` on the placed A and B (stand-in partition views, 51.84 um batch outline) |
 
-The batch partition's present RTL (with the targeted flush that brought the
-rate to the goal) misses timing at placement by 210 ps. The worst paths are
-its synchronous reset, which reaches about 6,000 flops across the 422 um wide
-partition in one cycle, the link outputs whose flops also feed internal logic,
-and the new one-marker-a-cycle intake. The first RTL placed with +6.9 ps. A
-local reset pipeline, dedicated output flops and a marker queue are the next
-changes (run record: Placement of the rate-carrying RTL).
+The batch partition's first outline (51.84 um tall, sized like the slice from
+its synthesized area at its target) held 58% of its rows after the clock tree
+and hold repair, 85% in its densest strip, and global routing did not converge.
+It is now 60.48 um tall, sized from its area after the tree at 50%, two points
+under its target by choice, and the top takes the height from its north strip
+(run record: Batch partition routing).
+
+## Sign-off and the project's own checks
+
+The `signoff` command is the project's sign-off; only SIGNOFF PASS at every
+level counts. `make signoff-LEVEL` runs it whole on a routed partition and
+`make signoff-top-A` (or `-B`) on a routed top. `make signoff` rebuilds every
+level from a clean checkout to GDS and then runs all of them and the
+project's own checks.
+
+The project's own checks cover what the command does not measure: scan shift
+through every chain of every level (`make scan-shift-LEVEL`), flat timing across
+the hierarchy with insertion delay and skew to every register and SRAM clock
+pin (`make flat-timing`, `make clock-tree-report`), the partitions' floorplans
+and scan chains, the top's channels and pin sides (`make top-floorplan-check`),
+utilization and the Vt mix (`make block-targets`), revision B's pins and strip
+(`make check-top-revisions`, `make strip-check`), and a four-state simulation of
+the top (`make xcheck`). Each is seen to fail on a bad input, in CI or in
+`make check-cases`.
 
 ## Using it
 
@@ -60,14 +83,19 @@ changes (run record: Placement of the rate-carrying RTL).
 | `make test` | The CI checks, which `.ci/run` calls |
 | `make bench` | The top-level testbench, every run, on Verilator |
 | `make refcheck` | The Python reference model's own tests and the bench trace replay |
+| `make xcheck` | Four-state check of the top on Icarus, and its bad case |
 | `make slice-test`, `make batch-test`, `make top-test` | Unit tests of each level |
 | `make model` | The two Murphi models (outside CI; needs the `rumur` package) |
-| `make place-ray_slice`, `make place-batch_partition` | A partition through placement, under `build/` |
-| `make abstract-ray_slice`, `make abstract-batch_partition` | A partition's LEF and Liberty views from its placement |
-| `make place-top-A`, `make place-top-B` | The top of revision A or B through placement |
+| `make place-LEVEL`, `make cts-LEVEL`, `make route-LEVEL`, `make final-LEVEL` | A partition (`ray_slice`, `batch_partition`) through placement, clock tree, routing and GDS, under `build/` |
+| `make eco-LEVEL` | The scripted ECO on a routed partition |
+| `make abstract-LEVEL` | A routed partition's LEF and Liberty views (slow, typical, fast) |
+| `make place-top-A`, `cts-top-A`, `route-top-A`, `final-top-A` (and `-B`) | The top of revision A or B through each stage |
+| `make signoff-LEVEL`, `make signoff-top-A`, `make signoff` | Whole sign-off runs (see above) |
+| `make checks`, `make check-cases` | The project's own checks, and their bad inputs |
 
-`make test` took 25 minutes on a fresh clone with an empty `build/` (15 cores,
-shared with other runs); the top level's mutant run is the longest part.
+`make test` took 25 minutes 45 seconds on a fresh clone with an empty
+`build/`, with the machine's 15 cores loaded by other runs; the top level's
+mutant run and the slice's CI placement are the longest parts.
 
 `build/` is where every run writes. It may be a link to a cache folder; a fresh
 clone starts with it empty.
@@ -75,8 +103,8 @@ clone starts with it empty.
 Tools the project needs: the `signoff` command (the project's sign-off; only
 SIGNOFF PASS at every level counts), OpenROAD and OpenROAD-flow-scripts
 (`$FLOW_HOME`) with the ASAP7 platform, Yosys with `read_slang`, Verilator,
-Icarus Verilog, KLayout with its Python module (layout pictures), Python 3.11
-or later, and Rumur (`apt-get install rumur`) for `make model`.
+Icarus Verilog, OpenSTA (`sta`, flat timing), KLayout with its Python module
+(layout pictures and the strip check), Python 3.11 or later, and Rumur (`apt-get install rumur`) for `make model`.
 
 ## Where things are
 
