@@ -23,6 +23,11 @@ except ImportError:
     odb = None
 
 UTILIZATION = {"ray_slice": 54.0, "batch_partition": 52.0}
+
+# The batch partition's outline is sized at 50% of its area after the clock
+# tree, which is 25% above its placed area (Hit shader scheduler:
+# specification, Outline), so before routing it is held to that sizing.
+SIZED = {"batch_partition": (50.0, 0.25)}
 SCAN_CHAINS = {"ray_slice": "SCAN_SLICE", "batch_partition": "SCAN_BATCH"}
 MAX_CHAIN = 500
 TOP_LAYER = "M6"
@@ -112,7 +117,8 @@ def check_utilization(block, level, stage, report):
         low = target - 2.0
         when = "in the routed block"
     else:
-        low = target / (1 + sizing.GROWTH) - 2.0
+        sized, growth = SIZED.get(level, (target, sizing.GROWTH))
+        low = sized / (1 + growth) - 2.0
         when = "before the routed block"
     report.note(f"utilization {value:.1f}% ({cells:.0f} um2 of cells in {rows:.0f} um2 of rows), "
                 f"target {target:.0f}%, allowed {low:.1f} to {high:.1f} {when}")

@@ -18,3 +18,18 @@ export GPL_TIMING_DRIVEN = 0
 # Without it the same netlist placed evenly (at most 64% in any 10 um strip)
 # and closed at -18.5 ps.
 export GPL_ROUTABILITY_DRIVEN = 0
+
+# Placement density near the outline's own utilization (about 43% of the rows
+# at global placement). At the platform's 0.60 the placer packed the queue's
+# entries into x = 80 to 160 um, and the tree and hold repair then filled
+# 85% of those rows, where global routing did not converge.
+export PLACE_DENSITY = 0.50
+
+# After the tree, the scan chains are put in clock order before the common
+# post-tree repair. Chains stitched by location alone ran from gated queue
+# entries to later free flops and back, and 9,535 of the hold-repaired
+# endpoints were scan inputs.
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/batch_partition/cts_post.tcl
+
+# Gated clock nets lose the tree's double spacing before global routing.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/batch_partition/grt_pre.tcl

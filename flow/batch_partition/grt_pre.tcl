@@ -1,0 +1,20 @@
+# Clock nets below the clock gates route at normal spacing
+#
+# The tree builder gives the top nets of every gated subtree double spacing.
+# The queue has 512 gates, so about a thousand such nets cross the queue's
+# strips, where global routing overflowed horizontally. The partition's own
+# trunk from core_clk keeps its rule.
+
+set block [ord::get_db_block]
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  if {[string match *core_clk* [$net getName]]} {
+    continue
+  }
+  $net setNonDefaultRule NULL
+  incr cleared
+}
+utl::info FLW 955 "global route: non-default rule taken off $cleared gated clock nets"
