@@ -132,3 +132,14 @@ target named, at the commit named.
      - not run
      - 12,450
      - Batch partition routing
+   * - ``place-``, ``cts-batch_partition`` and global route (60.48 um outline)
+     - 661ae35
+     - ``batch_partition``
+     - global route, stopped
+     - +6.8 (placement); -11.4 (after the tree)
+     - -30.5 (after the tree)
+     - +7.8 at FF, +14.9 at SS
+     - 892 gcells at the 20th extra iteration
+     - not run
+     - 47.7% of the rows after the tree
+     - Batch partition routing
