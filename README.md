@@ -12,10 +12,17 @@ as four hardened `ray_slice` partitions, one `batch_partition` and the top
 ![Placed top, revision A](doc/images/top_placed_A.png)
 
 The picture is revision A after placement (first metal and partition outlines;
-the four slices in a row above the batch partition, the top's own rows around
-them), drawn by `scripts/layout_picture.py`. That run placed the top against
-stand-in partition views that have the partitions' outlines and ports but not
-their timing, so its slack figure is an estimate.
+the slice row above the batch partition, the top's own rows around them),
+drawn by `scripts/layout_picture.py`. That run placed the top against stand-in
+partition views that have the partitions' outlines and ports but not their
+timing, on the batch partition's first, 51.84 um outline, so its slack figure
+is an estimate.
+
+![Routed slice](doc/images/ray_slice_routed.png)
+
+The routed slice (`make final-ray_slice` at ce8333e, its GDS-ready database
+written to DEF), with M4 in blue, M5 in red and M6 in green, power straps
+included.
 
 **Status: not signed off.** The slice is routed to GDS and its whole sign-off
 run passes 23 checks and leaves six open (one M3 spacing, a 0.9 ps hold miss
