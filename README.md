@@ -100,9 +100,10 @@ the top (`make xcheck`). Each is seen to fail on a bad input, in CI or in
 | `make signoff-LEVEL`, `make signoff-top-A`, `make signoff` | Whole sign-off runs (see above) |
 | `make checks`, `make check-cases` | The project's own checks, and their bad inputs |
 
-`make test` took 25 minutes 45 seconds on a fresh clone with an empty
-`build/`, with the machine's 15 cores loaded by other runs; the top level's
-mutant run and the slice's CI placement are the longest parts.
+`make test` took 20 minutes 40 seconds on a fresh clone with an empty `build/`
+and an empty `HOME` (commit 77b5bac), with the machine's 15 cores shared with
+other runs; the top level's mutant run and the slice's CI placement are the
+longest parts.
 
 `build/` is where every run writes. It may be a link to a cache folder; a fresh
 clone starts with it empty.
