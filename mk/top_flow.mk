@@ -50,7 +50,8 @@ $(TOP_SYNTH_ODB): $(wildcard rtl/*.sv rtl/macros/*.sv) constraints/hit_scheduler
 # Each revision starts from a copy of the synthesized database. ORFS's do- targets run a
 # stage without its own dependency checks, which would otherwise redo synthesis in every
 # revision's folder.
-$(BUILD)/hit_scheduler_%/results/asap7/hit_scheduler/base/2_floorplan.odb: $(TOP_SYNTH_ODB) $(TOP_GENERATED)
+$(BUILD)/hit_scheduler_%/results/asap7/hit_scheduler/base/2_floorplan.odb: $(TOP_SYNTH_ODB) $(TOP_GENERATED) \
+		$(TOP_FLOW_DIR)/remove_blocked_taps.tcl
 	mkdir -p $(@D)
 	cp $(TOP_SYNTH_ODB) $(TOP_SYNTH_ODB:.odb=.sdc) $(@D)/
 	$(call top_orfs,$*,$(BUILD)/hit_scheduler_$*) do-floorplan
@@ -70,8 +71,11 @@ top_base = $(BUILD)/hit_scheduler_%/results/asap7/hit_scheduler/base
 
 # Each later stage restarts from the database of the one before. The clock scripts, the
 # SDC and the views are dependencies of the stage that reads them.
+TOP_VIEW_LIBS = $(wildcard $(or $(SLICE_VIEWS),$(BUILD)/ray_slice/abstract)/ray_slice_*.lib \
+	$(or $(BATCH_VIEWS),$(BUILD)/batch_partition/abstract)/batch_partition_*.lib)
 $(top_base)/4_cts.odb: $(top_base)/3_place.odb $(addprefix $(TOP_FLOW_DIR)/,clock_trunk.tcl \
-		balance_clock.tcl post_cts.tcl fence_hit.tcl) constraints/hit_scheduler_func.sdc
+		clock_buffer.tcl balance_clock.tcl post_cts.tcl fence_hit.tcl) constraints/hit_scheduler_func.sdc \
+		$(TOP_VIEW_LIBS)
 	$(call top_orfs,$*,$(BUILD)/hit_scheduler_$*) do-cts
 
 $(top_base)/5_1_grt.odb: $(top_base)/4_cts.odb

@@ -1,7 +1,7 @@
-# Before clock tree synthesis: the core clock's own trunk from the southwest corner to the
-# link channel, the matched branches to the partitions' clock pins, and the taps from which
-# the tree builder grows the top's register trees. Positions come from the placed
-# partitions and registers, so the script serves both revisions.
+# Before clock tree synthesis: the core clock's own trunk from the southwest corner along the
+# link channel, drops to the partitions' clock pins and feeds to the top's regions, copies of
+# wide clock gates, and the taps from which the tree builder grows the top's register trees.
+# Positions come from the placed partitions and registers, so the script serves both revisions.
 
 set block [ord::get_db_block]
 set trunk_cell BUFx24_ASAP7_75t_L
@@ -32,7 +32,7 @@ foreach inst [concat $slices $batch] {
   set clock_pin($inst) [pin_center [[$block findInst $inst] findITerm core_clk]]
 }
 
-# The junction lies in the middle of the link channel, above the batch partition's clock pin.
+# The channel between slices 1 and 2 lies straight above the batch partition's clock pin.
 set batch_box [[$block findInst $batch] getBBox]
 set slice_box [[$block findInst [lindex $slices 0]] getBBox]
 set channel_south [ord::dbu_to_microns [$batch_box yMax]]
@@ -52,12 +52,99 @@ foreach inst [$block getInsts] {
   }
 }
 
+# wide clock gates
+# A gate whose registers spread along the north strip got a tree six levels deep, about
+# 200 ps later than the register taps. Such a gate is cloned, one copy for every
+# $gate_reach um of its registers' spread in x, and each copy takes the registers nearest
+# to it. The copies share the enable, so the logic is unchanged.
+set gate_reach 110.0
+proc gate_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend sinks [list [lindex [pin_center $iterm] 0] $iterm]
+    }
+  }
+  return [lsort -real -index 0 $sinks]
+}
+set cloned 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set registers [gate_sinks $gated]
+  set spread [expr {[lindex $registers end 0] - [lindex $registers 0 0]}]
+  set copies [expr {int(ceil($spread / $gate_reach))}]
+  if {$copies < 2} {
+    continue
+  }
+  set count [llength $registers]
+  for {set part 0} {$part < $copies} {incr part} {
+    set share [lrange $registers [expr {$part * $count / $copies}] [expr {($part + 1) * $count / $copies - 1}]]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $share {
+      lassign [pin_center [lindex $sink 1]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {$sum_x / [llength $share]}]
+    set y [expr {$sum_y / [llength $share]}]
+    if {$part == 0} {
+      set copy $inst
+    } else {
+      set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_part$part"]
+      foreach iterm [$inst getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {$name ne "GCLK" && [$iterm getNet] ne "NULL"} {
+          [$copy findITerm $name] connect [$iterm getNet]
+        }
+      }
+      set net [odb::dbNet_create $block "[$gated getName]_part$part"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach sink $share {
+        set iterm [lindex $sink 1]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      if {[$inst getGroup] ne "NULL"} {
+        [$inst getGroup] addInst $copy
+      }
+      incr cloned
+    }
+    set master [$copy getMaster]
+    $copy setLocation [expr {[ord::microns_to_dbu $x] - [$master getWidth] / 2}] \
+      [expr {[ord::microns_to_dbu $y] - [$master getHeight] / 2}]
+    $copy setPlacementStatus PLACED
+  }
+}
+utl::info FLW 954 "clock trunk: $cloned clock gate copies for gates wider than $gate_reach um"
+
 # The top's own sinks, by region and kind. Clock gates get a tap of their own, so that the
-# tree builder's trees behind them and the plain registers' trees can be balanced apart.
-set regions {west east north middle}
+# tree builder's trees behind them and the plain registers' trees can be balanced apart. The
+# north strip is as long as the slice row, so it is cut into one region above each slice.
+set regions {west east middle}
+foreach slice $slices {
+  lappend regions north[lsearch $slices $slice]
+}
 foreach region $regions {
   set sinks($region,plain) {}
   set sinks($region,gated) {}
+}
+proc nearest_slice {x} {
+  upvar slices slices clock_pin clock_pin
+  set best 0
+  foreach slice $slices {
+    if {abs([lindex $clock_pin($slice) 0] - $x) < abs([lindex $clock_pin([lindex $slices $best]) 0] - $x)} {
+      set best [lsearch $slices $slice]
+    }
+  }
+  return $best
 }
 foreach iterm [[$block findNet core_clk] getITerms] {
   set inst [$iterm getInst]
@@ -70,7 +157,7 @@ foreach iterm [[$block findNet core_clk] getITerms] {
   } elseif {$x > $east_edge} {
     set region east
   } elseif {$y > $north_edge} {
-    set region north
+    set region north[nearest_slice $x]
   } else {
     set region middle
   }
@@ -93,62 +180,86 @@ proc sink_center {pins} {
   return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
 }
 
-# trunk: into the west column, north to the channel, east along it to the junction, one
-# buffer about every 100 um
+# trunk
+# The farthest partition pin (slice 3's) sets the insertion of every partition, so the
+# trunk takes the shortest way there: north in the west column to the middle of the link
+# channel, then east, with a buffer every $trunk_span um at most. Every other partition
+# and region hangs off the trunk where it passes, and the balance after the tree pads the
+# early ones. An H-tree with matched branches gave every slice the farthest one's wire and
+# two more stages (about 360 ps to the slice pins at the slow corner).
+set trunk_span 120.0
 set west_x [expr {([ord::dbu_to_microns [[$block getCoreArea] xMin]] + $west_edge) / 2}]
 set entry_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set entry_y [ord::dbu_to_microns [expr {([$entry_box yMin] + [$entry_box yMax]) / 2}]]
-set stops [list [list $west_x $entry_y] [list $west_x $channel_y]]
-set run [expr {$junction_x - $west_x}]
-set legs [expr {int(ceil($run / 100.0))}]
-for {set leg 1} {$leg <= $legs} {incr leg} {
-  lappend stops [list [expr {$west_x + $run * $leg / $legs}] $channel_y]
+set last_slice [lindex $slices end]
+lassign $clock_pin($last_slice) end_x end_y
+set rise [expr {$channel_y - $entry_y}]
+set length [expr {$rise + ($end_x - $west_x) + ($end_y - $channel_y)}]
+set stages [expr {int(ceil($length / $trunk_span))}]
+proc trunk_point {distance} {
+  upvar west_x west_x entry_y entry_y rise rise channel_y channel_y
+  if {$distance <= $rise} {
+    return [list $west_x [expr {$entry_y + $distance}]]
+  }
+  return [list [expr {$west_x + $distance - $rise}] $channel_y]
 }
 set net core_clk
-set index 0
-foreach stop $stops {
-  set net [clock_buffer $trunk_cell clock_trunk_$index $net $stop]
-  if {$index == 1} {
-    set west_feed $net
-  }
-  incr index
+set trunk {}
+for {set stage 0} {$stage < $stages} {incr stage} {
+  set point [trunk_point [expr {$length * $stage / $stages}]]
+  set net [clock_buffer $trunk_cell clock_trunk_$stage $net $point]
+  lappend trunk [list [lindex $point 0] $net]
 }
-set junction $net
-utl::info FLW 951 "clock trunk: [llength $stops] buffers to the junction at\
-  ([format %.3f $junction_x], [format %.3f $channel_y])"
+utl::info FLW 951 "clock trunk: $stages buffers over [format %.1f $length] um to\
+  $last_slice/core_clk at ([format %.3f $end_x], [format %.3f $end_y])"
 
-# Slices: the junction feeds two branch points midway between slices 0 and 1 and between
-# slices 2 and 3, and each of these two drop buffers under its slices' pins. Every slice is
-# then the same wire length from the junction.
+# the trunk net that passes a point of the link channel
+proc trunk_net_at {x} {
+  upvar trunk trunk
+  set found [lindex $trunk 0 1]
+  foreach stop [lrange $trunk 1 end] {
+    lassign $stop stop_x net
+    if {$stop_x <= $x} {
+      set found $net
+    }
+  }
+  return $found
+}
+
+# Partitions: the last slice straight from the trunk, the others and the batch partition
+# through a drop buffer beside their pins, which keeps their pins off the trunk.
+set last_iterm [[$block findInst $last_slice] findITerm core_clk]
+$last_iterm disconnect
+$last_iterm connect [$block findNet [lindex $trunk end 1]]
 set drop_y [expr {$channel_north - 1.5}]
-foreach pair {{0 1} {2 3}} side {west east} {
-  set first [lindex $slices [lindex $pair 0]]
-  set second [lindex $slices [lindex $pair 1]]
-  set branch_x [expr {([lindex $clock_pin($first) 0] + [lindex $clock_pin($second) 0]) / 2}]
-  set branch [clock_buffer $trunk_cell clock_branch_$side $junction [list $branch_x $channel_y] \
-    [list $first/core_clk $second/core_clk]]
-  foreach slice [list $first $second] {
-    clock_buffer $trunk_cell clock_drop_$slice $branch [list [lindex $clock_pin($slice) 0] $drop_y] \
-      [list $slice/core_clk]
-  }
+set pad_y [expr {$channel_south + 1.5}]
+foreach inst [concat [lrange $slices 0 end-1] $batch] {
+  lassign $clock_pin($inst) pin_x pin_y
+  set y [expr {$inst eq $batch ? $pad_y : $drop_y}]
+  clock_buffer $tap_cell clock_drop_$inst [trunk_net_at $pin_x] [list $pin_x $y] [list $inst/core_clk]
 }
 
-# The batch partition's pin lies just under the junction. Two stages stand for the slices'
-# branch and drop, and the balance after the tree pads the rest.
-set pad_y [expr {$channel_south + 1.5}]
-set batch_net [clock_buffer $trunk_cell clock_branch_batch $junction \
-  [list [expr {$junction_x + 2.0}] $channel_y] [list $batch/core_clk]]
-clock_buffer $trunk_cell clock_drop_$batch $batch_net [list $junction_x $pad_y] [list $batch/core_clk]
-
-# Feeds of the top's regions: the north strip up the channel between slices 1 and 2, the
-# hit collector's column along the link channel to the east, the west column from the
-# trunk where it turns east, and the rest from the junction.
-set feed(north) [clock_buffer $trunk_cell clock_feed_north $junction \
-  [list [expr {$junction_x - 2.0}] $channel_y] [concat $sinks(north,plain) $sinks(north,gated)]]
-set feed(east) [clock_buffer $trunk_cell clock_feed_east $junction \
-  [list [expr {$east_edge - 2.0}] $channel_y] [concat $sinks(east,plain) $sinks(east,gated)]]
-set feed(west) $west_feed
-set feed(middle) $junction
+# Feeds of the top's regions: the hit collector's column east from the end of the trunk, the
+# west column from the trunk where it rises, the rest of the channel from its middle, and the
+# north regions up the channels between slices, the last two up the same one.
+set feed_at [dict create \
+  east [list [lindex $trunk end 1] [list [expr {$end_x + 3.0}] $channel_y]] \
+  west [list [lindex $trunk 0 1] [list $west_x [expr {($entry_y + $channel_y) / 2}]]] \
+  middle [list [trunk_net_at $junction_x] [list [expr {$junction_x + 2.0}] $channel_y]]]
+for {set index 0} {$index < [llength $slices]} {incr index} {
+  set left [expr {min($index, [llength $slices] - 2)}]
+  set gap_x [expr {([ord::dbu_to_microns [[[$block findInst [lindex $slices $left]] getBBox] xMax]] \
+    + [ord::dbu_to_microns [[[$block findInst [lindex $slices $left+1]] getBBox] xMin]]) / 2}]
+  set offset [expr {$index == $left ? -2.0 : 4.0}]
+  dict set feed_at north$index [list [trunk_net_at $gap_x] [list [expr {$gap_x + $offset}] $channel_y]]
+}
+foreach region $regions {
+  set pins [concat $sinks($region,plain) $sinks($region,gated)]
+  if {[llength $pins]} {
+    lassign [dict get $feed_at $region] net point
+    set feed($region) [clock_buffer $trunk_cell clock_feed_$region $net $point $pins]
+  }
+}
 
 # One tap for each region and kind, at the middle of its sinks. A plain tap's net is grown
 # by the tree builder. A gated tap drives its clock gates directly, and the tree builder
@@ -187,8 +298,8 @@ foreach inst [$block getInsts] {
 }
 # The tree builder skips a net that a buffer of its own list drives, so its list leaves out
 # the taps' cell. It looks each net name up as written, so the names go in as one plain
-# string.
-set ::env(CTS_ARGS) "-repair_clock_nets -buf_list BUFx24_ASAP7_75t_L\
+# string. Its repair of long clock nets is left off, since it put a buffer into the trunk.
+set ::env(CTS_ARGS) "-buf_list BUFx24_ASAP7_75t_L\
   -root_buf BUFx24_ASAP7_75t_L -clk_nets {[join $tree_nets { }]}"
 utl::info FLW 953 "clock trunk: the tree builder takes [llength $tree_nets] nets"
 

@@ -54,6 +54,7 @@ export HOLD_SLACK_MARGIN = 15
 include $(GENERATED)/floorplan.mk
 export FOOTPRINT_TCL = $(GENERATED)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(GENERATED)/partitions.tcl
+export POST_TAPCELL_TCL = $(TOP_FLOW)/remove_blocked_taps.tcl
 export PDN_TCL = $(GENERATED)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW)/check_power_sources.tcl
 export POWER_SOURCES = $(GENERATED)/power_sources.toml

@@ -32,6 +32,7 @@ class Description:
     core_margin_x: float = 1.296
     core_margin_y: float = 1.08
     south_margin: float = 4.32  # port buffers of disp_ and res_
+    port_window: float = 6.0  # free rows either side of the disp_ and res_ pins
     west_column: float = 12.96  # ray allocation, AHB-Lite, CDC, reset synchronizers
     north_strip: float = 16.2  # candidate distribution, at least
     hit_column: float = 30.24  # hit collector, east of slice 3 in both revisions
@@ -282,7 +283,7 @@ def write_revision(desc, plan, out_dir):
          f"export CORE_AREA = {' '.join(f'{v:.3f}' for v in plan.core.as_list())}\n"
          f"export MACRO_ROWS_HALO_X = {halo_x(desc):.3f}\n"
          f"export MACRO_ROWS_HALO_Y = {desc.partition_halo_y:.3f}\n")
-    emit("partitions.tcl", partitions_tcl(plan))
+    emit("partitions.tcl", partitions_tcl(desc, plan))
     emit("pins.tcl", pins_tcl(plan))
     emit("pdn.tcl", pdn_tcl(desc, plan))
 
@@ -313,7 +314,7 @@ def write_revision(desc, plan, out_dir):
         f.write("\n")
 
 
-def partitions_tcl(plan):
+def partitions_tcl(desc, plan):
     slice_x = " ".join(f"{r.x0:.3f}" for r in plan.slices)
     return f"""
 # Four slices in a row, slice 0 in the west, and the batch partition under them, as wide as
@@ -339,6 +340,42 @@ place_macro -macro_name $batch -location $batch_origin -orientation R0 -exact
 foreach inst [concat $slices $batch] {{
   [[ord::get_db_block] findInst $inst] setPlacementStatus FIRM
 }}
+
+# The rows under the batch partition serve only the port buffers of disp_ and res_. A cell
+# elsewhere on them has its nets cross the partition north and south on M7, which is all
+# that is left there, and a first placement overflowed M7 so. Placement blockages keep those
+# rows free except {desc.port_window:.1f} um either side of each pin row. The rows themselves stay
+# whole, since their rails carry VSS to the windows, and the taps that land under the
+# blockages are removed after tap insertion (remove_blocked_taps.tcl).
+set block [ord::get_db_block]
+lassign [lmap value {{{plan.batch.x0:.3f} {plan.core.y0:.3f} {plan.batch.x1:.3f} {plan.batch.y0:.3f}}} {{ord::microns_to_dbu $value}}] \\
+  west south east north
+set windows {{}}
+foreach prefix {{disp_ res_}} {{
+  set xs {{}}
+  foreach bterm [$block getBTerms] {{
+    if {{[string match $prefix* [$bterm getName]]}} {{
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      lappend xs [$box xMin] [$box xMax]
+    }}
+  }}
+  if {{![llength $xs]}} {{
+    error "no $prefix* pins on the south edge"
+  }}
+  set margin [ord::microns_to_dbu {desc.port_window}]
+  lappend windows [list [expr {{[tcl::mathfunc::min {{*}}$xs] - $margin}}] [expr {{[tcl::mathfunc::max {{*}}$xs] + $margin}}]]
+}}
+foreach window [lsort -integer -index 0 $windows] {{
+  lassign $window from to
+  if {{$from > $west}} {{
+    odb::dbBlockage_create $block $west $south $from $north
+  }}
+  set west [expr {{max($west, $to)}}]
+}}
+if {{$west < $east}} {{
+  odb::dbBlockage_create $block $west $south $east $north
+}}
+puts "rows under the batch partition blocked except [llength $windows] port windows"
 
 # The hit collector stays east of slice 3, between the partitions' keep-out and the east
 # edge. The fence is the difference between the revisions.

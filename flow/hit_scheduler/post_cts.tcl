@@ -12,9 +12,16 @@ estimate_parasitics -placement
 # balance
 source [file join [file dirname [info script]] balance_clock.tcl]
 
+# The port budgets take as reference a register at the mean arrival. The pads moved every
+# register, so the SDC is read again, and the reference is chosen on the balanced tree.
+read_sdc $::env(TOP_SDC_FILE)
+
 # repair
 estimate_parasitics -placement
-repair_timing_helper -max_buffer_percent 40
+# Every input and many top registers need hold delay at the fast corner, where the balance
+# pads are quicker than the wires they stand in for: the first tree took over 9,500 hold
+# buffers and stopped at the default cap.
+repair_timing_helper -max_buffer_percent 100
 
 source [file join [file dirname [info script]] fence_hit.tcl]
 detailed_placement {*}$::env(TOP_DETAIL_PLACEMENT_ARGS)

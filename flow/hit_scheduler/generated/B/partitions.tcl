@@ -24,6 +24,42 @@ foreach inst [concat $slices $batch] {
   [[ord::get_db_block] findInst $inst] setPlacementStatus FIRM
 }
 
+# The rows under the batch partition serve only the port buffers of disp_ and res_. A cell
+# elsewhere on them has its nets cross the partition north and south on M7, which is all
+# that is left there, and a first placement overflowed M7 so. Placement blockages keep those
+# rows free except 6.0 um either side of each pin row. The rows themselves stay
+# whole, since their rails carry VSS to the windows, and the taps that land under the
+# blockages are removed after tap insertion (remove_blocked_taps.tcl).
+set block [ord::get_db_block]
+lassign [lmap value {14.256 1.080 436.320 5.400} {ord::microns_to_dbu $value}] \
+  west south east north
+set windows {}
+foreach prefix {disp_ res_} {
+  set xs {}
+  foreach bterm [$block getBTerms] {
+    if {[string match $prefix* [$bterm getName]]} {
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      lappend xs [$box xMin] [$box xMax]
+    }
+  }
+  if {![llength $xs]} {
+    error "no $prefix* pins on the south edge"
+  }
+  set margin [ord::microns_to_dbu 6.0]
+  lappend windows [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::max {*}$xs] + $margin}]]
+}
+foreach window [lsort -integer -index 0 $windows] {
+  lassign $window from to
+  if {$from > $west} {
+    odb::dbBlockage_create $block $west $south $from $north
+  }
+  set west [expr {max($west, $to)}]
+}
+if {$west < $east} {
+  odb::dbBlockage_create $block $west $south $east $north
+}
+puts "rows under the batch partition blocked except [llength $windows] port windows"
+
 # The hit collector stays east of slice 3, between the partitions' keep-out and the east
 # edge. The fence is the difference between the revisions.
 set block [ord::get_db_block]
