@@ -143,3 +143,14 @@ target named, at the commit named.
      - not run
      - 47.7% of the rows after the tree
      - Batch partition routing
+   * - ``place-top-A``, ``cts-top-A``, global route (slice views, batch stand-in)
+     - 3d94bd8
+     - ``hit_scheduler``
+     - global route, stopped
+     - +2.2 (after the tree, estimate)
+     - 0
+     - +10.3 (estimate)
+     - 1,281 edges
+     - not run
+     - not read
+     - Top clock tree and global route
