@@ -29,8 +29,9 @@ run passes 23 checks and leaves six open (one M3 spacing, a 0.9 ps hold miss
 at FF, clock-pin slew at the typical corner, port buffers on the scan outputs
 and one slew net, the record). The batch partition is placed and has its clock
 tree on a taller outline after its first global route failed to converge; it
-is not routed. The top has been taken through its clock tree, not routed, and
-its clock insertion is over the limit. Every open item stands in
+is not routed. The top's revision A has been taken through its clock tree and
+global route against the routed slice's views, not detail-routed, and its
+clock insertion is over the limit. Every open item stands in
 `signoff/pending` with its figure. The function checks (lock, design, bench,
 mutants, coverage) pass at every level.
 
@@ -54,7 +55,7 @@ SRAM views.
 | Channels | at most 12 um | 6.48 um between slices, 10.8 um to the batch partition | `make top-floorplan-check` on the placed A and B |
 | Mutants | 26 of 30 and 14 of 20 | 27 of 30 at every level (control 17, 19 and 20 of 20 for slice, batch, top) | `signoff run --only mutants` at e17e6d5 |
 | Coverage | 90% of lines and branches | at least 99.6% at every level | `signoff run --only coverage` at e17e6d5 |
-| Insertion delay, skew | 595 ps, 100 ps | slice alone 281 to 375 ps at SS (94 ps) with its SRAMs up to 460 ps; the top's clock groups 653 to 709 ps with stand-in views | run record: Ray slice to GDS; top clock tree (no record yet) |
+| Insertion delay, skew | 595 ps, 100 ps | slice alone 281 to 375 ps at SS (94 ps) with its SRAMs up to 460 ps; across the hierarchy about 730 to 780 ps (estimate) | run records: Ray slice to GDS, Top clock tree and global route |
 | Static IR drop | 2% top, 1% partitions | the slice passes the sign-off ir check | `make signoff-ray_slice` |
 | Revision B pins and strip | no differences, nothing in the strip | no differences on 362 north, 1,096 south and 372 west pins, 89 east pins in order, nothing in the strip | `make check-top-revisions` on the placed A and B (stand-in partition views, 51.84 um batch outline) |
 
