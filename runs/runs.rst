@@ -154,3 +154,14 @@ target named, at the commit named.
      - not run
      - not read
      - Top clock tree and global route
+   * - ``place-top-A`` (slice views, batch stand-in of the 60.48 um outline)
+     - 3d94bd8
+     - ``hit_scheduler``
+     - detailed placement
+     - +120.4
+     - 0
+     - not read
+     - not run
+     - not run
+     - not read
+     - Top clock tree and global route
