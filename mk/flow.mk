@@ -102,17 +102,19 @@ ci-place-slice: flow/ray_slice/floorplan.tcl
 # Timing ECO on the routed database, written to a flow variant of its own and
 # finished there by the flow's final report and GDS steps
 ECO_VARIANT ?= eco
+ECO_REROUTE_NETS ?=
 .PHONY: $(addprefix eco-,$(PARTITIONS))
 $(addprefix eco-,$(PARTITIONS)): eco-%:
 	mkdir -p $(BUILD)/$*/results/asap7/$*/$(ECO_VARIANT)
 	$(call orfs,$*) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
-		RUN_LOG_NAME_STEM=6_eco ECO_SOURCE=$(abspath $(call results,$*))
+		RUN_LOG_NAME_STEM=6_eco ECO_SOURCE=$(abspath $(call results,$*)) ECO_REROUTE_NETS='$(ECO_REROUTE_NETS)'
 	$(call orfs,$*) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # Whole sign-off of a routed partition, both modes and every corner.
-# SIGNOFF_VARIANT=eco judges the ECO's results.
+# SIGNOFF_VARIANT=eco judges the ECO's results, in a folder of its own.
 SIGNOFF_CORES ?= 8
 SIGNOFF_VARIANT ?= base
+signoff_out = $(BUILD)/signoff/$(1)$(if $(filter-out base,$(SIGNOFF_VARIANT)),-$(SIGNOFF_VARIANT))
 .PHONY: $(addprefix signoff-,$(PARTITIONS))
 $(addprefix signoff-,$(PARTITIONS)): signoff-%:
-	signoff run signoff/$*.toml -D variant=$(SIGNOFF_VARIANT) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$*
+	signoff run signoff/$*.toml -D variant=$(SIGNOFF_VARIANT) -j $(SIGNOFF_CORES) --out $(call signoff_out,$*)

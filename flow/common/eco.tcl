@@ -1,6 +1,7 @@
-# Timing ECO on the routed database: repair with the extracted parasitics,
-# place only new and resized cells, and route again only the nets whose pins
-# changed. The result is written as the fill stage of its own flow variant, so
+# ECO on the routed database: scan_out port buffers, a clock buffer for each
+# SRAM far from its leaf, then repair with the extracted parasitics. Only new
+# and resized cells are placed, and only the nets whose pins changed are routed
+# again. The result is written as the fill stage of its own flow variant, so
 # the flow's final report and GDS steps finish it.
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -51,10 +52,120 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# scan_out port buffers
+# Chains are stitched after the flow buffers its ports, so each scan_out is
+# driven by its last flop, whose output also feeds logic. A buffer goes in
+# by odb, because insert_buffer crashed (signal 11) on these nets.
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set count 0
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_out\[*\]} [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set port_net [odb::dbNet_create $block [$bterm getName]]
+  $port_net setSigType SIGNAL
+  $bterm disconnect
+  $bterm connect $port_net
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$count"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+
+  # inside the core, opposite the port
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr count
+}
+utl::info FLW 951 "eco: $count scan_out ports buffered"
+
+# SRAM clock buffers
+# An SRAM hung on a register leaf far from the leaf's buffer loads that leaf
+# with its clock pins and the wire to them, which slowed the leaf's register
+# clock pins and clocked the SRAM late. Such an SRAM gets a copy of the leaf
+# buffer beside its clock pins, fed from the leaf buffer's input.
+set far_distance [expr {20 * $dbu}]
+set count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set far {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) > $far_distance} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  set leaf_buffer [[[[lindex $far 0] getNet] getFirstOutput] getInst]
+  set feed NULL
+  foreach iterm [$leaf_buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      set feed [$iterm getNet]
+    }
+  }
+  set clock_buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "sram_clock_buffer_$count"]
+  set clock_net [odb::dbNet_create $block "sram_clock_$count"]
+  $clock_net setSigType CLOCK
+  foreach iterm [$clock_buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $feed
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $clock_net
+    }
+  }
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $clock_net
+  }
+
+  # outside the macro's halo, on the side of its pins
+  lassign [[lindex $far 0] getAvgXY] found x y
+  set box [$inst getBBox]
+  set gap [expr {int(2.0 * $dbu)}]
+  if {$x < ([$box xMin] + [$box xMax]) / 2} {
+    set buffer_x [expr {[$box xMin] - $gap - [[$leaf_buffer getMaster] getWidth]}]
+  } else {
+    set buffer_x [expr {[$box xMax] + $gap}]
+  }
+  set buffer_y [expr {min($y, [$core yMax] - [[$leaf_buffer getMaster] getHeight])}]
+  $clock_buffer setLocation $buffer_x $buffer_y
+  $clock_buffer setPlacementStatus PLACED
+  utl::info FLW 952 "eco: [$inst getName] clocked by [$clock_buffer getName], fed from [$feed getName] beside [$leaf_buffer getName]"
+  incr count
+}
+utl::info FLW 953 "eco: $count SRAMs given a clock buffer"
+
 # slew and capacitance by the extracted parasitics
 repair_design_helper
 
+# Hold repair may take HB delay cells, as at the clock tree stage.
+unset_dont_use [get_lib_cells */HB*]
 repair_timing_helper
+set_dont_use [get_lib_cells */HB*]
 detailed_placement
 foreach inst $locked {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -86,6 +197,15 @@ foreach net [$block getNets] {
     dict set touched $name 1
   }
 }
+# Nets named by sign-off's router check are routed again too, because the
+# router's own check missed those markers.
+foreach name [env_var_or_empty ECO_REROUTE_NETS] {
+  if {[$block findNet $name] eq "NULL"} {
+    utl::error FLW 956 "eco: no net $name to route again"
+  }
+  dict set touched $name 1
+}
+
 foreach name [dict keys $touched] {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
@@ -94,8 +214,28 @@ foreach name [dict keys $touched] {
 }
 utl::info FLW 950 "eco: [dict size $touched] nets routed again"
 
+source [file join [file dirname [info script]] corner_summary.tcl]
+foreach corner $::env(CORNERS) {
+  foreach delay {max min} {
+    lassign [corner_slack $corner $delay] worst total failing
+    utl::info FLW 955 "eco: $delay $corner worst $worst total $total failing $failing"
+  }
+}
+
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+
+# A detailed route on a routed block can stop with DRT-1231 (a pin without
+# access) on nets that were not touched. Every wire then goes, and the router
+# starts again from the guides.
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1} message]} {
+  utl::warn FLW 954 "eco: detailed route stopped ($message), routing every net again"
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+}
 
 # Rerouted long nets can break antenna rules again.
 for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
