@@ -46,16 +46,23 @@ foreach pin [sta::all_registers -clock_pins] {
   }
 }
 
-# Each SRAM clock pin joins the nearest free leaf, so the macro is clocked
-# with its neighbouring registers.
+# Each SRAM gets a tree buffer of its own beside its clock pins, fed from the
+# net above the nearest free leaf. Hung on the leaf itself, a distance SRAM at
+# the partition's edge sat 45 um from it and was clocked 90 ps after the
+# registers, which cost hold buffers on every write input.
+set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 set dbu [$block getDbUnitsPerMicron]
-foreach entry $::sram_clock_pins {
-  lassign $entry inst_name pin_name root_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  lassign [$iterm getAvgXY] found x y
+set count 0
+foreach inst_name [lsort -unique [lmap entry $::sram_clock_pins {lindex $entry 0}]] {
+  set inst [$block findInst $inst_name]
+  set entries [lsearch -all -inline -exact -index 0 $::sram_clock_pins $inst_name]
+  lassign [lindex $entries 0] - pin_name root_name
+  lassign [[$inst findITerm $pin_name] getAvgXY] found x y
   if {![dict exists $leaves $root_name]} {
-    utl::error FLW 934 "clock tree: no register leaf below $root_name for $inst_name/$pin_name"
+    utl::error FLW 934 "clock tree: no register leaf below $root_name for $inst_name"
   }
+
+  # nearest free leaf
   set best ""
   set best_distance 0
   dict for {name location} [dict get $leaves $root_name] {
@@ -66,10 +73,41 @@ foreach entry $::sram_clock_pins {
       set best_distance $distance
     }
   }
-  $iterm connect [$block findNet $best]
-  utl::info FLW 933 [format "clock tree: %s/%s on %s, %.1f um from its driver" $inst_name $pin_name $best \
-    [expr {$best_distance / double($dbu)}]]
+  set leaf_buffer [[[$block findNet $best] getFirstOutput] getInst]
+  foreach iterm [$leaf_buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      set feed [$iterm getNet]
+    }
+  }
+
+  # buffer outside the halo, on the side of the pins
+  set box [$inst getBBox]
+  set gap [expr {int(2.0 * $dbu)}]
+  if {$x < ([$box xMin] + [$box xMax]) / 2} {
+    set buffer_x [expr {[$box xMin] - $gap - [$buffer_master getWidth]}]
+  } else {
+    set buffer_x [expr {[$box xMax] + $gap}]
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$count"]
+  set net [odb::dbNet_create $block "sram_clock_$count"]
+  $net setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $feed
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  foreach entry $entries {
+    [$inst findITerm [lindex $entry 1]] connect $net
+  }
+  $buffer setLocation $buffer_x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 933 [format "clock tree: %s on %s fed from %s above %s" $inst_name \
+    [$buffer getName] [$feed getName] $best]
+  incr count
 }
+detailed_placement
 
 # Budgets count from the mean register arrival, which exists only now. The
 # flow has dropped SDC_FILE by this stage, so the path comes in PARTITION_SDC.

@@ -51,6 +51,51 @@ for {set k 0} {$k < $chain_count} {incr k} {
   lappend chains $order
 }
 
+# The flow has buffered the ports before this step, so the tied scan_out
+# already has its output buffer, fed from the tie cell. That buffer now takes
+# the chain's last flop, which also feeds logic, and the tie cell goes once
+# nothing else reads it. A port without a buffer gets a new one beside it.
+proc scan_port_buffer {block out port_net chain_net} {
+  set buffer NULL
+  if {$port_net ne "NULL"} {
+    set driver [$port_net getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]
+        && [llength [$port_net getITerms]] == 1} {
+      set buffer [$driver getInst]
+    }
+  }
+
+  if {$buffer eq "NULL"} {
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    set buffer [odb::dbInst_create $block $master "scan_out_buffer_[$out getId]"]
+    set old_net $port_net
+    set port_net [odb::dbNet_create $block "scan_out_port_[$out getId]"]
+    $out disconnect
+    $out connect $port_net
+    [$buffer findITerm Y] connect $port_net
+    set core [$block getCoreArea]
+    set box [$out getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  } else {
+    set old_net [[$buffer findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+  }
+  [$buffer findITerm A] connect $chain_net
+
+  # tie cell with no reader left
+  if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
+    set readers [lsearch -all -inline -not [lmap iterm [$old_net getITerms] {$iterm isOutputSignal}] 1]
+    set driver [$old_net getFirstOutput]
+    if {[llength $readers] == 0 && $driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $old_net
+    }
+  }
+}
+
 # stitch
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 for {set k 0} {$k < $chain_count} {incr k} {
@@ -68,16 +113,8 @@ for {set k 0} {$k < $chain_count} {incr k} {
 
   # scan_out leaves its tie cell for the last flop's output
   set out [$block findBTerm "scan_out\[$k\]"]
-  set tied [$out getNet]
-  $out disconnect
-  $out connect $previous
-  if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
-    set drivers [lmap iterm [$tied getITerms] {$iterm getInst}]
-    if {[llength $drivers] == 1 && [string match TIE* [[[lindex $drivers 0] getMaster] getName]]} {
-      odb::dbInst_destroy [lindex $drivers 0]
-      odb::dbNet_destroy $tied
-    }
-  }
+  set port_net [$out getNet]
+  scan_port_buffer $block $out $port_net $previous
   puts $report "chain $k: [llength $order] flops, [[lindex $order 0] getName] to [[lindex $order end] getName]"
 }
 close $report
