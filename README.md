@@ -55,8 +55,8 @@ SRAM views.
 | Channels | at most 12 um | 6.48 um between slices, 10.8 um to the batch partition | `make top-floorplan-check` on the placed A and B |
 | Mutants | 26 of 30 and 14 of 20 | 27 of 30 at every level (control 17, 19 and 20 of 20 for slice, batch, top) | `signoff run --only mutants` at e17e6d5 |
 | Coverage | 90% of lines and branches | at least 99.6% at every level | `signoff run --only coverage` at e17e6d5 |
-| Insertion delay, skew | 595 ps, 100 ps | slice alone 281 to 375 ps at SS (94 ps) with its SRAMs up to 460 ps; across the hierarchy about 730 to 780 ps (estimate) | run records: Ray slice to GDS, Top clock tree and global route |
-| Static IR drop | 2% top, 1% partitions | the slice passes the sign-off ir check | `make signoff-ray_slice` |
+| Insertion delay, skew | 595 ps, 100 ps | slice alone 317 ps mean latency and 66 ps skew over its registers (sign-off), SRAM clock pins up to 460 ps at SS; across the hierarchy about 730 to 780 ps (estimate) | run records: Ray slice to GDS, Top clock tree and global route |
+| Static IR drop | 2% top, 1% partitions | slice 0.66% (4.6 mV); power 65.5 mW at the typical corner, 55 mW of it the SRAMs (an estimate on typical-only SRAM views) | `make signoff-ray_slice` on the routed slice (ce8333e) |
 | Revision B pins and strip | no differences, nothing in the strip | no differences on 362 north, 1,096 south and 372 west pins, 89 east pins in order, nothing in the strip | `make check-top-revisions` on the placed A and B (stand-in partition views, 51.84 um batch outline) |
 
 The batch partition's first outline (51.84 um tall, sized like the slice from
