@@ -519,6 +519,9 @@ the east strip of 10% of its width. The height is half the width of revision A.
    * - North strip (candidate distribution)
      - 23.76
      - the same
+   * - Die area
+     - 136,618 um2 (0.137 mm2)
+     - 122,956 um2 (0.123 mm2)
 
 North, south and west pins have the same coordinates in both revisions, and
 east pins keep their order. The partitions sit at the same places in both.
@@ -531,3 +534,11 @@ It is now sized from its cell area after the tree, 12,450 um2, at 50%, which
 gives 60.48 um. The top takes the 8.64 um from its north strip, so the top's
 outline is unchanged. The batch partition's utilization therefore stands two
 points under its 52% target by design; the routed figure is in the run table.
+
+From south to north the stack now needs 253.8 um of the 261.36 um height:
+the core margins, 4.32 um of port rows under the batch partition, its
+60.48 um, the 10.8 um link channel, the 159.84 um slice row and at least
+16.2 um of north strip. The routed slice holds 57.9% of its rows against its
+54% target, so its outline would need about 7% more row area, which no longer
+fits under the same die height; the outline stays until a slice rebuilt with
+fewer hold buffers has been routed (run record: Ray slice to GDS).
