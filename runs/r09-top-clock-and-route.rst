@@ -75,6 +75,20 @@ functional constraints carry a setup-only false path from ``scan_in`` and to
 ``scan_out`` with that reason; hold stays checked, and ``shift`` mode times
 these paths at 10 ns.
 
+Placement
+---------
+
+Against the routed slice's views and the batch partition's stand-in, revision
+A placed at +120.4 ps and revision B at +18.6 ps (``make place-top-A``,
+``make place-top-B``, ideal clocks), and the revision check passed on the two
+placed databases:
+
+.. code-block:: text
+
+   A: die (0.0, 0.0, 522.72, 261.36), B: die (0.0, 0.0, 470.448, 261.36), strip from x = 470.448
+   pins compared: north 362, south 1096, west 372, east 89 by order; B objects read: 21718 instances, 89240 wires
+   check_revisions: PASS
+
 What failed or was not checked
 ------------------------------
 

@@ -165,3 +165,14 @@ target named, at the commit named.
      - not run
      - not read
      - Top clock tree and global route
+   * - ``place-top-B`` (slice views, batch stand-in of the 60.48 um outline)
+     - 3d94bd8
+     - ``hit_scheduler``
+     - detailed placement
+     - +18.6
+     - 0
+     - not read
+     - not run
+     - not run
+     - not read
+     - Top clock tree and global route

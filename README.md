@@ -44,7 +44,7 @@ SRAM views.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, 1.176 ns, 5% OCV, 35 ps uncertainty | no worse than -59 ps at placement (trial), 0 at sign-off | `ray_slice` +1.3 ps routed and extracted (+77.6 at placement); `batch_partition` -2.5 ps at placement on the 51.84 um outline, +6.8 ps on the 60.48 um outline; top +27.3 ps (A) and +24.3 ps (B) at placement with stand-in partition views | run records: Ray slice to GDS, Batch partition timing, Batch partition routing, Placement of the top, revision A |
+| Setup at SS, 1.176 ns, 5% OCV, 35 ps uncertainty | no worse than -59 ps at placement (trial), 0 at sign-off | `ray_slice` +1.3 ps routed and extracted (+77.6 at placement); `batch_partition` -2.5 ps at placement on the 51.84 um outline, +6.8 ps on the 60.48 um outline; top +120.4 ps (A) and +18.6 ps (B) at placement against the routed slice's views and a stand-in of the batch partition | run records: Ray slice to GDS, Batch partition timing, Batch partition routing, Top clock tree and global route |
 | Hold at FF and SS | 0 at sign-off | `ray_slice` -0.9 ps at FF on one SRAM address pin, +17.0 ps at SS | `make signoff-ray_slice` on the routed slice (ce8333e) |
 | Sustained rate | at least 1,500 candidates per 1,000 cycles | 1,528 (seed 1), 1,539 (seed 11) | bench `workload` at 6d1c257; run record: Batch partition timing |
 | Result to committed distance | at most 10 cycles | 7 cycles by design, culling seen 1 cycle after the result at the ports | bench `latency`; specification |
@@ -57,7 +57,7 @@ SRAM views.
 | Coverage | 90% of lines and branches | at least 99.6% at every level | `signoff run --only coverage` at e17e6d5 |
 | Insertion delay, skew | 595 ps, 100 ps | slice alone 317 ps mean latency and 66 ps skew over its registers (sign-off), SRAM clock pins up to 460 ps at SS; across the hierarchy about 730 to 780 ps (estimate) | run records: Ray slice to GDS, Top clock tree and global route |
 | Static IR drop | 2% top, 1% partitions | slice 0.66% (4.6 mV); power 65.5 mW at the typical corner, 55 mW of it the SRAMs (an estimate on typical-only SRAM views) | `make signoff-ray_slice` on the routed slice (ce8333e) |
-| Revision B pins and strip | no differences, nothing in the strip | no differences on 362 north, 1,096 south and 372 west pins, 89 east pins in order, nothing in the strip | `make check-top-revisions` on the placed A and B (stand-in partition views, 51.84 um batch outline) |
+| Revision B pins and strip | no differences, nothing in the strip | no differences on 362 north, 1,096 south and 372 west pins, 89 east pins in order, nothing in the strip | `make check-top-revisions TOP_REVISION_STAGE=3_place` on the placed A and B (commit 3d94bd8; routed slice views, batch stand-in) |
 
 The batch partition's first outline (51.84 um tall, sized like the slice from
 its synthesized area at its target) held 58% of its rows after the clock tree
