@@ -101,8 +101,8 @@ the top (`make xcheck`). Each is seen to fail on a bad input, in CI or in
 | `make signoff-LEVEL`, `make signoff-top-A`, `make signoff` | Whole sign-off runs (see above) |
 | `make checks`, `make check-cases` | The project's own checks, and their bad inputs |
 
-`make test` took 20 minutes 40 seconds on a fresh clone with an empty `build/`
-and an empty `HOME` (commit 77b5bac), with the machine's 15 cores shared with
+`make test` took 19 minutes 45 seconds on a fresh clone with an empty `build/`
+and an empty `HOME` (commit 73e2a3e), with the machine's 15 cores shared with
 other runs; the top level's mutant run and the slice's CI placement are the
 longest parts.
 
