@@ -76,7 +76,7 @@ that net alone.
 
 The link pins of the batch partition were found in the wrong zones during
 this work: a bus came from ``get_ports`` most significant bit first, so slice
-``s``'s share of each link port lay under slice ``3 - s``. The pin helper now
+``s``'s share of each link port lay under slice ``3 - s``. The pin placement procedure now
 shares out from bit 0 and keeps each zone's order as the slices have it, and
 the last row is the placement with the pins under their own slices.
 
