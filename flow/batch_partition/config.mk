@@ -19,11 +19,12 @@ export GPL_TIMING_DRIVEN = 0
 # and closed at -18.5 ps.
 export GPL_ROUTABILITY_DRIVEN = 0
 
-# Placement density near the outline's own utilization (about 43% of the rows
-# at global placement). At the platform's 0.60 the placer packed the queue's
-# entries into x = 80 to 160 um, and the tree and hold repair then filled
-# 85% of those rows, where global routing did not converge.
-export PLACE_DENSITY = 0.50
+# Placement density just above the outline's own utilization (39% of the rows
+# at placement). At the platform's 0.60 the placer packed the queue's entries
+# into x = 80 to 160 um, where global routing did not converge. At 0.50 it left
+# the east 60 um nearly empty and the strips west of them at 52 to 59% after
+# the tree, with 11 to 12 pins per um2, where the detailed route stalled on M2.
+export PLACE_DENSITY = 0.42
 
 # Gated clock nets lose the tree's double spacing before global routing.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/batch_partition/grt_pre.tcl

@@ -9,5 +9,10 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M6 0.10
 
+# M2 carries the cells' pin access as well as horizontal through-wires, and
+# the detailed route stalled on M2 end-of-line keep-out and shorts. A larger
+# reserve there moves through-wires to M4 and M6.
+set_global_routing_layer_adjustment M2 0.40
+
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

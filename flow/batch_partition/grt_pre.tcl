@@ -18,3 +18,8 @@ foreach net [$block getNets] {
   incr cleared
 }
 utl::info FLW 955 "global route: non-default rule taken off $cleared gated clock nets"
+
+# Layer reserves
+# The flow applies FASTROUTE_TCL at the floorplan stage only, so a change to
+# the reserves would otherwise need a new floorplan and placement.
+source $::env(FASTROUTE_TCL)
