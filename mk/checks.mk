@@ -9,9 +9,10 @@ LEVELS_CHECKED := ray_slice batch_partition hit_scheduler
 
 export CHECK_THREADS
 
-# Each level's newest database: the routed one once it exists, else the placed one.
+# Each level's newest database: the routed hand-off once it exists, else the placed one.
 level_results = $(BUILD)/$(1)/results/asap7/$(if $(filter hit_scheduler%,$(1)),hit_scheduler,$(1))/base
-level_odb = $(firstword $(wildcard $(call level_results,$(1))/6_final.odb) $(call level_results,$(1))/3_place.odb)
+level_handoff = $(BUILD)/$(1)/results/asap7/$(if $(filter hit_scheduler%,$(1)),hit_scheduler,$(1))/$(or $(HANDOFF_VARIANT_$(1)),base)
+level_odb = $(firstword $(wildcard $(call level_handoff,$(1))/6_final.odb) $(call level_results,$(1))/3_place.odb)
 
 # A check must fail on its bad input with the expected line: $(1) command, $(2) log, $(3) expected text
 define expect_fail
@@ -48,9 +49,10 @@ scan-shift-hit_scheduler:
 FLAT_DIR := $(CHECKS_DIR)/flat_timing
 signoff_views = $(BUILD)/signoff/$(1)/layout/final.v:$(BUILD)/signoff/$(1)/parasitics/{kit}.spef
 routed_views := $(and $(wildcard $(BUILD)/signoff/ray_slice/layout/final.v), \
-	$(wildcard $(BUILD)/signoff/batch_partition/layout/final.v), $(wildcard $(BUILD)/signoff/hit_scheduler/layout/final.v))
+	$(wildcard $(BUILD)/signoff/batch_partition/layout/final.v), \
+	$(wildcard $(BUILD)/signoff/hit_scheduler-$(TOP_REVISION)/layout/final.v))
 FLAT_LEVELS = $(if $(routed_views),\
-	--level hit_scheduler=$(call signoff_views,hit_scheduler) \
+	--level hit_scheduler=$(call signoff_views,hit_scheduler-$(TOP_REVISION)) \
 	--level ray_slice=$(call signoff_views,ray_slice) \
 	--level batch_partition=$(call signoff_views,batch_partition),\
 	--level hit_scheduler=$(call level_odb,hit_scheduler_$(TOP_REVISION)) \

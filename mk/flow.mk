@@ -110,11 +110,23 @@ $(addprefix eco-,$(PARTITIONS)): eco-%:
 		RUN_LOG_NAME_STEM=6_eco ECO_SOURCE=$(abspath $(call results,$*)) ECO_REROUTE_NETS='$(ECO_REROUTE_NETS)'
 	$(call orfs,$*) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
-# Whole sign-off of a routed partition, both modes and every corner.
-# SIGNOFF_VARIANT=eco judges the ECO's results, in a folder of its own.
+# The variant that each partition hands to the top. The slice's routed database
+# missed hold at FF on two scan-in paths, which its ECO repairs.
+HANDOFF_VARIANT_ray_slice := eco
+HANDOFF_VARIANT_batch_partition := base
+handoff_results = $(BUILD)/$(1)/results/asap7/$(1)/$(HANDOFF_VARIANT_$(1))
+
+.PHONY: $(addprefix handoff-,$(PARTITIONS))
+$(addprefix handoff-,$(PARTITIONS)): handoff-%: final-%
+	$(if $(filter-out base,$(HANDOFF_VARIANT_$*)),$(MAKE) --no-print-directory eco-$* ECO_VARIANT=$(HANDOFF_VARIANT_$*))
+	test -s $(call handoff_results,$*)/6_final.gds
+
+# Whole sign-off of a routed partition, both modes and every corner, on its
+# hand-off variant. SIGNOFF_VARIANT names another, judged in a folder of its own.
 SIGNOFF_CORES ?= 8
-SIGNOFF_VARIANT ?= base
-signoff_out = $(BUILD)/signoff/$(1)$(if $(filter-out base,$(SIGNOFF_VARIANT)),-$(SIGNOFF_VARIANT))
+SIGNOFF_VARIANT ?=
+signoff_variant = $(or $(SIGNOFF_VARIANT),$(HANDOFF_VARIANT_$(1)))
+signoff_out = $(BUILD)/signoff/$(1)$(if $(filter-out $(HANDOFF_VARIANT_$(1)),$(call signoff_variant,$(1))),-$(SIGNOFF_VARIANT))
 .PHONY: $(addprefix signoff-,$(PARTITIONS))
 $(addprefix signoff-,$(PARTITIONS)): signoff-%:
-	signoff run signoff/$*.toml -D variant=$(SIGNOFF_VARIANT) -j $(SIGNOFF_CORES) --out $(call signoff_out,$*)
+	signoff run signoff/$*.toml -D variant=$(call signoff_variant,$*) -j $(SIGNOFF_CORES) --out $(call signoff_out,$*)

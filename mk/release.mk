@@ -2,7 +2,7 @@
 # the project's own checks. The partitions come first, since the top reads
 # their views. Each step is a make of its own, so a failing sign-off item
 # stops nothing after it; the closing line counts the steps that failed.
-RELEASE_STEPS := final-ray_slice final-batch_partition abstract-ray_slice abstract-batch_partition \
+RELEASE_STEPS := handoff-ray_slice handoff-batch_partition abstract-ray_slice abstract-batch_partition \
 	final-top-A final-top-B signoff-ray_slice signoff-batch_partition signoff-top-A signoff-top-B \
 	check-top-revisions checks
 

@@ -63,7 +63,8 @@ $(BUILD)/hit_scheduler_%/results/asap7/hit_scheduler/base/2_floorplan.odb: $(TOP
 
 $(BUILD)/hit_scheduler_%/results/asap7/hit_scheduler/base/3_place.odb: \
 		$(BUILD)/hit_scheduler_%/results/asap7/hit_scheduler/base/2_floorplan.odb \
-		$(TOP_FLOW_DIR)/hold_feedthrough.tcl
+		$(addprefix $(TOP_FLOW_DIR)/,feedthrough_buffers.tcl port_buffer_region.tcl fence_hit.tcl \
+		place_repair.tcl)
 	$(call top_orfs,$*,$(BUILD)/hit_scheduler_$*) do-place
 	DB=$@ OUT=$(@D)/3_place.layout \
 		openroad -no_init -threads $(TOP_CORES) -exit $(TOP_FLOW_DIR)/dump_layout.tcl \
@@ -84,7 +85,7 @@ $(top_base)/4_cts.odb: $(top_base)/3_place.odb $(addprefix $(TOP_FLOW_DIR)/,cloc
 		constraints/hit_scheduler_func.sdc $(TOP_VIEW_LIBS)
 	$(call top_orfs,$*,$(BUILD)/hit_scheduler_$*) do-cts
 
-$(top_base)/5_1_grt.odb: $(top_base)/4_cts.odb $(TOP_FLOW_DIR)/grt_pre.tcl
+$(top_base)/5_1_grt.odb: $(top_base)/4_cts.odb $(addprefix $(TOP_FLOW_DIR)/,grt_pre.tcl fence_hit.tcl)
 	$(call top_orfs,$*,$(BUILD)/hit_scheduler_$*) do-grt
 
 $(top_base)/5_route.odb: $(top_base)/5_1_grt.odb

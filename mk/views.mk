@@ -3,9 +3,9 @@
 
 VIEW_CORNERS := slow typical fast
 
-# views of one partition: level, database, folder
+# views of one partition: level, database, folder, flow variant
 write_views = for corner in $(VIEW_CORNERS); do \
-	  $(call orfs,$(1)) CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
+	  $(call orfs,$(1)) CORNERS=$$corner FLOW_VARIANT=$(4) run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
 	    RUN_LOG_NAME_STEM=$(basename $(notdir $(3)))_$$corner ABSTRACT_CORNER=$$corner \
 	    ABSTRACT_DATABASE=$(2) ABSTRACT_DIR=$(abspath $(3)) || exit 1; \
 	done; \
@@ -15,7 +15,7 @@ write_views = for corner in $(VIEW_CORNERS); do \
 .PHONY: $(PARTITIONS:%=abstract-%) $(PARTITIONS:%=abstract-early-%)
 
 $(PARTITIONS:%=abstract-%): abstract-%:
-	$(call write_views,$*,6_final.odb,$(BUILD)/$*/abstract)
+	$(call write_views,$*,6_final.odb,$(BUILD)/$*/abstract,$(HANDOFF_VARIANT_$*))
 
 # Early views let the top go ahead before a partition is routed: ABSTRACT_DATABASE=4_cts.odb
 # (the default) writes build/LEVEL/abstract_4_cts. Their timing rests on estimated wires. Their
@@ -24,4 +24,4 @@ $(PARTITIONS:%=abstract-%): abstract-%:
 ABSTRACT_DATABASE ?= 4_cts.odb
 $(PARTITIONS:%=abstract-early-%): abstract-early-%:
 	test -s $(call results,$*)/$(ABSTRACT_DATABASE)
-	$(call write_views,$*,$(ABSTRACT_DATABASE),$(BUILD)/$*/abstract_$(basename $(ABSTRACT_DATABASE)))
+	$(call write_views,$*,$(ABSTRACT_DATABASE),$(BUILD)/$*/abstract_$(basename $(ABSTRACT_DATABASE)),base)

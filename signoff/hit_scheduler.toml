@@ -9,7 +9,7 @@ revision = "A"
 variant = "base"
 slice_views = "build/ray_slice/abstract"
 batch_views = "build/batch_partition/abstract"
-slice_gds = "build/ray_slice/results/asap7/ray_slice/base/6_final.gds"
+slice_gds = "build/ray_slice/results/asap7/ray_slice/eco/6_final.gds"
 batch_gds = "build/batch_partition/results/asap7/batch_partition/base/6_final.gds"
 
 [files]
