@@ -1,4 +1,4 @@
-# ECO on the routed database: scan_out port buffers, a clock buffer for each
+# ECO on the routed database: scan port buffers, a clock buffer for each
 # SRAM far from its leaf, then repair with the extracted parasitics. Only new
 # and resized cells are placed, and only the nets whose pins changed are routed
 # again. The result is written as the fill stage of its own flow variant, so
@@ -55,28 +55,53 @@ global_route -start_incremental
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-# scan_out port buffers
-# Chains are stitched after the flow buffers its ports, so each scan_out is
-# driven by its last flop, whose output also feeds logic. A buffer goes in
-# by odb, because insert_buffer crashed (signal 11) on these nets.
+# scan port buffers
+# Chains are stitched after the flow buffers its ports, and put in clock order
+# after the tree, so a scan_out can be driven by its last flop, whose output
+# also feeds logic, and a scan_in can reach its first flop with no buffer (the
+# hold repair buffers most of them). A buffer goes in by odb, because
+# insert_buffer crashed (signal 11) on these nets.
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set count 0
 foreach bterm [$block getBTerms] {
-  if {![string match {scan_out\[*\]} [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} {
-    continue
-  }
   set net [$bterm getNet]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  if {[string match {scan_out\[*\]} [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+  } elseif {[string match {scan_in\[*\]} [$bterm getName]] && [$bterm getIoType] eq "INPUT"} {
+    set buffered 1
+    foreach iterm [$net getITerms] {
+      if {![string match {BUF*} [[[$iterm getInst] getMaster] getName]]} {
+        set buffered 0
+      }
+    }
+    if {$buffered} {
+      continue
+    }
+  } else {
     continue
   }
-  set port_net [odb::dbNet_create $block [$bterm getName]]
-  $port_net setSigType SIGNAL
-  $bterm disconnect
-  $bterm connect $port_net
-  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$count"]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $port_net
+  set buffer [odb::dbInst_create $block $buffer_master "scan_port_buffer_$count"]
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    set port_net [odb::dbNet_create $block [$bterm getName]]
+    $port_net setSigType SIGNAL
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  } else {
+    # The input's net keeps the port's name, so its loads move to a new one.
+    set load_net [odb::dbNet_create $block "scan_in_buffered_$count"]
+    $load_net setSigType SIGNAL
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $load_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $load_net
+  }
 
   # inside the core, opposite the port
   set box [$bterm getBBox]
@@ -88,7 +113,7 @@ foreach bterm [$block getBTerms] {
   $buffer setPlacementStatus PLACED
   incr count
 }
-utl::info FLW 951 "eco: $count scan_out ports buffered"
+utl::info FLW 951 "eco: $count scan ports buffered"
 
 # SRAM clock buffers
 # An SRAM hung on a register leaf far from the leaf's buffer loads that leaf
