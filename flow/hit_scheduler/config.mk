@@ -69,12 +69,11 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
 
 # Every disp_ and res_ port joins a pin of the batch partition straight above it, in the same
-# order and pitch, and that pin has the partition's own port buffer behind it. A top-level
-# buffer there would only add a via stack down to the rows and back, about 15 ps of the 10 ps
-# that the port budgets leave between the partition's share and the outside, and such
-# buffers crowded into the rows under the partition overflowed global routing. Those nets
-# are held from the flow's port buffering and from repair.
-export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/hold_feedthrough.tcl
+# order and pitch. Each gets one buffer in the rows under the partition, straight under its
+# pin and fixed there, and the buffer and both of its nets are held from the flow's port
+# buffering and from repair. Buffers that the placer crowded into those rows overflowed
+# global routing.
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/feedthrough_buffers.tcl
 
 # The routability mode's congestion estimate counts the partitions, which block M2 to M6,
 # as overflowed tiles, and its inflate-and-revert rounds then kept the overflow from

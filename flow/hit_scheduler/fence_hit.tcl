@@ -64,10 +64,14 @@ if {$group eq "NULL"} {
   utl::error FLW 940 "hit fence: no group hit_collector in the database"
 }
 
-# cells of the collector first, then the buffer trees between them
+# Logic cells of the collector first, then the buffer trees between them. Buffers that
+# placement and repair put on the slices' links carry the collector's name too, but they
+# stand along the link channel, up to 250 um west of the fence. A member that the legalizer
+# cannot bring into the fence within its displacement makes it pack the whole group against
+# the fence's edges, so such buffers join only through the tree test below.
 set joined 0
 foreach inst [$block getInsts] {
-  if {[$inst getGroup] eq "NULL" && [string match u_hit/* [$inst getName]]} {
+  if {[$inst getGroup] eq "NULL" && [string match u_hit/* [$inst getName]] && ![hit_fence_is_buffer $inst]} {
     $group addInst $inst
     incr joined
   }
@@ -90,4 +94,22 @@ foreach inst $candidates {
   $group addInst $inst
   incr joined
 }
-utl::info FLW 941 "hit fence: $joined new cells joined, [llength [$group getInsts]] in the fence"
+
+# Members still outside the fence are moved to its nearest point first. The legalizer places
+# a group cell by cell and, once one cell fails, packs every member against the fence's edges.
+set fence [lindex [[$group getRegion] getBoundaries] 0]
+set moved 0
+foreach inst [$group getInsts] {
+  if {[$inst isFixed]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {min(max([$box xMin], [$fence xMin]), [$fence xMax] - [$box getDX])}]
+  set y [expr {min(max([$box yMin], [$fence yMin]), [$fence yMax] - [$box getDY])}]
+  if {$x != [$box xMin] || $y != [$box yMin]} {
+    $inst setLocation $x $y
+    incr moved
+  }
+}
+utl::info FLW 941 "hit fence: $joined new cells joined, [llength [$group getInsts]] in the fence,\
+  $moved moved inside it"

@@ -33,6 +33,7 @@ class Description:
     core_margin_x: float = 1.296
     core_margin_y: float = 1.08
     south_margin: float = 4.32  # under the batch partition, crossed by its south pins' wires
+    feedthrough_rows: int = 4  # kept under the batch partition for the disp_ and res_ port buffers
     west_column: float = 12.96  # ray allocation, AHB-Lite, CDC, reset synchronizers
     north_strip: float = 16.2  # candidate distribution, at least
     hit_column: float = 30.24  # hit collector, east of slice 3 in both revisions
@@ -349,17 +350,19 @@ foreach inst [concat $slices $batch] {{
 }}
 
 # The rows under the batch partition are cut away, as far as its row keep-out reaches either
-# side. The disp_ and res_ ports there join the partition's pins straight above them without
-# a buffer (hold_feedthrough.tcl), and any other cell there would have its nets cross the
-# partition north and south on M7, which is all that is left over it. A first placement with
-# scan buffers on these rows overflowed M7 so, and port buffers crowded into them overflowed M6.
+# side, all but the lowest {desc.feedthrough_rows}. Those hold the buffers of the disp_ and res_ ports, each
+# straight under its pin, which feedthrough_buffers.tcl places and fixes before global
+# placement under a blockage. Any other cell there would have its nets cross the partition
+# north and south on M7, which is all that is left over it. A first placement with scan
+# buffers on these rows overflowed M7 so, and port buffers that the placer crowded into them
+# overflowed M6.
 set block [ord::get_db_block]
-lassign [lmap value {{{plan.batch.x0 - halo_x(desc):.3f} {plan.batch.y0:.3f} {plan.batch.x1 + halo_x(desc):.3f}}} {{ord::microns_to_dbu $value}}] \\
-  west north east
+lassign [lmap value {{{plan.batch.x0 - halo_x(desc):.3f} {plan.batch.y0:.3f} {plan.batch.x1 + halo_x(desc):.3f} {plan.core.y0 + desc.feedthrough_rows * ROW_HEIGHT:.3f}}} {{ord::microns_to_dbu $value}}] \\
+  west north east kept
 set cut 0
 foreach row [$block getRows] {{
   set box [$row getBBox]
-  if {{[$box yMax] > $north || [$box xMax] <= $west || [$box xMin] >= $east}} {{
+  if {{[$box yMax] > $north || [$box yMin] < $kept || [$box xMax] <= $west || [$box xMin] >= $east}} {{
     continue
   }}
   set site [$row getSite]

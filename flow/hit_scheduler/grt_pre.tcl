@@ -1,9 +1,74 @@
-# Before global routing: clock layers, and the legalization that repair at this stage calls
+# Before global routing: clock layers, the channels between slices, and the legalization that
+# repair at this stage calls
 
 # Clock nets on M5 to M7. Horizontal clock wire then runs on M6, about 12 ohm/um against 20 on
 # M4, and the trunk's 460 um to slice 3 is mostly horizontal. set_rc.tcl estimates clock
 # wires on the same layers.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-M7
+
+# The router keeps a clock net that drives only buffers on those layers in its first pass, but
+# the extra iterations that clear that pass's overflow reroute every net crossing an
+# overflowed edge, and the north-strip feeds, then fed up the channels between slices, came
+# back on M2 and M3 there (680 ps edges at their taps). The channels hold no rows and no pins,
+# so M2 to M4 are taken out of them: whatever runs north and south there keeps to M5 and M7.
+set block [ord::get_db_block]
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ray_slice"} {
+    lappend slices [list [[$inst getBBox] xMin] $inst]
+  }
+}
+set slices [lmap entry [lsort -integer -index 0 $slices] {lindex $entry 1}]
+foreach west [lrange $slices 0 end-1] east [lrange $slices 1 end] {
+  set channel [list [ord::dbu_to_microns [[$west getBBox] xMax]] [ord::dbu_to_microns [[$west getBBox] yMin]] \
+    [ord::dbu_to_microns [[$east getBBox] xMin]] [ord::dbu_to_microns [[$west getBBox] yMax]]]
+  foreach layer {M2 M3 M4} {
+    set_global_routing_region_adjustment $channel -layer $layer -adjustment 1.0
+  }
+}
+
+# Net length in guides off the clock layers, for nets that drive buffers alone. Guides of a
+# single gcell are pin access and are not counted.
+proc clock_guides_off_range {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      return 0.0
+    }
+  }
+  set tile [ord::microns_to_dbu 0.57]
+  set length 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set span [expr {max([$box dx], [$box dy])}]
+    if {[[$guide getLayer] getName] ni {M5 M6 M7} && $span > $tile + 10} {
+      incr length $span
+    }
+  }
+  return [ord::dbu_to_microns $length]
+}
+
+# report of the trunk's own nets after the main route
+rename ::global_route ::stock_global_route
+proc ::global_route {args} {
+  ::stock_global_route {*}$args
+  if {"-start_incremental" in $args || "-end_incremental" in $args} {
+    return
+  }
+  set count 0
+  set off {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match clock_* [$net getName]]} {
+      continue
+    }
+    incr count
+    set length [clock_guides_off_range $net]
+    if {$length > 0.0} {
+      lappend off "[$net getName] [format %.1f $length]"
+    }
+  }
+  utl::info FLW 976 "clock trunk: $count nets, [llength $off] with guides off M5 to M7\
+    [expr {[llength $off] ? "(um: [join $off {, }])" : ""}]"
+}
 
 # The flow legalizes after its design and timing repair here without arguments, and the
 # default displacement left 9 of 1,419 hold buffers unplaced (DPL-0036), since repair puts

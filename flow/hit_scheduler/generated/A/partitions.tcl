@@ -25,17 +25,19 @@ foreach inst [concat $slices $batch] {
 }
 
 # The rows under the batch partition are cut away, as far as its row keep-out reaches either
-# side. The disp_ and res_ ports there join the partition's pins straight above them without
-# a buffer (hold_feedthrough.tcl), and any other cell there would have its nets cross the
-# partition north and south on M7, which is all that is left over it. A first placement with
-# scan buffers on these rows overflowed M7 so, and port buffers crowded into them overflowed M6.
+# side, all but the lowest 4. Those hold the buffers of the disp_ and res_ ports, each
+# straight under its pin, which feedthrough_buffers.tcl places and fixes before global
+# placement under a blockage. Any other cell there would have its nets cross the partition
+# north and south on M7, which is all that is left over it. A first placement with scan
+# buffers on these rows overflowed M7 so, and port buffers that the placer crowded into them
+# overflowed M6.
 set block [ord::get_db_block]
-lassign [lmap value {11.016 5.376 439.560} {ord::microns_to_dbu $value}] \
-  west north east
+lassign [lmap value {11.016 5.376 439.560 2.160} {ord::microns_to_dbu $value}] \
+  west north east kept
 set cut 0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] > $north || [$box xMax] <= $west || [$box xMin] >= $east} {
+  if {[$box yMax] > $north || [$box yMin] < $kept || [$box xMax] <= $west || [$box xMin] >= $east} {
     continue
   }
   set site [$row getSite]
