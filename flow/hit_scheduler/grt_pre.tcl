@@ -6,6 +6,14 @@
 # wires on the same layers.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-M7
 
+# M4 and M6 keep 20% of their tracks for the detailed router, against the platform's 25%. With
+# 25%, revision A's global route ended with 69 overflowed edges (68 on M6, one track each) in a
+# single gcell column of the north strip at x = 244.8 um, where the via landings of an M5 strap
+# pair cut M6 tracks above the candidate distribution's densest rows (263 hold buffers and 107
+# scan flops in 10 x 13 um), while M6 as a whole carried 11% and M4 18% of their capacity.
+set_global_routing_layer_adjustment M4 0.20
+set_global_routing_layer_adjustment M6 0.20
+
 # The router keeps a clock net that drives only buffers on those layers in its first pass, but
 # the extra iterations that clear that pass's overflow reroute every net crossing an
 # overflowed edge, and the north-strip feeds, then fed up the channels between slices, came
