@@ -23,11 +23,12 @@ endef
 
 .PHONY: checks check-cases $(LEVELS_CHECKED:%=scan-shift-%) flat-timing clock-tree-report top-floorplan-check \
 	block-targets strip-check scan-shift-cases flat-timing-cases top-floorplan-cases block-targets-cases \
-	strip-check-cases
+	strip-check-cases drc-markers-cases
 
 checks: $(LEVELS_CHECKED:%=scan-shift-%) flat-timing clock-tree-report top-floorplan-check block-targets strip-check
 
-check-cases: scan-shift-cases flat-timing-cases top-floorplan-cases block-targets-cases strip-check-cases
+check-cases: scan-shift-cases flat-timing-cases top-floorplan-cases block-targets-cases strip-check-cases \
+	drc-markers-cases
 
 # scan shift through every chain
 scan-shift-ray_slice scan-shift-batch_partition: scan-shift-%:
@@ -148,3 +149,11 @@ strip-check-cases:
 	python3 tests/cases/strip/make_gds.py $(CASES_DIR)/strip_bad.gds
 	$(call expect_fail,python3 scripts/strip_check.py --outline tests/cases/strip/outline.json \
 		--gds $(CASES_DIR)/strip_bad.gds,$(CASES_DIR)/strip.txt,FAIL layer 15/0 reaches)
+
+# The marker summary reads a good report and refuses one with a line it cannot read.
+drc-markers-cases:
+	mkdir -p $(CASES_DIR)
+	python3 scripts/drc_markers.py tests/cases/drc_markers/good.rpt > $(CASES_DIR)/drc_markers_good.txt
+	grep -q "markers: 2" $(CASES_DIR)/drc_markers_good.txt
+	$(call expect_fail,python3 scripts/drc_markers.py tests/cases/drc_markers/bad.rpt,\
+		$(CASES_DIR)/drc_markers_bad.txt,unread line)

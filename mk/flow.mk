@@ -130,3 +130,19 @@ signoff_out = $(BUILD)/signoff/$(1)$(if $(filter-out $(HANDOFF_VARIANT_$(1)),$(c
 .PHONY: $(addprefix signoff-,$(PARTITIONS))
 $(addprefix signoff-,$(PARTITIONS)): signoff-%:
 	signoff run signoff/$*.toml -D variant=$(call signoff_variant,$*) -j $(SIGNOFF_CORES) --out $(call signoff_out,$*)
+
+# A probe of the detailed route: the first PROBE_ITERATIONS iterations on the saved global
+# route, in a flow variant of its own, and where their markers lie (scripts/drc_markers.py).
+# It judges a floorplan or placement change when the whole route would take hours.
+PROBE_ITERATIONS ?= 1
+.PHONY: $(addprefix route-probe-,$(PARTITIONS))
+$(addprefix route-probe-,$(PARTITIONS)): route-probe-%:
+	test -s $(call results,$*)/5_1_grt.odb
+	mkdir -p $(BUILD)/$*/results/asap7/$*/drt_probe
+	cp $(call results,$*)/5_1_grt.odb $(call results,$*)/5_1_grt.sdc $(BUILD)/$*/results/asap7/$*/drt_probe/
+	$(call orfs,$*) FLOW_VARIANT=drt_probe DETAILED_ROUTE_END_ITERATION=$(PROBE_ITERATIONS) \
+		SKIP_ANTENNA_REPAIR_POST_DRT=1 do-5_2_route
+	set -o pipefail; $(OPENROAD_PYTHON) scripts/drc_markers.py \
+		$(BUILD)/$*/reports/asap7/$*/drt_probe/5_route_drc.rpt \
+		--odb $(BUILD)/$*/results/asap7/$*/drt_probe/5_2_route.odb \
+		| tee $(BUILD)/$*/reports/asap7/$*/drt_probe/markers.txt
