@@ -231,3 +231,47 @@ target named, at the commit named.
      - not run
      - not read
      - Top routing against early partition views
+   * - ``final-ray_slice``, ``eco-ray_slice`` (new machine, clean ``build/``)
+     - 82302a9
+     - ``ray_slice``
+     - GDS of the base build; ECO routing at landing
+     - +10.4 (extracted, final report and ECO)
+     - 0
+     - -8.4 at FF before the ECO, +8.0 after it (the ECO's own timing)
+     - 0
+     - 0 (base); 376 after the ECO's first iteration
+     - 5,911
+     - Ray slice, third build: ECO and sign-off
+   * - ``route-batch_partition`` (new machine, clean ``build/``)
+     - 82302a9
+     - ``batch_partition``
+     - detailed route, stopped in its second iteration
+     - +0.4 (global route)
+     - 0
+     - +7.5 at FF, +27.4 at SS (global route)
+     - 0
+     - 32,793 markers after the first iteration
+     - not read
+     - Batch partition, third detailed route
+   * - ``place-``, ``cts-``, ``grt-``, ``route-top-A`` (early views of both partitions)
+     - d01baa7
+     - ``hit_scheduler``
+     - detailed route converged; final stage running at landing
+     - -44.4 (global route, ``disp_ready``)
+     - -500.3
+     - +14.2 after repair (1,645 hold buffers)
+     - 0 (69 edges with the platform's 25% reserve)
+     - 6,747 / 1,079 / 666 / 21 / 3 / 3 / 0 markers over seven iterations
+     - not read
+     - Top port buffers, clock feeds and routing
+   * - ``place-``, ``cts-``, ``grt-``, ``route-top-B`` (early views of both partitions)
+     - d01baa7
+     - ``hit_scheduler``
+     - detailed route, running at landing
+     - -21.2 (global route)
+     - -146.2
+     - +14.5 after repair (1,501 hold buffers)
+     - 0
+     - 8,291 markers after the first iteration
+     - not read
+     - Top port buffers, clock feeds and routing

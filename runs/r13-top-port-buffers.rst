@@ -1,0 +1,116 @@
+Top port buffers, clock feeds and routing
+=========================================
+
+Revisions A and B of the top were built again from synthesis on a new machine, at commit
+82302a9 and, from the global route that passed on, d01baa7, against early views of both partitions written
+from their clock-tree databases of the same session (``make abstract-early-ray_slice`` and
+``abstract-early-batch_partition``). Every top run had ``SLICE_VIEWS=build/ray_slice/abstract_4_cts
+BATCH_VIEWS=build/batch_partition/abstract_4_cts``; placement, the tree and global routing ran
+on 2 threads (``TOP_CORES=2``), the detailed route of A on 6 and of B on 4. Figures before
+routing are the flow's own timing at the placement or global-route estimate against those
+views, so they are estimates.
+
+Three changes since the previous top runs (run record: Top routing against early partition
+views) are in it.
+
+* Every ``disp_`` and ``res_`` port (1,096) gets one fixed BUFx2 in the four rows kept under
+  the batch partition, straight under its pin (``feedthrough_buffers.tcl``), in place of no
+  buffer at all. Sign-off asks for a buffer at every port that switches.
+* Buffers on the slices' hit links join the hit collector's fence only when their whole tree
+  lies in it, and members still outside are moved to the fence's nearest point before each
+  legalization (``fence_hit.tcl``).
+* M2 to M4 are taken out of the channels between slices at global routing, so that the clock
+  feeds to the north strip run up the channels on M5 and M7 (``grt_pre.tcl``).
+
+Placement and tree
+------------------
+
+.. code-block:: text
+
+   [INFO FLW-0972] port buffers: 1096 ports buffered in the rows under the batch partition (8 off centre by up to 8 sites), blocked from y = 1.08 to 2.16 um
+   [INFO FLW-0978] port buffers: 1096 in their region under the batch partition
+   A: [INFO FLW-0941] hit fence: 168 new cells joined, 5340 in the fence, 0 moved inside it
+   B: [INFO FLW-0941] hit fence: 165 new cells joined, 5337 in the fence, 4 moved inside it
+
+``make check-top-revisions TOP_REVISION_STAGE=3_place`` passed on the placed A and B (362
+north, 1,096 south and 372 west pins the same, 89 east pins in order, nothing of B in the
+strip). The tree balanced the top's registers and clock gates to the partitions' clock pins
+plus their inside insertion (batch partition 390.9 ps, slice 235.7 ps in the early views):
+arrivals of 567.9 to 589.6 ps in A and 567.7 to 591.8 ps in B at the slow corner after the
+last balancing round (placement estimate).
+
+Global route
+------------
+
+A's first global route, with the platform's 25% reserve on every layer, kept all 382 trunk
+nets on M5 to M7 but ended with overflow in one gcell column of the north strip. B's first
+global route, with the same settings, was still in its fifth round of extra iterations after
+45 minutes and was stopped:
+
+.. code-block:: text
+
+   M4             1084528        192824           17.78%             1 /  0 /  1
+   M6              781906         86257           11.03%             3 /  0 / 68
+   Total          6325757        697980           11.03%             4 /  0 / 69
+   bbox = (244.5300, 255.9300) - (245.1000, 256.5000)   (and five more gcells at x = 244.5 to 245.1 um)
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The column lies on an M5 strap pair whose via landings cut M6 tracks, over 263 hold buffers
+and 107 scan flops in a 10 by 13 um box of the candidate distribution. The router itself
+asked for a reserve of 22%. M4 and M6 now keep 20% (``grt_pre.tcl``), and both revisions
+routed without overflow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (global route, early views)
+     - A
+     - B
+   * - Overflow
+     - 0
+     - 0
+   * - Wirelength (um)
+     - 442,242
+     - 450,046
+   * - Trunk nets with guides off M5 to M7
+     - 9 of 382
+     - 11 of 415
+   * - Setup at SS after repair (ps)
+     - -44.4 (``disp_ready``)
+     - -21.2
+   * - Hold after repair (ps)
+     - +14.2
+     - +14.5
+   * - Hold buffers after the tree / at global route
+     - 509 / 1,645
+     - 9,853 / 1,501
+
+A's worst setup path runs from the ``disp_ready`` port through its fixed BUFx2 into the batch
+partition's pin, whose early view gives 27.7 fF: a 175 ps edge and 90 ps in the buffer. The
+port buffers are held from sizing, so the flow cannot mend it; sizing each one to its
+partition pin's load in ``feedthrough_buffers.tcl`` is the fix. The 1,645 hold buffers at A's
+global route were stopped by one scan input of the candidate distribution
+(``u_cand/slice_cand_inst[46]`` SI, -85.7 ps before repair), whose repair the flow could not
+finish.
+
+Detailed route
+--------------
+
+A's first iteration took 48 minutes on 6 threads (11.1 GB at its peak):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 6747.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0     59      0    124      0     50      0     23      0
+   EOL                  0      0    250      0     51      0     59      0     15      0     27      0      2
+   Metal Spacing        0      0    147      0    353      0    166      0     61      0    160      0      7
+   Recheck              8      0    930      0    669      0    184      0     27      0      8      0      0
+   Short                0      1    673     22    185      3    200      5     56      4    113      2      5
+   eolKeepOut           0      0   1446      0    200      0    297      0     51      0     90      0     14
+
+The route converged: 6,747, 1,079, 666, 21, 3 and 3 markers after the first six iterations
+and 0 after the seventh, in 2 hours 57 minutes on 6 threads (12.2 GB at its peak), with the
+machine shared with the slice's ECO and B's route. It left 397,223 um of wire and 268,180
+vias. B's first iteration took about an hour on 4 threads and left 8,291 markers; its route
+was still running at landing.

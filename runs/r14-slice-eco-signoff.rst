@@ -1,0 +1,47 @@
+Ray slice, third build: ECO and sign-off
+========================================
+
+The machine was replaced, so the slice was built again from a clean ``build/`` with ``make
+final-ray_slice PARTITION_CORES=4`` at commit 82302a9 (the flow of the third build, chains in
+clock order, run record: Ray slice, second build to GDS), then ``make eco-ray_slice
+PARTITION_CORES=4``, ``make abstract-ray_slice PARTITION_CORES=3`` and ``make signoff-ray_slice
+SIGNOFF_CORES=3``, with the top's routes beside it on the machine.
+
+Base build
+----------
+
+The rebuild gave the same figures as the previous session's third build: 55.0% of the rows
+(5,911 um2 of cells in 10,755 um2), SLVT 8.1% of the cells, and in the flow's final report:
+
+.. code-block:: text
+
+   setup slow   WNS     10.4 ps  TNS        0.0 ps  failing 0
+   hold  slow   WNS     14.5 ps  TNS        0.0 ps  failing 0
+   setup fast   WNS    268.1 ps  TNS        0.0 ps  failing 0
+   hold  fast   WNS     -8.4 ps  TNS      -15.1 ps  failing 2
+     233.2         network latency u_cand_queue.entry[896]$_DFF_P_/CLK
+             319.7 network latency u_memories.g_pair[1].u_dist.u_macro/rclk
+
+The detailed route took 3 hours 14 minutes on 4 threads (14.4 GB at its peak), the machine
+shared with the batch partition's and the top's routes: 12,142 markers after the first
+iteration, then 1,677, 1,024, 38, 12 and 12 (end-of-line and spacing on M2 and M3 beside VSS
+straps, in four places), and 0 after the seventh, a stubborn-tiles iteration.
+
+ECO
+---
+
+The ECO (``flow/common/eco.tcl``) now also buffers every ``scan_in`` port whose net reaches
+a flop with no buffer, since the whole sign-off of the previous ECO variant failed the port
+buffer check on ``scan_in[15]``:
+
+.. code-block:: text
+
+   [INFO FLW-0951] eco: 11 scan ports buffered
+   [INFO FLW-0953] eco: 0 SRAMs given a clock buffer
+   [INFO RSZ-0046] Found 27 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 27 hold buffers.
+   [INFO FLW-0950] eco: 75 nets routed again
+   [INFO FLW-0955] eco: max slow worst 10.445867 total 0.0 failing 0
+   [INFO FLW-0955] eco: min slow worst 21.423168 total 0.0 failing 0
+   [INFO FLW-0955] eco: max fast worst 266.562225 total 0.0 failing 0
+   [INFO FLW-0955] eco: min fast worst 8.030215 total 0.0 failing 0

@@ -23,22 +23,24 @@ The routed slice of its third build (`make final-ray_slice` at 846caf5, scan
 chains in clock order, its GDS-ready database written to DEF), with M4 in
 blue, M5 in red and M6 in green, power straps included.
 
-**Status: not signed off.** The slice is routed to GDS. Its whole sign-off run
-(second build) passes 22 checks, with routing, DRC and clock slew clean, and
-leaves setup at -5.1 ps on one endpoint, slew 2 ps over on 8 pins at FF and
-the record open; the scripted ECO on that build cleared both in its own timing
-but was not finished. The flow now orders the scan chains by clock arrival:
-the slice's third build is routed to GDS at 55.0% of its rows (57.6% before)
-with setup +10.4 ps at SS and hold -8.4 ps at FF on two scan-in paths in the
-flow's final report, and its whole sign-off was still running at landing. The batch partition, now 66.96 um
-tall, routes globally without overflow, but its detailed route did not
-converge in three iterations (40,428, 12,003 and 11,008 markers) and was
-stopped. The top's revision A routes globally without overflow against early
-partition views, with 556 ps of insertion and 77 ps of skew across the
-hierarchy after its tree (estimates), and its detailed route was stopped;
-revision B does not converge at global route in the hit collector's column.
-Every open item stands in `signoff/pending` with its figure. The function
-checks (lock, design, bench, mutants, coverage) pass at every level.
+**Status: not signed off.** On a new machine every level was built again from
+synthesis (commit 82302a9), and the stages that had run before gave the same
+figures. The slice routes to GDS (55.0% of its rows) with setup +10.4 ps at SS
+and hold -8.4 ps at FF on two scan-in paths in the flow's final report; its
+scripted ECO (27 hold buffers, 11 scan port buffers) reads +10.4 ps and +8.0 ps
+in its own timing, and its routing was still converging at landing (run record:
+Ray slice, third build: ECO and sign-off). The batch partition routes globally
+without overflow, but its detailed route holds 29 GB and left 32,793 markers
+after its first iteration; it was stopped in its second to leave memory for the
+slice and the top (run record: Batch partition, third detailed route). Both
+revisions of the top now route globally without overflow against early
+partition views, with a fixed buffer under each of the 1,096 ports that join
+the batch partition (setup -44.4 ps in A and -21.2 ps in B, hold +14 ps, at the
+global-route estimate). A's detailed route converged to 0 markers in seven
+iterations and its final stage was running at landing; B's was still routing
+(run record: Top port buffers, clock feeds and routing). Every open item stands
+in `signoff/pending` with its figure. The function checks (lock, design, bench,
+mutants, coverage) pass at every level.
 
 **RTL freeze** is declared at commit 6d1c257, the last commit that changed
 `rtl/` (specification, RTL freeze). An RTL change after it needs a reason from
@@ -54,8 +56,8 @@ SRAM views.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, 1.176 ns, 5% OCV, 35 ps uncertainty | no worse than -59 ps at placement (trial), 0 at sign-off | `ray_slice` -5.1 ps routed and extracted, one endpoint (second build, sign-off), +10.4 ps routed and extracted (third build, the flow's final report); `batch_partition` +0.1 ps at global route on the 66.96 um outline; top A -11.9 ps at global route on a `res_valid` input of the batch partition (early views, estimate) | run records: Ray slice, second build to GDS; Batch partition to GDS; Top routing against early partition views |
-| Hold at FF and SS | 0 at sign-off | `ray_slice` +5.2 ps at FF, +23.9 ps at SS (sign-off, second build), -8.4 ps at FF on 2 scan-in paths (third build, final report); batch +5.8 ps at FF at global route; top +15.0 ps after repair at global route (estimate) | `make signoff-ray_slice` at 5e5e186; run records as above |
+| Setup at SS, 1.176 ns, 5% OCV, 35 ps uncertainty | no worse than -59 ps at placement (trial), 0 at sign-off | `ray_slice` -5.1 ps routed and extracted, one endpoint (second build, sign-off), +10.4 ps routed and extracted (third build, the flow's final report, and its ECO's own timing); `batch_partition` +0.4 ps at global route; top -44.4 ps (A, on `disp_ready` behind its fixed port buffer) and -21.2 ps (B) at global route (early views, estimates) | run records: Ray slice, second build to GDS; Ray slice, third build: ECO and sign-off; Batch partition, third detailed route; Top port buffers, clock feeds and routing |
+| Hold at FF and SS | 0 at sign-off | `ray_slice` +5.2 ps at FF, +23.9 ps at SS (sign-off, second build), -8.4 ps at FF on 2 scan-in paths (third build, final report), +8.0 ps at FF after its ECO (the ECO's own timing); batch +7.5 ps at FF at global route; top +14.2 ps (A) and +14.5 ps (B) after repair at global route (estimates) | `make signoff-ray_slice` at 5e5e186; run records as above |
 | Sustained rate | at least 1,500 candidates per 1,000 cycles | 1,528 (seed 1), 1,539 (seed 11) | bench `workload` at 6d1c257; run record: Batch partition timing |
 | Result to committed distance | at most 10 cycles | 7 cycles by design, culling seen 1 cycle after the result at the ports | bench `latency`; specification |
 | Cells (planned 42,000, 38,000, 24,000; 1.5 times allowed) | 63,000, 57,000, 36,000 | 41,186 placed in the routed slice (35,024 after synthesis); 56,244 batch after synthesis; top 25,527 after its tree | `make signoff-ray_slice` at 5e5e186; run records: Batch partition to GDS, Top routing against early partition views |
@@ -106,6 +108,7 @@ the top (`make xcheck`). Each is seen to fail on a bad input, in CI or in
 | `make model` | The two Murphi models (outside CI; needs the `rumur` package) |
 | `make place-LEVEL`, `make cts-LEVEL`, `make route-LEVEL`, `make final-LEVEL` | A partition (`ray_slice`, `batch_partition`) through placement, clock tree, routing and GDS, under `build/` |
 | `make eco-LEVEL` | The scripted ECO on a routed partition |
+| `make route-probe-LEVEL` | The first iterations of a partition's detailed route (`PROBE_ITERATIONS`, 1 by default) in a flow variant of its own, and where their markers lie (`scripts/drc_markers.py`) |
 | `make abstract-LEVEL` | A routed partition's LEF and Liberty views (slow, typical, fast) |
 | `make abstract-early-LEVEL` | Early views of a partition from its clock-tree database (`ABSTRACT_DATABASE`), for the top before the partition is routed; their timing is an estimate |
 | `make place-top-A`, `cts-top-A`, `route-top-A`, `final-top-A` (and `-B`) | The top of revision A or B through each stage |
