@@ -45,3 +45,9 @@ buffer check on ``scan_in[15]``:
    [INFO FLW-0955] eco: min slow worst 21.423168 total 0.0 failing 0
    [INFO FLW-0955] eco: max fast worst 266.562225 total 0.0 failing 0
    [INFO FLW-0955] eco: min fast worst 8.030215 total 0.0 failing 0
+
+The ECO's detailed route of the 75 changed nets is much slower than the nets warrant, since
+the router's first iterations walk the whole block: 376 markers after the first iteration
+and 205 after the second, about 35 minutes each on 4 threads with the machine fully loaded.
+It was still running at landing, so the views and the whole sign-off of the ECO variant had
+not been run again.
