@@ -144,14 +144,16 @@ $(addprefix eco-top-,$(TOP_REVISIONS)): eco-top-%:
 		ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
 	$(call top_orfs,$*,$(BUILD)/hit_scheduler_$*) FLOW_VARIANT=eco do-6_report do-gds
 
-# Picture of a routed revision (outlines and first metal), for the README
+# Picture of a routed revision (outlines and first metal), for the README. KLayout reads
+# LEF paths from the DEF's folder, so the partitions' LEFs are given as absolute paths.
 TOP_PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-	$(wildcard $(or $(SLICE_VIEWS),$(BUILD)/ray_slice/abstract)/ray_slice.lef) \
-	$(wildcard $(or $(BATCH_VIEWS),$(BUILD)/batch_partition/abstract)/batch_partition.lef)
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(abspath $(wildcard $(or $(SLICE_VIEWS),$(BUILD)/ray_slice/abstract)/ray_slice.lef)) \
+	$(abspath $(wildcard $(or $(BATCH_VIEWS),$(BUILD)/batch_partition/abstract)/batch_partition.lef))
 .PHONY: $(addprefix picture-top-,$(TOP_REVISIONS))
 $(addprefix picture-top-,$(TOP_REVISIONS)): picture-top-%: $(top_base)/6_final.gds
 	klayout -zz -r scripts/layout_picture.py -rd def=$(call top_results,$*)/6_final.def \
 		-rd lefs=$(subst $(top_space),$(top_comma),$(strip $(TOP_PICTURE_LEFS))) \
-		-rd png=$(BUILD)/hit_scheduler_$*/top_routed_$*.png -rd width=600
+		-rd png=$(BUILD)/hit_scheduler_$*/top_routed_$*.png -rd width=900 -rd metals=M5,M6,M7

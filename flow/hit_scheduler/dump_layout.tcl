@@ -36,12 +36,28 @@ foreach net [$block getNets] {
       puts $out "swire [$net getName] $layer [box $shape]"
     }
   }
-  # A routed signal net counts by the box around its wires.
+  # A routed signal net counts by the box around its wires' points. dbWire getBBox returns
+  # a std::optional that the Tcl binding cannot read, so the wire is decoded instead.
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    set bounds [$wire getBBox]
-    if {$bounds ne "NULL" && $bounds ne ""} {
-      puts $out "wire [$net getName] any [box $bounds]"
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set xs {}
+    set ys {}
+    while {1} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} {
+        break
+      }
+      if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        lassign [$decoder getPoint] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs]} {
+      puts $out "wire [$net getName] any [um [tcl::mathfunc::min {*}$xs]] [um [tcl::mathfunc::min {*}$ys]]\
+        [um [tcl::mathfunc::max {*}$xs]] [um [tcl::mathfunc::max {*}$ys]]"
     }
   }
 }

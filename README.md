@@ -9,13 +9,15 @@ It is built in ASAP7 with OpenROAD-flow-scripts for 850 MHz at the SS corner,
 as four hardened `ray_slice` partitions, one `batch_partition` and the top
 `hit_scheduler` (about 210,000 cells after synthesis and 40 SRAMs).
 
-![Top, revision A, after the clock tree](doc/images/top_placed_A.png)
+![Top, revision A, routed](doc/images/top_routed_A.png)
 
-The picture is revision A after its clock tree (first metal of the top's own
-rows in red, partition outlines in grey: the slice row above the batch
-partition), drawn by `scripts/layout_picture.py`. That run used early views of
-both partitions, written from their clock-tree databases, so its timing
-figures are estimates (run record: Top routing against early partition views).
+The routed top of revision A (`make picture-top-A` at d01baa7, against early
+views of both partitions, drawn by `scripts/layout_picture.py` from its final
+DEF): M5 in blue, M6 in red, M7 in green, partition outlines in grey, with the
+slice row above the batch partition, the north strip along the top edge, the
+link channel between the two rows and the hit collector's column at the east
+edge. Its timing figures rest on the early views, so they are estimates (run
+record: Top port buffers, clock feeds and routing).
 
 ![Routed slice](doc/images/ray_slice_routed.png)
 
