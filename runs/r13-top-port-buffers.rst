@@ -114,3 +114,23 @@ and 0 after the seventh, in 2 hours 57 minutes on 6 threads (12.2 GB at its peak
 machine shared with the slice's ECO and B's route. It left 397,223 um of wire and 268,180
 vias. B's first iteration took about an hour on 4 threads and left 8,291 markers; its route
 was still running at landing.
+
+Revision A's final stage (``make final-top-A``: fill, extraction, the flow's final report,
+GDS) then ran. Its layout dump for the revision check stopped on the routed wires at first
+(``dbWire getBBox`` returns a ``std::optional`` that the Tcl binding cannot read) and now
+decodes each wire; the dump holds 32,581 routed nets. The flow's final report, on the
+extracted wires with the early partition views, is an estimate:
+
+.. code-block:: text
+
+   tns max -78.51
+   wns max -37.05      u_cand/in_alloc_ray[1] -> u_cand/u_queue/g_entry[3].u_gate/u_icg_part3 (enable, slow)
+   hold    -90.77      scan_en -> u_reset/u_core_sync/u_sync/stage1 SE (slow)
+   core_clk period_min = 1213.05 fmax = 824.37
+
+Both misses come from the top's clock balancing: the queue's gate is padded by five BUFx4 to
+1,420 ps of arrival and its enable has 76.8 ps of setup time, and the reset synchronizer's
+clock in the west column is padded by fourteen BUFx4 to 558.5 ps, so the ``scan_en`` port's
+budget reaches it 91 ps early. What we would fix first is that padding: the balancing pads
+every register of the top to the partitions' latest pin, where the registers that talk only
+to ports and to each other need no such delay.

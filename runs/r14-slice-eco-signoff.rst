@@ -47,7 +47,13 @@ buffer check on ``scan_in[15]``:
    [INFO FLW-0955] eco: min fast worst 8.030215 total 0.0 failing 0
 
 The ECO's detailed route of the 75 changed nets is much slower than the nets warrant, since
-the router's first iterations walk the whole block: 376 markers after the first iteration
-and 205 after the second, about 35 minutes each on 4 threads with the machine fully loaded.
-It was still running at landing, so the views and the whole sign-off of the ECO variant had
-not been run again.
+the router's first iterations walk the whole block: 376, 205, 200 and 0 markers over four
+iterations, the whole ECO taking 1 hour 52 minutes on 4 threads with the machine fully
+loaded. The flow's final report on the ECO variant:
+
+.. code-block:: text
+
+   setup slow   WNS     10.3 ps  TNS        0.0 ps  failing 0
+   hold  slow   WNS     21.2 ps  TNS        0.0 ps  failing 0
+   setup fast   WNS    266.6 ps  TNS        0.0 ps  failing 0
+   hold  fast   WNS      7.8 ps  TNS        0.0 ps  failing 0
