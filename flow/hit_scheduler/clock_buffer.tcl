@@ -1,6 +1,6 @@
 # One buffer on a clock net, built in the database, so that the loads are found by their
 # database names (inst/pin) and never through the timer's name escapes. Without loads it
-# takes every load of the net. Returns the new net's name, which is the buffer's.
+# takes every load of the net. Returns the new net's name, the buffer's with _out.
 proc clock_buffer {cell name net_name location {loads {}}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
@@ -33,7 +33,9 @@ proc clock_buffer {cell name net_name location {loads {}}} {
   $inst setLocation [expr {[ord::microns_to_dbu $x] - [$master getWidth] / 2}] \
     [expr {[ord::microns_to_dbu $y] - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
+  # The output net is not named like the buffer: a Verilog module holds nets and instances in
+  # one name space, and the sign-off's netlist reader stops on a net and a cell of one name.
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   foreach iterm $moved {
     $iterm disconnect
@@ -41,5 +43,5 @@ proc clock_buffer {cell name net_name location {loads {}}} {
   }
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
-  return $name
+  return [$output getName]
 }

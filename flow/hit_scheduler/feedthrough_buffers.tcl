@@ -94,6 +94,12 @@ proc span_free {spans low high} {
 # buffer is 0.27 um wide, so neighbouring pins take turns over the rows, which leaves most
 # buffers free row on either side for pin access. Where taps and neighbours fill every row
 # under a pin, the buffer moves along the rows by a site at a time, up to 8 sites.
+foreach name {VDD VSS} {
+  set supply($name) [$block findNet $name]
+  if {$supply($name) eq "NULL"} {
+    utl::error FLW 979 "port buffers: no supply net $name"
+  }
+}
 set width [$buffer_master getWidth]
 set placed 0
 set shifted 0
@@ -155,6 +161,14 @@ foreach entry [lsort -integer -index 0 $through] {
   $inst setOrient [$row getOrient]
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
+
+  # The grid's nets are tied here, since global_connect skips a cell that is held.
+  foreach iterm [$inst getITerms] {
+    switch [[$iterm getMTerm] getSigType] {
+      POWER {$iterm connect $supply(VDD)}
+      GROUND {$iterm connect $supply(VSS)}
+    }
+  }
 
   # held from buffering, sizing and repair for the rest of the flow
   $inst setDoNotTouch 1
