@@ -134,3 +134,30 @@ clock in the west column is padded by fourteen BUFx4 to 558.5 ps, so the ``scan_
 budget reaches it 91 ps early. What we would fix first is that padding: the balancing pads
 every register of the top to the partitions' latest pin, where the registers that talk only
 to ports and to each other need no such delay.
+
+Whole sign-off of revision A
+----------------------------
+
+``signoff run signoff/hit_scheduler.toml -D revision=A`` ran on A's final database at commit
+b944c77, with the batch partition's early views (``-D batch_views=build/batch_partition/abstract_4_cts``)
+and the slice's routed views of its ECO variant. ``make signoff-top-A`` was not used: with the
+slice's routed views newer than the top's tree, make rebuilds the top from its tree, since the
+views are prerequisites of that stage, and that rebuild was stopped before it wrote anything.
+What the run found, item by item, stands in ``signoff/pending``. In short:
+
+* The netlist reader stopped on the final netlist: net and cell ``clock_drop_u_batch`` share a
+  name, as do all 382 nets of the top's own clock buffers, which took their buffer's name. So
+  rtl, structure, crossings, equiv, the final gate-level simulation, power and IR did not run.
+  ``clock_buffer.tcl`` now names the net ``NAME_out``; A's tree rebuilt from its placed
+  database with that change has no net named like a cell.
+* The 1,096 port buffers' 2,192 supply pins are on no net, since ``global_connect`` skips a
+  cell held as don't-touch; ``feedthrough_buffers.tcl`` now ties them before holding them.
+* 376 loaded nets have no or partial parasitics, all of them nets of the top's clock buffers,
+  probably from the same name clash (not examined further).
+* Setup -37.0 ps at SS on 3 endpoints and hold -77.5 ps at SS, -59.9 ps at FF (405 endpoints
+  at FF), in both modes; slew over 0.32 ns on 249 pins at SS; port skew 69.8 ps against 58.8;
+  clock slew 60.1 ps against 60 on one pin at TT.
+* DRC and LVS need the batch partition's GDS, which does not exist.
+* Passed: lock, design, size, bench, coverage, constraints (sdc, constrained, exceptions),
+  antenna, placement and corners; the last three had pending rows, now removed, under which
+  nothing failed.

@@ -57,3 +57,24 @@ loaded. The flow's final report on the ECO variant:
    hold  slow   WNS     21.2 ps  TNS        0.0 ps  failing 0
    setup fast   WNS    266.6 ps  TNS        0.0 ps  failing 0
    hold  fast   WNS      7.8 ps  TNS        0.0 ps  failing 0
+
+Whole sign-off of the ECO variant
+---------------------------------
+
+``make signoff-ray_slice SIGNOFF_CORES=3`` (variant ``eco``, at commit b944c77) took 58
+minutes beside the top's sign-off and routes:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ray_slice (not signed off): 25 passed; failed: slack, electrical; open: record
+   fail pending/*: nothing fails under the pending row ray_slice:slack: remove the row
+   fail pending/*: nothing fails under the pending row ray_slice:electrical: remove the row
+   figures: ... cell_area_um2=5846.3 wire_length_um=2.7224e+05 power_mw=66.305
+            period_ns=1.176 setup_slack_ns=0.010333 hold_slack_ns=0.006975 timed_endpoints=31940
+
+Both failures say only that the slice now meets what the two rows had left open: setup
+(+10.3 ps at SS) and hold (+7.0 ps, the worst corner) in both modes, and the port-buffer and
+slew checks. The rows are removed. DRC, LVS, routing, clocks, IR, equivalence, gate-level
+simulation, mutants and coverage pass. The power figure rests on the typical-only SRAM
+views, so it is an estimate. The record item waits for a run with ``--record``, whose row in
+``runs/signoff.csv`` is committed.

@@ -234,12 +234,12 @@ target named, at the commit named.
    * - ``final-ray_slice``, ``eco-ray_slice`` (new machine, clean ``build/``)
      - 82302a9
      - ``ray_slice``
-     - GDS of the base build; ECO routing at landing
-     - +10.4 (extracted, final report and ECO)
+     - GDS of the base build and of the ECO variant
+     - +10.4 (base), +10.3 (ECO variant), extracted, final report
      - 0
-     - -8.4 at FF before the ECO, +8.0 after it (the ECO's own timing)
+     - -8.4 at FF (base), +7.8 at FF (ECO variant), extracted, final report
      - 0
-     - 0 (base); 376 after the ECO's first iteration
+     - 0 (base and ECO variant)
      - 5,911
      - Ray slice, third build: ECO and sign-off
    * - ``route-batch_partition`` (new machine, clean ``build/``)

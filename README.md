@@ -27,22 +27,25 @@ blue, M5 in red and M6 in green, power straps included.
 
 **Status: not signed off.** On a new machine every level was built again from
 synthesis (commit 82302a9), and the stages that had run before gave the same
-figures. The slice routes to GDS (55.0% of its rows) with setup +10.4 ps at SS
-and hold -8.4 ps at FF on two scan-in paths in the flow's final report; its
-scripted ECO (27 hold buffers, 11 scan port buffers) reads +10.4 ps and +8.0 ps
-in its own timing, and its routing was still converging at landing (run record:
-Ray slice, third build: ECO and sign-off). The batch partition routes globally
-without overflow, but its detailed route holds 29 GB and left 32,793 markers
-after its first iteration; it was stopped in its second to leave memory for the
-slice and the top (run record: Batch partition, third detailed route). Both
-revisions of the top now route globally without overflow against early
-partition views, with a fixed buffer under each of the 1,096 ports that join
-the batch partition (setup -44.4 ps in A and -21.2 ps in B, hold +14 ps, at the
-global-route estimate). A's detailed route converged to 0 markers in seven
-iterations and its final stage was running at landing; B's was still routing
-(run record: Top port buffers, clock feeds and routing). Every open item stands
-in `signoff/pending` with its figure. The function checks (lock, design, bench,
-mutants, coverage) pass at every level.
+figures. The slice's ECO variant is routed to GDS, and its whole sign-off
+passes 25 checks; the only failures were two pending rows under which nothing
+failed any more (setup +10.3 ps at SS, hold +7.0 ps, port buffers and slew
+now met), so they are removed, and the record waits for a run with
+`--record` (run record: Ray slice, third build: ECO and sign-off). The batch
+partition routes globally without overflow, but its detailed route holds 29 GB
+and left 32,793 markers after its first iteration; it was stopped in its
+second to leave memory for the slice and the top (run record: Batch partition,
+third detailed route). Both revisions of the top route globally without
+overflow against early partition views, with a fixed buffer under each of the
+1,096 ports that join the batch partition. Revision A is routed to GDS (0
+markers after seven iterations) and went through a whole sign-off with the
+batch partition's early views: it fails, above all because the netlist reader
+stops on clock buffer nets named like their cells and the port buffers' supply
+pins are on no net (both now fixed in the flow, not yet rebuilt), and because
+of setup -37.0 ps and hold -77.5 ps from the top's clock balancing; revision B
+was still in detailed routing (run record: Top port buffers, clock feeds and
+routing). Every open item stands in `signoff/pending` with its figure. The
+function checks (lock, design, bench, mutants, coverage) pass at every level.
 
 **RTL freeze** is declared at commit 6d1c257, the last commit that changed
 `rtl/` (specification, RTL freeze). An RTL change after it needs a reason from
@@ -58,8 +61,8 @@ SRAM views.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, 1.176 ns, 5% OCV, 35 ps uncertainty | no worse than -59 ps at placement (trial), 0 at sign-off | `ray_slice` -5.1 ps routed and extracted, one endpoint (second build, sign-off), +10.4 ps routed and extracted (third build, the flow's final report, and its ECO's own timing); `batch_partition` +0.4 ps at global route; top -44.4 ps (A, on `disp_ready` behind its fixed port buffer) and -21.2 ps (B) at global route (early views, estimates) | run records: Ray slice, second build to GDS; Ray slice, third build: ECO and sign-off; Batch partition, third detailed route; Top port buffers, clock feeds and routing |
-| Hold at FF and SS | 0 at sign-off | `ray_slice` +5.2 ps at FF, +23.9 ps at SS (sign-off, second build), -8.4 ps at FF on 2 scan-in paths (third build, final report), +8.0 ps at FF after its ECO (the ECO's own timing); batch +7.5 ps at FF at global route; top +14.2 ps (A) and +14.5 ps (B) after repair at global route (estimates) | `make signoff-ray_slice` at 5e5e186; run records as above |
+| Setup at SS, 1.176 ns, 5% OCV, 35 ps uncertainty | no worse than -59 ps at placement (trial), 0 at sign-off | `ray_slice` +10.3 ps (sign-off of the ECO variant); `batch_partition` +0.4 ps at global route; top A -37.0 ps on 3 endpoints (sign-off, early batch views), B -21.2 ps at global route (early views, estimate) | `make signoff-ray_slice` at b944c77; run records: Ray slice, third build: ECO and sign-off; Batch partition, third detailed route; Top port buffers, clock feeds and routing |
+| Hold at FF and SS | 0 at sign-off | `ray_slice` +7.0 ps, worst corner (sign-off of the ECO variant); batch +7.5 ps at FF at global route; top A -77.5 ps at SS, -59.9 ps at FF on 405 endpoints (sign-off, early batch views), B +14.5 ps after repair at global route (estimate) | `make signoff-ray_slice` at b944c77; run records as above |
 | Sustained rate | at least 1,500 candidates per 1,000 cycles | 1,528 (seed 1), 1,539 (seed 11) | bench `workload` at 6d1c257; run record: Batch partition timing |
 | Result to committed distance | at most 10 cycles | 7 cycles by design, culling seen 1 cycle after the result at the ports | bench `latency`; specification |
 | Cells (planned 42,000, 38,000, 24,000; 1.5 times allowed) | 63,000, 57,000, 36,000 | 41,186 placed in the routed slice (35,024 after synthesis); 56,244 batch after synthesis; top 25,527 after its tree | `make signoff-ray_slice` at 5e5e186; run records: Batch partition to GDS, Top routing against early partition views |
@@ -69,8 +72,8 @@ SRAM views.
 | Channels | at most 12 um | 6.48 um between slices, 10.8 um to the batch partition | `make top-floorplan-check` on the placed A and B |
 | Mutants | 26 of 30 and 14 of 20 | 27 of 30 at every level (control 17, 19 and 20 of 20 for slice, batch, top) | `signoff run --only mutants` at e17e6d5 |
 | Coverage | 90% of lines and branches | lines 100% at every level; branches 100% (slice), 99.6% (batch partition), 99.8% (top) | `signoff run --only lock,design,coverage` at 13da4bb (RTL of 6d1c257) |
-| Insertion delay, skew | 595 ps, 100 ps | slice alone 262 ps mean arrival and 24 ps skew (sign-off, second build); across the hierarchy 556 ps and 77 ps after the top's tree, 709 ps and 220 ps at global route with the north feeds on M2 and M3 (early views, estimates) | `make signoff-ray_slice` at 5e5e186; run record: Top routing against early partition views |
-| Static IR drop | 2% top, 1% partitions | slice 0.66% (4.6 mV); power 66.3 mW at the typical corner, 55 mW of it the SRAMs (an estimate on typical-only SRAM views) | `make signoff-ray_slice` at 5e5e186 |
+| Insertion delay, skew | 595 ps, 100 ps | slice alone 262 ps mean arrival and 24 ps skew (sign-off of the ECO variant); top A's own port skew 69.8 ps against the 58.8 ps port limit (sign-off, early batch views); across the hierarchy not measured on this build (flat timing needs every level's sign-off), 556 ps and 77 ps after the top's tree in an earlier build (early views, estimates) | `make signoff-ray_slice` at b944c77; run records: Top port buffers, clock feeds and routing; Top routing against early partition views |
+| Static IR drop | 2% top, 1% partitions | slice 0.66% (4.6 mV); power 66.3 mW at the typical corner (an estimate on typical-only SRAM views); top not judged (its power and IR checks stopped in the netlist reader) | `make signoff-ray_slice` at b944c77 |
 | Revision B pins and strip | no differences, nothing in the strip | no differences on 362 north, 1,096 south and 372 west pins, 89 east pins in order, nothing in the strip, on the placed A and B; not yet on routed layouts | `make check-top-revisions TOP_REVISION_STAGE=3_place` at f91ccc4 (early views) |
 
 The batch partition's first outline (51.84 um tall, sized like the slice from
