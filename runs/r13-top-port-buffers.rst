@@ -161,3 +161,24 @@ What the run found, item by item, stands in ``signoff/pending``. In short:
 * Passed: lock, design, size, bench, coverage, constraints (sdc, constrained, exceptions),
   antenna, placement and corners; the last three had pending rows, now removed, under which
   nothing failed.
+
+Revision B, routed
+------------------
+
+B's detailed route converged too: 8,291, 1,054, 580, 12 and 0 markers over five iterations,
+3 hours 30 minutes on 4 threads (10.8 GB at its peak). Its final stage was run with the
+flow's own steps (``do-finish``, ``do-gds`` and the layout dump), not with ``make
+final-top-B``, which would have placed B again since ``feedthrough_buffers.tcl`` had changed
+in the meantime. The flow's final report (extracted, early views, an estimate) has setup met
+(wns 0.00, core_clk period_min 1,144.6 ps) and hold -63.1 ps at SS on ``scan_in[107]`` to
+``u_access_cdc/dst_req_data[32]``. On the routed layouts of both revisions:
+
+.. code-block:: text
+
+   $ make check-top-revisions
+   pins compared: north 362, south 1096, west 372, east 89 by order; B objects read: 626555 instances, 111704 wires
+   check_revisions: PASS
+   $ make strip-check
+   PASS strip_check: 0 layers in the strip
+
+B has not been through a whole sign-off.

@@ -256,10 +256,10 @@ target named, at the commit named.
    * - ``place-``, ``cts-``, ``grt-``, ``route-top-A`` (early views of both partitions)
      - d01baa7
      - ``hit_scheduler``
-     - detailed route converged; final stage running at landing
-     - -44.4 (global route, ``disp_ready``)
-     - -500.3
-     - +14.2 after repair (1,645 hold buffers)
+     - GDS, whole sign-off (early batch views)
+     - -44.4 (global route, ``disp_ready``); -37.0 (sign-off)
+     - -500.3 (global route)
+     - +14.2 after repair (1,645 hold buffers); -77.5 at SS, -59.9 at FF (sign-off)
      - 0 (69 edges with the platform's 25% reserve)
      - 6,747 / 1,079 / 666 / 21 / 3 / 3 / 0 markers over seven iterations
      - not read
@@ -267,11 +267,11 @@ target named, at the commit named.
    * - ``place-``, ``cts-``, ``grt-``, ``route-top-B`` (early views of both partitions)
      - d01baa7
      - ``hit_scheduler``
-     - detailed route, running at landing
-     - -21.2 (global route)
-     - -146.2
-     - +14.5 after repair (1,501 hold buffers)
+     - GDS (final report; no whole sign-off)
+     - -21.2 (global route); 0.00 (final report, extracted)
+     - -146.2 (global route); 0 (final report)
+     - +14.5 after repair (1,501 hold buffers); -63.1 at SS (final report)
      - 0
-     - 8,291 markers after the first iteration
+     - 8,291 / 1,054 / 580 / 12 / 0 markers over five iterations
      - not read
      - Top port buffers, clock feeds and routing

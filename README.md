@@ -42,9 +42,10 @@ markers after seven iterations) and went through a whole sign-off with the
 batch partition's early views: it fails, above all because the netlist reader
 stops on clock buffer nets named like their cells and the port buffers' supply
 pins are on no net (both now fixed in the flow, not yet rebuilt), and because
-of setup -37.0 ps and hold -77.5 ps from the top's clock balancing; revision B
-was still in detailed routing (run record: Top port buffers, clock feeds and
-routing). Every open item stands in `signoff/pending` with its figure. The
+of setup -37.0 ps and hold -77.5 ps from the top's clock balancing. Revision B
+is routed to GDS too, and the revision and strip checks pass on the routed
+layouts; B has not been through a whole sign-off (run record: Top port
+buffers, clock feeds and routing). Every open item stands in `signoff/pending` with its figure. The
 function checks (lock, design, bench, mutants, coverage) pass at every level.
 
 **RTL freeze** is declared at commit 6d1c257, the last commit that changed
@@ -74,7 +75,7 @@ SRAM views.
 | Coverage | 90% of lines and branches | lines 100% at every level; branches 100% (slice), 99.6% (batch partition), 99.8% (top) | `signoff run --only lock,design,coverage` at 13da4bb (RTL of 6d1c257) |
 | Insertion delay, skew | 595 ps, 100 ps | slice alone 262 ps mean arrival and 24 ps skew (sign-off of the ECO variant); top A's own port skew 69.8 ps against the 58.8 ps port limit (sign-off, early batch views); across the hierarchy not measured on this build (flat timing needs every level's sign-off), 556 ps and 77 ps after the top's tree in an earlier build (early views, estimates) | `make signoff-ray_slice` at b944c77; run records: Top port buffers, clock feeds and routing; Top routing against early partition views |
 | Static IR drop | 2% top, 1% partitions | slice 0.66% (4.6 mV); power 66.3 mW at the typical corner (an estimate on typical-only SRAM views); top not judged (its power and IR checks stopped in the netlist reader) | `make signoff-ray_slice` at b944c77 |
-| Revision B pins and strip | no differences, nothing in the strip | no differences on 362 north, 1,096 south and 372 west pins, 89 east pins in order, nothing in the strip, on the placed A and B; not yet on routed layouts | `make check-top-revisions TOP_REVISION_STAGE=3_place` at f91ccc4 (early views) |
+| Revision B pins and strip | no differences, nothing in the strip | no differences on 362 north, 1,096 south and 372 west pins, 89 east pins in order, nothing in the strip, on the routed A and B (early partition views) | `make check-top-revisions` and `make strip-check` at b944c77; run record: Top port buffers, clock feeds and routing |
 
 The batch partition's first outline (51.84 um tall, sized like the slice from
 its synthesized area at its target) and its second (60.48 um) did not route
