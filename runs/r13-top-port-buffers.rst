@@ -3,7 +3,7 @@ Top port buffers, clock feeds and routing
 
 Revisions A and B of the top were built again from synthesis on a new machine, at commit
 82302a9 and, from the global route that passed on, d01baa7, against early views of both partitions written
-from their clock-tree databases of the same session (``make abstract-early-ray_slice`` and
+from their clock-tree databases of the same rebuild (``make abstract-early-ray_slice`` and
 ``abstract-early-batch_partition``). Every top run had ``SLICE_VIEWS=build/ray_slice/abstract_4_cts
 BATCH_VIEWS=build/batch_partition/abstract_4_cts``; placement, the tree and global routing ran
 on 2 threads (``TOP_CORES=2``), the detailed route of A on 6 and of B on 4. Figures before

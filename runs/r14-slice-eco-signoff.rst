@@ -10,7 +10,7 @@ SIGNOFF_CORES=3``, with the top's routes beside it on the machine.
 Base build
 ----------
 
-The rebuild gave the same figures as the previous session's third build: 55.0% of the rows
+The rebuild gave the same figures as the third build at 846caf5: 55.0% of the rows
 (5,911 um2 of cells in 10,755 um2), SLVT 8.1% of the cells, and in the flow's final report:
 
 .. code-block:: text

@@ -9,8 +9,8 @@ reserves read again at global route). Synthesis to global route took about 40 mi
 Global route
 ------------
 
-The global route repeated the previous session's figures exactly (same cells, same
-wirelength), which shows that the stages up to it rebuild as committed:
+The global route repeated the figures given in commit c3cc877 exactly (the same wirelength and
+layer usage), which shows that the stages up to it rebuild as committed:
 
 .. code-block:: text
 
@@ -47,7 +47,7 @@ after the second iteration and 11,008 at 60% of the third, about an hour an iter
 would not have converged in the hours left, while it kept the slice's ECO and both revisions
 of the top from routing. It was therefore stopped after 1 hour 33 minutes, in its second
 iteration, and no routed database, GDS, views or sign-off run of the batch partition came of
-this session.
+this rebuild.
 
 What we would fix first
 -----------------------
@@ -55,9 +55,9 @@ What we would fix first
 Half of the first iteration's markers are on M2 (18,037 of 32,793), most of them end-of-line
 keep-out, and the horizontal layers carry the most at global route (M4 60%, M2 54%, M6 52%,
 against M3 42% and M5 16%). The partition is 422 um wide and 67 um tall, so most of its nets
-run east and west. Before another whole route, ``make route-probe-batch_partition`` (new in
-this session) runs the first iteration alone in a flow variant of its own, writes the
+run east and west. Before another whole route, ``make route-probe-batch_partition`` (new with
+this rebuild) runs the first iteration alone in a flow variant of its own, writes the
 router's marker report and summarizes it by type, layer, tile, cell and net
 (``scripts/drc_markers.py``), so that a change to the partition's placement or reserves can
-be judged on where the markers lie. It was not run this session, for lack of memory beside
+be judged on where the markers lie. It was not run with this rebuild, for lack of memory beside
 the other routes.
