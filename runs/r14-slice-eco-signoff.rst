@@ -78,3 +78,21 @@ slew checks. The rows are removed. DRC, LVS, routing, clocks, IR, equivalence, g
 simulation, mutants and coverage pass. The power figure rests on the typical-only SRAM
 views, so it is an estimate. The record item waits for a run with ``--record``, whose row in
 ``runs/signoff.csv`` is committed.
+
+Recorded run
+------------
+
+With the two rows removed, ``signoff run signoff/ray_slice.toml -D variant=eco -j 3 --record
+--out build/signoff/ray_slice-record`` (at commit b944c77, 51 minutes) wrote the run's 23
+figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ray_slice (not signed off): 27 passed; failed: record
+   fail pending/*: nothing fails under the pending row ray_slice:record: remove the row
+   note: 23 figures were written to runs/signoff.csv, not compared
+
+Every other check passed. The ``ray_slice:record`` row is removed and ``runs/signoff.csv`` is
+committed, so the slice has no pending row left. A further whole run, which would compare
+its figures with the recorded ones, has not been made yet, so the slice is not yet signed
+off.
