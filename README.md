@@ -30,8 +30,10 @@ synthesis (commit 82302a9), and the stages that had run before gave the same
 figures. The slice's ECO variant is routed to GDS, and its whole sign-off
 passes 25 checks; the only failures were two pending rows under which nothing
 failed any more (setup +10.3 ps at SS, hold +7.0 ps, port buffers and slew
-now met), so they are removed, and the record waits for a run with
-`--record` (run record: Ray slice, third build: ECO and sign-off). The batch
+now met), so they are removed. A recorded run then passed 27 checks and
+failed only on the record's own pending row, now removed with its figures in
+`runs/signoff.csv`; the whole run that compares against them has not been made
+yet (run record: Ray slice, third build: ECO and sign-off). The batch
 partition routes globally without overflow, but its detailed route holds 29 GB
 and left 32,793 markers after its first iteration; it was stopped in its
 second to leave memory for the slice and the top (run record: Batch partition,
