@@ -37,3 +37,8 @@ export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/batch_partition/fastroute.tcl
 # gate early by its own subtree's delay, and the result rows' gate enables,
 # which come from the res_ ports, missed setup by 11.4 ps with ICGx1.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/batch_partition/cts_pre.tcl
+
+# The router's marker report after every iteration, not every fifth, so that a
+# route that stalls can be judged by where its markers lie (scripts/drc_markers.py).
+# The iteration limit is the flow's own, which these arguments would otherwise drop.
+export DETAILED_ROUTE_ARGS = -droute_end_iter $(or $(DETAILED_ROUTE_END_ITERATION),64) -verbose 1 -drc_report_iter_step 1
