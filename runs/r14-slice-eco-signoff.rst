@@ -96,3 +96,24 @@ Every other check passed. The ``ray_slice:record`` row is removed and ``runs/sig
 committed, so the slice has no pending row left. A further whole run, which would compare
 its figures with the recorded ones, has not been made yet, so the slice is not yet signed
 off.
+
+Whole run against the record
+----------------------------
+
+``make signoff-ray_slice SIGNOFF_CORES=3`` (variant ``eco``, the same routed database, at
+commit ec690ee) took 51 minutes beside the batch partition's detailed route and the top's
+rebuild, and compared its figures with the recorded row:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  record       25 of 25 items passed
+   figures: ... cell_area_um2=5846.3 wire_length_um=2.7224e+05 power_mw=66.305
+            period_ns=1.176 setup_slack_ns=0.010333 hold_slack_ns=0.006975 timed_endpoints=31940
+   SIGNOFF PASS ray_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The slice is signed off in this form: its ECO variant, with the figures of the recorded run.
+The power figure (66.3 mW) rests on the typical-only SRAM views and stays an estimate. The
+log is ``build/logs/slice_signoff6.log`` of that run; it is not committed.

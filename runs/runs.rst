@@ -275,3 +275,14 @@ target named, at the commit named.
      - 8,291 / 1,054 / 580 / 12 / 0 markers over five iterations
      - not read
      - Top port buffers, clock feeds and routing
+   * - ``signoff-ray_slice`` (ECO variant, whole run against the record)
+     - ec690ee
+     - ``ray_slice``
+     - sign-off (SIGNOFF PASS, 28 passed)
+     - +10.3 (extracted)
+     - 0
+     - +7.0 (worst corner, extracted)
+     - 0
+     - 0 (sign-off drc)
+     - 5,846
+     - Ray slice, third build: ECO and sign-off

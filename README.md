@@ -25,15 +25,11 @@ The routed slice of its third build (`make final-ray_slice` at 846caf5, scan
 chains in clock order, its GDS-ready database written to DEF), with M4 in
 blue, M5 in red and M6 in green, power straps included.
 
-**Status: not signed off.** On a new machine every level was built again from
-synthesis (commit 82302a9), and the stages that had run before gave the same
-figures. The slice's ECO variant is routed to GDS, and its whole sign-off
-passes 25 checks; the only failures were two pending rows under which nothing
-failed any more (setup +10.3 ps at SS, hold +7.0 ps, port buffers and slew
-now met), so they are removed. A recorded run then passed 27 checks and
-failed only on the record's own pending row, now removed with its figures in
-`runs/signoff.csv`; the whole run that compares against them has not been made
-yet (run record: Ray slice, third build: ECO and sign-off). The batch
+**Status: the slice is signed off; the batch partition and the top are not.**
+The slice's ECO variant is routed to GDS, and its whole sign-off, compared with
+the recorded figures in `runs/signoff.csv`, gives SIGNOFF PASS with 28 checks
+passed (`make signoff-ray_slice` at ec690ee; setup +10.3 ps at SS, hold +7.0 ps,
+run record: Ray slice, third build: ECO and sign-off). The batch
 partition routes globally without overflow, but its detailed route holds 29 GB
 and left 32,793 markers after its first iteration; it was stopped in its
 second to leave memory for the slice and the top (run record: Batch partition,
@@ -64,7 +60,7 @@ SRAM views.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, 1.176 ns, 5% OCV, 35 ps uncertainty | no worse than -59 ps at placement (trial), 0 at sign-off | `ray_slice` +10.3 ps (sign-off of the ECO variant); `batch_partition` +0.4 ps at global route; top A -37.0 ps on 3 endpoints (sign-off, early batch views), B -21.2 ps at global route (early views, estimate) | `make signoff-ray_slice` at b944c77; run records: Ray slice, third build: ECO and sign-off; Batch partition, third detailed route; Top port buffers, clock feeds and routing |
+| Setup at SS, 1.176 ns, 5% OCV, 35 ps uncertainty | no worse than -59 ps at placement (trial), 0 at sign-off | `ray_slice` +10.3 ps (sign-off of the ECO variant, SIGNOFF PASS at ec690ee); `batch_partition` +0.4 ps at global route; top A -37.0 ps on 3 endpoints (sign-off, early batch views), B -21.2 ps at global route (early views, estimate) | `make signoff-ray_slice` at b944c77; run records: Ray slice, third build: ECO and sign-off; Batch partition, third detailed route; Top port buffers, clock feeds and routing |
 | Hold at FF and SS | 0 at sign-off | `ray_slice` +7.0 ps, worst corner (sign-off of the ECO variant); batch +7.5 ps at FF at global route; top A -77.5 ps at SS, -59.9 ps at FF on 405 endpoints (sign-off, early batch views), B +14.5 ps after repair at global route (estimate) | `make signoff-ray_slice` at b944c77; run records as above |
 | Sustained rate | at least 1,500 candidates per 1,000 cycles | 1,528 (seed 1), 1,539 (seed 11) | bench `workload` at 6d1c257; run record: Batch partition timing |
 | Result to committed distance | at most 10 cycles | 7 cycles by design, culling seen 1 cycle after the result at the ports | bench `latency`; specification |
