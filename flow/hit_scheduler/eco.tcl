@@ -51,6 +51,10 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
+# Port buffers sized to their partition pins' loads (port_buffer_size.tcl), ahead of the
+# repair, which leaves them alone.
+source [file join [file dirname [info script]] port_buffer_size.tcl]
+set port_buffers [size_port_buffers]
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
@@ -60,6 +64,9 @@ foreach inst $held {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
+}
+foreach inst $port_buffers {
+  $inst setPlacementStatus FIRM
 }
 
 # Nets whose pins changed or moved lose their wires and are routed again.
