@@ -146,3 +146,17 @@ $(addprefix route-probe-,$(PARTITIONS)): route-probe-%:
 		$(BUILD)/$*/reports/asap7/$*/drt_probe/5_route_drc.rpt \
 		--odb $(BUILD)/$*/results/asap7/$*/drt_probe/5_2_route.odb \
 		| tee $(BUILD)/$*/reports/asap7/$*/drt_probe/markers.txt
+
+# Picture of a routed partition's hand-off variant, wires of M4 to M6 drawn, for the README
+# and the run records (scripts/layout_picture.py). PICTURE_VARIANT names another variant.
+PICTURE_VARIANT ?=
+partition_picture_lefs = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+.PHONY: $(addprefix picture-,$(PARTITIONS))
+$(addprefix picture-,$(PARTITIONS)): picture-%:
+	test -s $(BUILD)/$*/results/asap7/$*/$(or $(PICTURE_VARIANT),$(HANDOFF_VARIANT_$*))/6_final.def
+	klayout -zz -r scripts/layout_picture.py \
+		-rd def=$(BUILD)/$*/results/asap7/$*/$(or $(PICTURE_VARIANT),$(HANDOFF_VARIANT_$*))/6_final.def \
+		-rd lefs=$(subst $(top_space),$(top_comma),$(strip $(partition_picture_lefs))) \
+		-rd png=$(BUILD)/$*/$*_routed.png -rd width=900 -rd metals=M4,M5,M6

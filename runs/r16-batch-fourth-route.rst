@@ -1,0 +1,84 @@
+Batch partition, fourth detailed route, ECO and sign-off
+========================================================
+
+The batch partition's detailed route was run again, whole, on the global route of its third
+rebuild (commit 82302a9 for the stages up to global route, which had repeated the figures of
+commit c3cc877 exactly), with ``make route-batch_partition PARTITION_CORES=8`` at commit
+129ca77. The only change in the flow is a marker report after every iteration
+(``DETAILED_ROUTE_ARGS`` in the partition's ``config.mk``), which does not change the route.
+This time the route had the machine's memory to itself apart from the top's rebuild (12 GB)
+and the slice's sign-off, so it was not paused or stopped.
+
+Detailed route
+--------------
+
+The route converged in nine iterations, 2 hours 23 minutes in all on 8 threads
+(``5_2_route`` 8,598 s, 30.0 GB at its peak):
+
+.. code-block:: text
+
+   iteration      0       1      2     3    4    5   6   7   8
+   markers   32,793   7,289  5,645   474   86   18   2   2   0
+   minutes     34.9    41.5   29.5  16.8  2.5  2.9 0.4 0.2 1.8
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 941977 um.
+   Total number of vias = 951787.
+   [INFO ANT-0002] Found 0 net violations.
+
+The first iteration left the same 32,793 markers as the stopped route of the third rebuild
+(run record: Batch partition, third detailed route), so the router repeats itself on the same
+database. The second iteration, where that route had been stopped, brought them to 7,289,
+against 12,003 in the second build's route on the older placement (run record: Batch
+partition to GDS). The earlier routes were stopped for memory and time, not because they had
+stopped converging.
+
+Where the markers lay after the second and fourth iterations (``scripts/drc_markers.py`` on
+the router's per-iteration reports):
+
+.. code-block:: text
+
+   after iteration 1: 7,289 markers in 770 tiles of 5 um
+     2244  Lef58EolKeepOut on M2        869  Metal Spacing on M3      612  Lef58EolKeepOut on M4
+      525  Lef58SpacingEndOfLine on M2  478  Lef58EolKeepOut on M3    405  Short on M2
+     densest tiles: x 275 to 280 um, y 35 to 40 um (155); x 275 to 280, y 30 to 35 (130)
+   after iteration 3: 474 markers in 57 tiles
+      150  Lef58EolKeepOut on M2         57  Short on M2               47  Lef58EolKeepOut on M3
+     densest tiles: x 275 to 280 um, y 35 to 40 um (86); x 290 to 295, y 30 to 35 (59)
+
+The last markers cleared in one band, x = 270 to 300 um in the middle rows, where the
+partition's horizontal layers are fullest.
+
+A placement with cell padding (one site each side in global and detailed placement, density
+0.50, flow variant ``pad``) was taken through global route beside the route, as a fallback in
+case the route stalled. Its global route was much the same (0 overflow, M2 53.9%, M4 59.1%,
+M6 51.8%, 1,082,426 um) and it was not routed, since the base route converged.
+
+Final report
+------------
+
+``make final-batch_partition PARTITION_CORES=8`` wrote the GDS. The floorplan check then
+failed on utilization, as it is written to for a routed block outside the specification's
+52% (plus or minus 2 points), and the Vt-mix report after it did not run:
+
+.. code-block:: text
+
+   utilization 43.2% (11989 um2 of cells in 27734 um2 of rows), target 52%, allowed 50.0 to 54.0 in the routed block
+   FAIL utilization: 43.2% outside 50.0 to 54.0
+
+The outline was sized for routing, not for the utilization target (run records: Batch
+partition routing; Batch partition to GDS), and the miss stands in ``signoff/pending``.
+
+The flow's final report (every corner, extracted parasitics read for each) gave:
+
+.. code-block:: text
+
+   setup slow   WNS    -81.2 ps  TNS    -2578.1 ps  failing 233
+   hold  slow   WNS     21.3 ps  TNS        0.0 ps  failing 0
+   setup fast   WNS    143.0 ps  TNS        0.0 ps  failing 0
+   hold  fast   WNS     -4.2 ps  TNS      -13.1 ps  failing 5
+   register clock arrival at SS 372.1 to 512.5 ps (rise), 140.4 ps of skew
+
+Setup at global route had been +0.4 ps on estimated wires. The worst paths after routing end
+in slow edges on lightly sized cells (an AO21x1 into 16 fF with a 256 ps edge on the intake's
+head-valid path, -81.2 ps) and on the gather responses' port (``gather_rsp_valid[0]``, whose
+input drives 25 fF, -41.6 ps).
