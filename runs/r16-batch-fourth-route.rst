@@ -82,3 +82,31 @@ Setup at global route had been +0.4 ps on estimated wires. The worst paths after
 in slow edges on lightly sized cells (an AO21x1 into 16 fF with a 256 ps edge on the intake's
 head-valid path, -81.2 ps) and on the gather responses' port (``gather_rsp_valid[0]``, whose
 input drives 25 fF, -41.6 ps).
+
+Timing ECO, stopped
+-------------------
+
+``make eco-batch_partition ECO_VARIANT=eco`` (``flow/common/eco.tcl``) repaired the routed
+database against its extracted parasitics, with every placed cell locked:
+
+.. code-block:: text
+
+   worst slack max -81.19, worst slack min 0.38 (on entry)
+   [INFO FLW-0951] eco: 15 scan ports buffered
+   repair_design: 414 slew violations, 163 cells resized, 303 buffers in 356 nets
+   repair_timing: 636 setup endpoints; 121 cells resized, 2 cloned; 120 hold buffers
+     final | -29.844 | u_dispatch.g_output_lane[4].u_lane_gate.u_icg/ENA (3 endpoints left)
+   legalization: max displacement 3.1 um
+   [INFO FLW-0950] eco: 1547 nets routed again
+
+What is left after the repair is the dispatch lanes' clock-gate enables, where the tree
+clocks the gate about 190 ps before the register that drives its enable (the final report's
+setup skew of 160 to 230 ps on ``u_dispatch.output_valid`` to ``g_output_lane[3].u_lane_gate``).
+
+The ECO did not finish. Its first run reached 32.5 GB in its detailed route and was killed by
+the kernel for memory while the top's sign-off of revision B ran beside it. The second, on 12
+threads with the machine to itself, had 15,474 markers at 90% of its first router iteration
+after 16 minutes, which at the whole route's pace means about two more hours, more than the
+time left before the results had to be written up. It was stopped, and the batch partition
+hands its base flow's database to the top and to sign-off. The ECO rebuilds from committed
+files with the same command, and needs about 33 GB and two to three hours.
