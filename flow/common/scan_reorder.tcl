@@ -110,7 +110,12 @@ if {$chain_count == 0 || $chained != $flop_count} {
 }
 
 # The sink that leads from a chain's last flop toward its scan_out: the port
-# itself, or the input of the first buffer on the way.
+# itself, or the input of the first buffer on the way. A buffer belongs to the
+# way only while its output serves nothing but it: repair puts buffers on a
+# flop's output that feed logic and the scan_out together, and moving such a
+# buffer's input to the new last flop would rewire that logic too (the batch
+# partition's u_result.head_wait[13] read row_mask[55] in place of row_mask[13]).
+# The tail then moves at the sink below the shared buffer.
 proc scan_tail_sink {out} {
   set sink $out
   set net [$out getNet]
@@ -125,6 +130,13 @@ proc scan_tail_sink {out} {
     }
     if {![scan_is_buffer $inst]} {
       break
+    }
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      incr loads [$iterm isInputSignal]
+    }
+    if {$loads != 1} {
+      return [list $sink $net]
     }
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal]} {
