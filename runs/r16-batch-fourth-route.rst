@@ -110,3 +110,71 @@ after 16 minutes, which at the whole route's pace means about two more hours, mo
 time left before the results had to be written up. It was stopped, and the batch partition
 hands its base flow's database to the top and to sign-off. The ECO rebuilds from committed
 files with the same command, and needs about 33 GB and two to three hours.
+
+Views and whole sign-off
+------------------------
+
+``make abstract-batch_partition`` wrote the routed views from the base flow's database, one
+corner a session. Their inside insertion (midway between the largest minimum and maximum
+clock-tree path of the slow view) is 404.7 ps, against 390.9 ps in the early views that the
+top was balanced to.
+
+``make signoff-batch_partition SIGNOFF_CORES=7`` (variant ``base``, at commit c500232), beside
+the top's two sign-off runs. What it found first:
+
+.. code-block:: text
+
+   OPEN  equiv        4 of 5 items passed
+         fail registers: 1 of 15962 registers' next states differ from the synthesised netlist: u_result.head_wait[13]
+   OPEN  gatesim      12 of 22 items passed
+         fail final/test=workload,seed=1: ... BENCH FAIL test=workload cycle 15684: drain: ray 7 never returned its hit
+         fail final/test=slots,seed=11: ... committed hit is not the best result
+   OPEN  slack        27 of 30 items passed
+         fail setup/func/SS: -0.081185 ns, u_queue.search_busy$_SDFF_PN0_/QN to u_intake.head_valid[3]$_SDFFE_PN0P_/D; 232 of 32516 endpoints miss
+         fail hold/func/FF: -0.003845 ns, gather_rsp_inst[133] to u_gather.g_response[3]...entry_q[13]$_DFF_P_/D; 5 of 32516 endpoints miss
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 1798 pins over; worst _67858_/A1 0.4787 ns (at most 0.32)
+
+Structure, crossings, placement, LVS, grid, parasitics and corners passed, and the pending
+rows that had held them open (no final database) were removed.
+
+The wrong register
+~~~~~~~~~~~~~~~~~~
+
+To find the stage that changed the function, the same equivalence check was run alone on
+earlier databases of the same build (``signoff run signoff/batch_partition.toml --only equiv
+-D variant=stage_3_place`` and ``stage_4_cts``, folders whose ``6_final.odb`` links to the
+stage's database). The placed database passes (only the pending row fails, as nothing fails
+under it) and the tree's database differs on the same register. A trace of the register's
+input cone in both databases shows one pin moved:
+
+.. code-block:: text
+
+   3_place.odb  ... _82034_(NAND2x1) pin A <- load_slew3859(BUFx6f) pin A <- u_result.row_mask[13] via _01426_
+   4_cts.odb    ... _82034_(NAND2x1) pin A <- load_slew3859(BUFx6f) pin A <- u_result.row_mask[55] via _00391_
+
+``load_slew3859`` is a buffer that placement's repair put on the QN of ``row_mask[13]``, the
+last flop of a chain, and it fed both ``scan_out`` and that flop's logic. The post-tree scan
+reorder (``flow/common/scan_reorder.tcl``) walked from ``scan_out`` back through buffers to
+find where to move the chain's tail, and moved this buffer's input to the new last flop,
+``row_mask[55]``. The three pin swaps of the tree stage's repair were checked as well; all
+three are between equivalent inputs. The reorder now stops below any buffer whose output has
+other loads (commit 2badfb8). Run alone on the placed database, the reorder moved
+``load_slew3859/A`` before the fix and leaves it now; the other 32 non-scan pins that it moves
+are inputs of buffers that drive only the scan path. The slice's chains had no such buffer,
+and its equivalence passes.
+
+The routed database keeps the wrong connection, so the partition has to be built again from
+its tree (about 15 minutes to global route, 2.5 hours of detailed route, and the ECO).
+
+What we would fix first
+-----------------------
+
+* Build again from the tree with the fixed reorder, then the ECO with the machine to itself
+  (33 GB), and sign off the ECO variant.
+* The slow edges after routing (1,798 pins over 0.32 ns at SS) come from cells sized on the
+  placement estimate. The ECO's repair_design fixes most of them; a SLEW_MARGIN in the flow's
+  repair before routing would leave fewer for it.
+* The dispatch lanes' clock-gate enables, where the tree clocks the gate about 190 ps before
+  the register that drives the enable, are what the ECO could not repair (-29.8 ps): the
+  enable needs a register clocked from the gate's own branch, or the gate a later tap.

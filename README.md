@@ -11,13 +11,18 @@ as four hardened `ray_slice` partitions, one `batch_partition` and the top
 
 ![Top, revision A, routed](doc/images/top_routed_A.png)
 
-The routed top of revision A (`make picture-top-A` at d01baa7, against early
-views of both partitions, drawn by `scripts/layout_picture.py` from its final
-DEF): M5 in blue, M6 in red, M7 in green, partition outlines in grey, with the
-slice row above the batch partition, the north strip along the top edge, the
-link channel between the two rows and the hit collector's column at the east
-edge. Its timing figures rest on the early views, so they are estimates (run
-record: Top port buffers, clock feeds and routing).
+The routed top of revision A (`make picture-top-A BATCH_VIEWS=build/batch_partition/abstract_4_cts`
+on its third build, routed at 129ca77 against the routed slice views and the batch
+partition's early views, drawn by `scripts/layout_picture.py` from its final DEF): M5 in
+blue, M6 in red, M7 in green, partition outlines in grey, with the slice row above the
+batch partition, the north strip along the top edge, the link channel between the two rows
+and the hit collector's column at the east edge (run record: Top A, third build).
+
+![Routed batch partition](doc/images/batch_partition_routed.png)
+
+The routed batch partition (`make picture-batch_partition PICTURE_VARIANT=base` at b34643f):
+M4 in blue, M5 in red, M6 in green; M6 carries the long east-west links over most of its
+width (run record: Batch partition, fourth detailed route, ECO and sign-off).
 
 ![Routed slice](doc/images/ray_slice_routed.png)
 
@@ -29,22 +34,30 @@ blue, M5 in red and M6 in green, power straps included.
 The slice's ECO variant is routed to GDS, and its whole sign-off, compared with
 the recorded figures in `runs/signoff.csv`, gives SIGNOFF PASS with 28 checks
 passed (`make signoff-ray_slice` at ec690ee; setup +10.3 ps at SS, hold +7.0 ps,
-run record: Ray slice, third build: ECO and sign-off). The batch
-partition routes globally without overflow, but its detailed route holds 29 GB
-and left 32,793 markers after its first iteration; it was stopped in its
-second to leave memory for the slice and the top (run record: Batch partition,
-third detailed route). Both revisions of the top route globally without
-overflow against early partition views, with a fixed buffer under each of the
-1,096 ports that join the batch partition. Revision A is routed to GDS (0
-markers after seven iterations) and went through a whole sign-off with the
-batch partition's early views: it fails, above all because the netlist reader
-stops on clock buffer nets named like their cells and the port buffers' supply
-pins are on no net (both now fixed in the flow, not yet rebuilt), and because
-of setup -37.0 ps and hold -77.5 ps from the top's clock balancing. Revision B
-is routed to GDS too, and the revision and strip checks pass on the routed
-layouts; B has not been through a whole sign-off (run record: Top port
-buffers, clock feeds and routing). Every open item stands in `signoff/pending` with its figure. The
-function checks (lock, design, bench, mutants, coverage) pass at every level.
+run record: Ray slice, third build: ECO and sign-off).
+
+The batch partition is routed to GDS (0 markers after nine router iterations)
+and went through a whole sign-off at c500232. It fails: one register
+(`u_result.head_wait[13]`) reads the wrong flop, because the scan reorder after
+the tree moved a buffer that fed logic as well as `scan_out`, so equivalence and
+every gate-level bench test on the final netlist fail; setup is -81.2 ps at SS
+on slow edges after routing. The reorder is fixed (2badfb8), but the partition
+has not been built again from its tree, and its timing ECO (which reached
+-29.8 ps) was stopped unfinished (run record: Batch partition, fourth detailed
+route, ECO and sign-off).
+
+Revision A of the top was built again with the clock-net naming and port-buffer
+supply fixes against the routed slice views and routed to GDS (0 markers after
+seven iterations); its whole sign-off at c500232, with the routed views of both
+partitions, now reads the netlist: equivalence, RTL, gate-level simulation,
+power and the grid pass, setup is -14.9 ps on one endpoint (`disp_ready`) and
+hold -22.9 ps at FF on six. It was placed against the batch partition's early
+views, so its layout check cannot trace the routed batch partition (run record:
+Top A, third build). Revision B is the previous build; its whole sign-off at
+c500232 fails on the faults fixed since (names, supplies) and on hold. The
+revision and strip checks pass on the routed A and B. Every open item stands in
+`signoff/pending` with its figure. The function checks (lock, design, bench,
+coverage) pass at every level.
 
 **RTL freeze** is declared at commit 6d1c257, the last commit that changed
 `rtl/` (specification, RTL freeze). An RTL change after it needs a reason from
@@ -60,27 +73,28 @@ SRAM views.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, 1.176 ns, 5% OCV, 35 ps uncertainty | no worse than -59 ps at placement (trial), 0 at sign-off | `ray_slice` +10.3 ps (sign-off of the ECO variant, SIGNOFF PASS at ec690ee); `batch_partition` +0.4 ps at global route; top A -37.0 ps on 3 endpoints (sign-off, early batch views), B -21.2 ps at global route (early views, estimate) | `make signoff-ray_slice` at b944c77; run records: Ray slice, third build: ECO and sign-off; Batch partition, third detailed route; Top port buffers, clock feeds and routing |
-| Hold at FF and SS | 0 at sign-off | `ray_slice` +7.0 ps, worst corner (sign-off of the ECO variant); batch +7.5 ps at FF at global route; top A -77.5 ps at SS, -59.9 ps at FF on 405 endpoints (sign-off, early batch views), B +14.5 ps after repair at global route (estimate) | `make signoff-ray_slice` at b944c77; run records as above |
+| Setup at SS, 1.176 ns, 5% OCV, 35 ps uncertainty | no worse than -59 ps at placement (trial), 0 at sign-off | `ray_slice` +10.3 ps (sign-off of the ECO variant, SIGNOFF PASS at ec690ee); `batch_partition` -81.2 ps on 232 endpoints (sign-off of the routed base flow; +0.4 ps at global route); top A -14.9 ps on 1 endpoint (sign-off, routed views; placed against early batch views), B met (sign-off of its previous build) | `make signoff-ray_slice` at ec690ee; `make signoff-batch_partition` and `signoff run signoff/hit_scheduler.toml -D revision=A` (and B) at c500232; run records: Batch partition, fourth detailed route, ECO and sign-off; Top A, third build |
+| Hold at FF and SS | 0 at sign-off | `ray_slice` +7.0 ps, worst corner (sign-off of the ECO variant); batch -3.8 ps at FF on 5 endpoints (sign-off); top A -22.9 ps at FF on 6 endpoints (sign-off), B -71.2 ps at SS and -67.4 ps at FF on 415 (sign-off of its previous build) | as above |
 | Sustained rate | at least 1,500 candidates per 1,000 cycles | 1,528 (seed 1), 1,539 (seed 11) | bench `workload` at 6d1c257; run record: Batch partition timing |
 | Result to committed distance | at most 10 cycles | 7 cycles by design, culling seen 1 cycle after the result at the ports | bench `latency`; specification |
 | Cells (planned 42,000, 38,000, 24,000; 1.5 times allowed) | 63,000, 57,000, 36,000 | 41,186 placed in the routed slice (35,024 after synthesis); 56,244 batch after synthesis; top 25,527 after its tree | `make signoff-ray_slice` at 5e5e186; run records: Batch partition to GDS, Top routing against early partition views |
 | SLVT share | at most 32% of cells | 8.1% in the routed slice (third build); 12.3% in the batch partition at placement | `make final-ray_slice` at 846caf5; run record: Batch partition to GDS |
-| Utilization | slice 54%, batch 52% | slice 57.6% routed (second build), 55.0% routed with chains in clock order (third build, floorplan check passes); batch 42.8% after global route on its 66.96 um outline, set by its horizontal tracks (a miss) | floorplan check; run records: Ray slice, second build to GDS; Batch partition to GDS |
+| Utilization | slice 54%, batch 52% | slice 55.0% routed with chains in clock order (third build, floorplan check passes); batch 43.2% routed on its 66.96 um outline, set by its horizontal tracks (a miss: the floorplan check fails) | floorplan check; run records: Ray slice, second build to GDS; Batch partition, fourth detailed route, ECO and sign-off |
 | Outline | 2:1; B narrowed by 10% from the east | A 522.720 x 261.360 um, B 470.448 x 261.360 um (batch partition 422.064 x 66.960 um, north strip 17.304 um) | `flow/hit_scheduler/floorplan.py` |
 | Channels | at most 12 um | 6.48 um between slices, 10.8 um to the batch partition | `make top-floorplan-check` on the placed A and B |
 | Mutants | 26 of 30 and 14 of 20 | 27 of 30 at every level (control 17, 19 and 20 of 20 for slice, batch, top) | `signoff run --only mutants` at e17e6d5 |
 | Coverage | 90% of lines and branches | lines 100% at every level; branches 100% (slice), 99.6% (batch partition), 99.8% (top) | `signoff run --only lock,design,coverage` at 13da4bb (RTL of 6d1c257) |
 | Insertion delay, skew | 595 ps, 100 ps | slice alone 262 ps mean arrival and 24 ps skew (sign-off of the ECO variant); top A's own port skew 69.8 ps against the 58.8 ps port limit (sign-off, early batch views); across the hierarchy not measured on this build (flat timing needs every level's sign-off), 556 ps and 77 ps after the top's tree in an earlier build (early views, estimates) | `make signoff-ray_slice` at b944c77; run records: Top port buffers, clock feeds and routing; Top routing against early partition views |
-| Static IR drop | 2% top, 1% partitions | slice 0.66% (4.6 mV); power 66.3 mW at the typical corner (an estimate on typical-only SRAM views); top not judged (its power and IR checks stopped in the netlist reader) | `make signoff-ray_slice` at b944c77 |
+| Static IR drop | 2% top, 1% partitions | slice 0.66% (4.6 mV); power 66.3 mW at the typical corner (an estimate on typical-only SRAM views); batch not judged (its activity run fails on the wrong register); top A: see `signoff/pending` | `make signoff-ray_slice` at ec690ee; whole runs at c500232 |
 | Revision B pins and strip | no differences, nothing in the strip | no differences on 362 north, 1,096 south and 372 west pins, 89 east pins in order, nothing in the strip, on the routed A and B (early partition views) | `make check-top-revisions` and `make strip-check` at b944c77; run record: Top port buffers, clock feeds and routing |
 
 The batch partition's first outline (51.84 um tall, sized like the slice from
 its synthesized area at its target) and its second (60.48 um) did not route
 globally. It is now 66.96 um tall, the most that the top's stack leaves, with
 a smaller global-route reserve on M4 and M6. Its utilization therefore stays
-under its target, and its detailed route still has to converge (run records:
-Batch partition routing, Batch partition to GDS).
+under its target. Its detailed route converged in nine iterations on the
+third rebuild's placement (run records: Batch partition routing, Batch
+partition to GDS; Batch partition, fourth detailed route, ECO and sign-off).
 
 ## Sign-off and the project's own checks
 
