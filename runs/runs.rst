@@ -286,3 +286,25 @@ target named, at the commit named.
      - 0 (sign-off drc)
      - 5,846
      - Ray slice, third build: ECO and sign-off
+   * - ``route-``, ``final-batch_partition``, ``signoff-batch_partition`` (base flow)
+     - 129ca77 (route), c500232 (sign-off)
+     - ``batch_partition``
+     - GDS and whole sign-off (fails: one wrong register from the scan reorder, setup)
+     - +0.4 (global route); -81.2 (final report and sign-off, extracted, 232 endpoints)
+     - -2,578.1 (final report)
+     - -4.2 at FF (final report); -3.8 at FF (sign-off, 5 endpoints)
+     - 0
+     - 32,793 / 7,289 / 5,645 / 474 / 86 / 18 / 2 / 2 / 0 markers over nine iterations; sign-off drc passes
+     - 11,989 (43.2% of rows)
+     - Batch partition, fourth detailed route, ECO and sign-off
+   * - ``place-``, ``route-``, ``final-top-A`` (routed slice views, early batch views); whole sign-off with routed views
+     - 129ca77 (build), c500232 (sign-off)
+     - ``hit_scheduler``
+     - GDS and whole sign-off (fails)
+     - -38.9 (global route); -18.5 (final report); -14.9 (sign-off, 1 endpoint)
+     - -117.4 (final report)
+     - +15.0 after repair at global route; -22.9 at FF (sign-off, 6 endpoints)
+     - 0
+     - 7,821 / 1,117 / 664 / 6 / 2 / 2 / 0 markers over seven iterations
+     - not read
+     - Top A, third build

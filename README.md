@@ -84,7 +84,7 @@ SRAM views.
 | Channels | at most 12 um | 6.48 um between slices, 10.8 um to the batch partition | `make top-floorplan-check` on the placed A and B |
 | Mutants | 26 of 30 and 14 of 20 | 27 of 30 at every level (control 17, 19 and 20 of 20 for slice, batch, top) | `signoff run --only mutants` at e17e6d5 |
 | Coverage | 90% of lines and branches | lines 100% at every level; branches 100% (slice), 99.6% (batch partition), 99.8% (top) | `signoff run --only lock,design,coverage` at 13da4bb (RTL of 6d1c257) |
-| Insertion delay, skew | 595 ps, 100 ps | slice alone 262 ps mean arrival and 24 ps skew (sign-off of the ECO variant); top A's own port skew 69.8 ps against the 58.8 ps port limit (sign-off, early batch views); across the hierarchy not measured on this build (flat timing needs every level's sign-off), 556 ps and 77 ps after the top's tree in an earlier build (early views, estimates) | `make signoff-ray_slice` at b944c77; run records: Top port buffers, clock feeds and routing; Top routing against early partition views |
+| Insertion delay, skew | 595 ps, 100 ps | across the hierarchy (flat timing of A with every level's extracted parasitics): 575.2 to 678.8 ps at SS, skew 103.6 ps at SS and 119.4 ps at FF (misses); slice alone 262 ps mean arrival and 24 ps skew; top A's port skew 63.4 ps against the 58.8 ps port limit (sign-off) | `make flat-timing clock-tree-report` after the whole runs at c500232; run record: Top A, third build |
 | Static IR drop | 2% top, 1% partitions | slice 0.66% (4.6 mV); power 66.3 mW at the typical corner (an estimate on typical-only SRAM views); batch not judged (its activity run fails on the wrong register); top A: see `signoff/pending` | `make signoff-ray_slice` at ec690ee; whole runs at c500232 |
 | Revision B pins and strip | no differences, nothing in the strip | no differences on 362 north, 1,096 south and 372 west pins, 89 east pins in order, nothing in the strip, on the routed A and B (early partition views) | `make check-top-revisions` and `make strip-check` at b944c77; run record: Top port buffers, clock feeds and routing |
 
