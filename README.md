@@ -40,7 +40,7 @@ The batch partition is routed to GDS (0 markers after nine router iterations)
 and went through a whole sign-off at c500232. It fails: one register
 (`u_result.head_wait[13]`) reads the wrong flop, because the scan reorder after
 the tree moved a buffer that fed logic as well as `scan_out`, so equivalence and
-every gate-level bench test on the final netlist fail; setup is -81.2 ps at SS
+ten of the 22 gate-level simulation items on the final netlist fail; setup is -81.2 ps at SS
 on slow edges after routing. The reorder is fixed (2badfb8), but the partition
 has not been built again from its tree, and its timing ECO (which reached
 -29.8 ps) was stopped unfinished (run record: Batch partition, fourth detailed
