@@ -42,3 +42,19 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/batch_partition/cts_pre.tcl
 # route that stalls can be judged by where its markers lie (scripts/drc_markers.py).
 # The iteration limit is the flow's own, which these arguments would otherwise drop.
 export DETAILED_ROUTE_ARGS = -droute_end_iter $(or $(DETAILED_ROUTE_END_ITERATION),64) -verbose 1 -drc_report_iter_step 1
+
+# Repair after the tree and after global routing aims above the limits by the
+# gap that the base flow's routed result showed against its global route
+# (6_final_corners.rpt against 5_grt_timing.rpt of the fourth route): setup at
+# SS went from +0.4 to -81.2 ps, hold at FF from +7.5 to -4.2 ps, and 1,798
+# pins went over the slew limit at SS. The setup margin is in ps, the slew and
+# capacitance margins in percent of the limit.
+export SETUP_SLACK_MARGIN = 60
+export HOLD_SLACK_MARGIN = 20
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
+
+# Wire between clock buffers bounded after the tree (cts_post.tcl). In the
+# base flow 84 leaf nets ran 60 um or more from their buffer to a sink, and the
+# gated queue entries among them reached 141.7 ps of clock slew.
+export CTS_CLOCK_WIRE_MAX = 60

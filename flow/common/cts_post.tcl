@@ -109,6 +109,16 @@ foreach inst_name [lsort -unique [lmap entry $::sram_clock_pins {lindex $entry 0
     [$buffer getName] [$feed getName] $best]
   incr count
 }
+
+# A level may bound the wire between clock buffers below the tree builder's own
+# bound, which follows the library's slew limit, not the clock's. In the batch
+# partition a queue entry's clock gate drives twelve flops spread over 138 um,
+# and its two leaf buffers each drove six of them over up to 98 um: 141.7 ps of
+# slew at TT against the clock's 60 ps.
+if {[info exists ::env(CTS_CLOCK_WIRE_MAX)] && $::env(CTS_CLOCK_WIRE_MAX) ne ""} {
+  estimate_parasitics -placement
+  repair_clock_nets -max_wire_length $::env(CTS_CLOCK_WIRE_MAX)
+}
 detailed_placement
 
 # Budgets count from the mean register arrival, which exists only now. The
