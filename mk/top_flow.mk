@@ -64,7 +64,7 @@ $(BUILD)/hit_scheduler_%/results/asap7/hit_scheduler/base/2_floorplan.odb: $(TOP
 $(BUILD)/hit_scheduler_%/results/asap7/hit_scheduler/base/3_place.odb: \
 		$(BUILD)/hit_scheduler_%/results/asap7/hit_scheduler/base/2_floorplan.odb \
 		$(addprefix $(TOP_FLOW_DIR)/,feedthrough_buffers.tcl port_buffer_region.tcl fence_hit.tcl \
-		place_repair.tcl)
+		place_repair.tcl port_buffer_size.tcl)
 	$(call top_orfs,$*,$(BUILD)/hit_scheduler_$*) do-place
 	DB=$@ OUT=$(@D)/3_place.layout \
 		openroad -no_init -threads $(TOP_CORES) -exit $(TOP_FLOW_DIR)/dump_layout.tcl \

@@ -50,7 +50,13 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_SLOW_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_FAST_LIBS)
 export LAYER_PARASITICS_FILE = $(TOP_FLOW)/set_rc.tcl
-export HOLD_SLACK_MARGIN = 15
+# Repair aims above the limits by the gap that the third build of A showed between its global
+# route and its extracted sign-off: hold at FF went from +15.0 to -22.9 ps on clock-tap
+# crossings (the trunk's wires extract slower than their estimate), and 205 pins went over
+# the slew limit at SS. The slew and capacitance margins are in percent of the limit.
+export HOLD_SLACK_MARGIN = 40
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 
 # floorplan: outline, pins and partitions from floorplan.py
 include $(GENERATED)/floorplan.mk

@@ -51,6 +51,10 @@ class Description:
     # Keep-out around the partitions for rows and top-level straps: the channels between
     # slices hold no cells, and elsewhere the top's M8 ends short of the partitions' own.
     partition_halo_y: float = 1.08
+    # The top's own grid comes closer than its rows: with the grid ending at the rows' halo,
+    # the first VSS rail above the slices and above the batch partition had no via to the
+    # M5 straps for 437 um, and a buffer in that row dropped 348 mV (49.7%) on VSS.
+    grid_halo_y: float = 0.54
     bump_pitch: float = 40.0
     bump_pad: float = 16.0
 
@@ -473,7 +477,7 @@ def pdn_tcl(desc, plan):
     spacing = desc.mesh_pitch / 2 - desc.mesh_width
     core_offset = mesh_centres(desc, 0.0, "VDD")
     slice_offset = batch_offset = partition_m8_offset(desc)
-    halo = f"{halo_x(desc)} {desc.partition_halo_y} {halo_x(desc)} {desc.partition_halo_y}"
+    halo = f"{halo_x(desc)} {desc.grid_halo_y} {halo_x(desc)} {desc.grid_halo_y}"
     return f"""
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {{^VDD$}} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {{^VSS$}} -ground
@@ -501,8 +505,9 @@ add_pdn_connect -grid top -layers {{M8 M9}} -cut_pitch 0.114
 
 # Partitions: their M6 supply straps join the M9 straps above by stacked vias through M7 and
 # M8. Their own M8 straps run midway between M6 strap pairs, where no via landing lies. The
-# halo keeps the top's M8 and rows out of the channels between slices and {desc.partition_halo_y} um away
-# from the partitions elsewhere.
+# halo keeps the top's M8 out of the channels between slices and {desc.grid_halo_y} um away from
+# the partitions elsewhere, inside the rows' halo ({desc.partition_halo_y} um), so that the
+# top's M5 straps reach the first rail beyond it.
 define_pdn_grid -name slices -macro -cells ray_slice -grid_over_boundary -halo {{{halo}}} -voltage_domains CORE
 add_pdn_stripe -grid slices -layer M8 -width {desc.mesh_width} -pitch {desc.mesh_pitch} -offset {slice_offset} -spacing {spacing:.3f} -starts_with POWER
 add_pdn_connect -grid slices -layers {{M6 M9}} -cut_pitch 0.114

@@ -26,14 +26,15 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions: their M6 supply straps join the M9 straps above by stacked vias through M7 and
 # M8. Their own M8 straps run midway between M6 strap pairs, where no via landing lies. The
-# halo keeps the top's M8 and rows out of the channels between slices and 1.08 um away
-# from the partitions elsewhere.
-define_pdn_grid -name slices -macro -cells ray_slice -grid_over_boundary -halo {3.24 1.08 3.24 1.08} -voltage_domains CORE
+# halo keeps the top's M8 out of the channels between slices and 0.54 um away from
+# the partitions elsewhere, inside the rows' halo (1.08 um), so that the
+# top's M5 straps reach the first rail beyond it.
+define_pdn_grid -name slices -macro -cells ray_slice -grid_over_boundary -halo {3.24 0.54 3.24 0.54} -voltage_domains CORE
 add_pdn_stripe -grid slices -layer M8 -width 1.6 -pitch 10.8 -offset 3.945 -spacing 3.800 -starts_with POWER
 add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch 0.114
 add_pdn_connect -grid slices -layers {M8 M9} -cut_pitch 0.114
 
-define_pdn_grid -name batch -macro -cells batch_partition -grid_over_boundary -halo {3.24 1.08 3.24 1.08} -voltage_domains CORE
+define_pdn_grid -name batch -macro -cells batch_partition -grid_over_boundary -halo {3.24 0.54 3.24 0.54} -voltage_domains CORE
 add_pdn_stripe -grid batch -layer M8 -width 1.6 -pitch 10.8 -offset 3.945 -spacing 3.800 -starts_with POWER
 add_pdn_connect -grid batch -layers {M6 M9} -cut_pitch 0.114
 add_pdn_connect -grid batch -layers {M8 M9} -cut_pitch 0.114
