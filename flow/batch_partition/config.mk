@@ -46,11 +46,12 @@ export DETAILED_ROUTE_ARGS = -droute_end_iter $(or $(DETAILED_ROUTE_END_ITERATIO
 # Repair after the tree and after global routing aims above the limits by the
 # gap that the base flow's routed result showed against its global route
 # (6_final_corners.rpt against 5_grt_timing.rpt of the fourth route): setup at
-# SS went from +0.4 to -81.2 ps, hold at FF from +7.5 to -4.2 ps, and 1,798
-# pins went over the slew limit at SS. The setup margin is in ps, the slew and
-# capacitance margins in percent of the limit.
+# SS went from +0.4 to -81.2 ps, and 1,798 pins went over the slew limit at SS.
+# The setup margin is in ps, the slew and capacitance margins in percent of the
+# limit. Hold keeps the partitions' 8 ps: at 20 ps the tree's hold repair found
+# 17,359 endpoints, nearly every scan link, against 4,782, and the routed misses
+# at FF were 5 input paths of -4.2 ps at worst, which the ECO takes.
 export SETUP_SLACK_MARGIN = 60
-export HOLD_SLACK_MARGIN = 20
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
 
