@@ -7,6 +7,6 @@ export TMPDIR := /tmp
 all: help
 
 help:
-	@echo "targets: test model bench place-<level> signoff views"
+	@echo "targets: test model bench place-<level> final-top-<revision> views-top-<revision> signoff"
 
 include $(sort $(wildcard mk/*.mk))

@@ -130,6 +130,7 @@ the top (`make xcheck`). Each is seen to fail on a bad input, in CI or in
 | `make abstract-LEVEL` | A routed partition's LEF and Liberty views (slow, typical, fast) |
 | `make abstract-early-LEVEL` | Early views of a partition from its clock-tree database (`ABSTRACT_DATABASE`), for the top before the partition is routed; their timing is an estimate |
 | `make place-top-A`, `cts-top-A`, `route-top-A`, `final-top-A` (and `-B`) | The top of revision A or B through each stage |
+| `make views-top-A` (and `-B`) | Hand-off views of a routed revision under `build/hit_scheduler_A/views`: abstract LEF, Liberty at the slow, typical and fast corners, and the final netlist, SDC, SPEF and GDS |
 | `make signoff-LEVEL`, `make signoff-top-A`, `make signoff` | Whole sign-off runs (see above) |
 | `make checks`, `make check-cases` | The project's own checks, and their bad inputs |
 
