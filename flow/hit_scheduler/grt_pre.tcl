@@ -55,9 +55,15 @@ proc clock_guides_off_range {net} {
   return [ord::dbu_to_microns $length]
 }
 
-# report of the trunk's own nets after the main route
+# Report of the trunk's own nets after the main route. The incremental routes after repair
+# keep their result when overflow is left, as the main route does: in A's fourth build the
+# route after hold repair stopped the stage (GRT-0232) on six gcells with one to three
+# tracks over, at the corner where slice 3 and the batch partition meet the collector.
 rename ::global_route ::stock_global_route
 proc ::global_route {args} {
+  if {"-end_incremental" in $args} {
+    lappend args -allow_congestion
+  }
   ::stock_global_route {*}$args
   if {"-start_incremental" in $args || "-end_incremental" in $args} {
     return
