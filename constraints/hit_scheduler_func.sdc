@@ -24,7 +24,11 @@ set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
 # port drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The block's hand-off views are written without a driving cell, which the timing model
+# would otherwise count into every arc.
+if {![info exists ::env(PARTITION_VIEW)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers.
