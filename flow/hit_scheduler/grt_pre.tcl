@@ -55,22 +55,9 @@ proc clock_guides_off_range {net} {
   return [ord::dbu_to_microns $length]
 }
 
-# Report of the trunk's own nets after the main route. An incremental route after repair that
-# leaves overflow is followed by a whole route with the main route's settings. In A's fourth
-# build the route after hold repair stopped the stage (GRT-0232) on six gcells with one to
-# three tracks over, at the corner where slice 3 and the batch partition meet the collector;
-# allowed to keep that overflow, the incremental route dropped every route (EST-0005 at the
-# next parasitics estimate).
+# report of the trunk's own nets after the main route
 rename ::global_route ::stock_global_route
 proc ::global_route {args} {
-  if {"-end_incremental" in $args} {
-    ::stock_global_route {*}$args -allow_congestion
-    if {![grt::have_routes]} {
-      utl::warn FLW 979 "global route: the incremental route left overflow; every net is routed again"
-      ::stock_global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-    }
-    return
-  }
   ::stock_global_route {*}$args
   if {"-start_incremental" in $args || "-end_incremental" in $args} {
     return
