@@ -98,11 +98,66 @@ queue entries, whose clock gates are clocked early by their own subtrees. Both a
 insertion delay across the hierarchy, which already missed its limit (run record: Top A,
 third build).
 
+Views and whole sign-off
+------------------------
+
+``make abstract-batch_partition PARTITION_CORES=4`` wrote the routed views, one corner a
+session. The LEF keeps the fourth route's outline, pins and obstructions, and the slow view's
+inside insertion (midway between the largest minimum and maximum clock-tree path of the
+rising clock) is 429.7 ps, against 404.7 ps for the fourth route.
+
+``make signoff-batch_partition SIGNOFF_CORES=6`` (variant ``base``, 55 minutes beside B's
+detailed route and A's sign-off) gave 18 checks passed. Equivalence, the RTL comparison,
+gate-level simulation, power and IR drop, which the wrong register had failed, now pass, and
+they failed only because their pending rows had nothing left under them. What is open:
+
+.. code-block:: text
+
+   OPEN  slack        fail setup/func/SS: -0.00125 ns, u_queue.search_busy$_SDFF_PN0_/QN to
+                           u_intake.head_valid[3]$_SDFFE_PN0P_/D; 1 of 32516 endpoints miss
+                      fail hold/func/FF: -0.000432 ns, u_queue.write_even_handle[76]$_DFF_P_/QN to
+                           u_queue.g_type[1].u_queue.g_entry[23].even_q[4]$_DFF_P_/D; 3 of 32516
+   OPEN  clocks       fail port_skew/func/SS/core_clk: 0.089503 ns (at most 0.0588), 3 of 5380
+                           port registers over; slew/func/TT passes: 47.281 ps (at most 60)
+   OPEN  electrical   fail slew/func/SS: 142 pins over; worst output1130/Y 0.3886 ns (at most 0.32)
+   PASS  drc          note: the deck ran on 61 of the die's 301 windows
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Fourth route (c500232)
+     - Fifth build (815298a)
+   * - Setup at SS
+     - -81.2 ps, 232 endpoints
+     - -1.25 ps, 1 endpoint
+   * - Hold at FF
+     - -3.8 ps, 5 endpoints
+     - -0.43 ps, 3 endpoints
+   * - Slew over 0.32 ns at SS
+     - 1,798 pins
+     - 142 pins
+   * - Clock slew at TT
+     - 141.7 ps on 41 pins
+     - 47.3 ps (passes)
+   * - Port skew at SS
+     - passes
+     - 89.5 ps on 3 registers (fails)
+   * - Equivalence, RTL, gate-level simulation
+     - fail (one wrong register)
+     - pass
+
+The mutant check passes, with four survivors that the bench does not kill
+(``u_result.res_valid[3]`` stuck at 1 in the illegal-action logic, ``u_result.contested[2]``
+stuck at 0, the queue's close condition with ``fill[t] != '0`` stuck at 1, and, in the
+control run, ``!search_busy`` stuck at 1 in ``u_queue.search_start``). They need better
+tests, which this round did not write.
+
 What we would fix first
 -----------------------
 
-* The ECO on this database, for the one setup endpoint and five hold endpoints of the final
-  report, with the machine to itself (about 33 GB).
+* The ECO on this database, for the one setup endpoint, the three hold endpoints and the 142
+  slew pins of the sign-off, with the machine to itself (about 33 GB).
 * The clock slew of the gated entries belongs in the tree builder's own clustering (a smaller
   sink-cluster diameter), which balances what it builds, not in buffers after it.
 * The gated queue entries' subtrees set the insertion delay of the whole partition. Gates

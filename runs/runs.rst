@@ -308,14 +308,14 @@ target named, at the commit named.
      - 7,821 / 1,117 / 664 / 6 / 2 / 2 / 0 markers over seven iterations
      - not read
      - Top A, third build
-   * - ``route-``, ``final-batch_partition`` (from the tree: fixed reorder, setup and slew margins, clock wires bounded)
+   * - ``route-``, ``final-batch_partition`` (from the tree: fixed reorder, setup and slew margins, clock wires bounded), ``signoff-batch_partition``
      - 815298a
      - ``batch_partition``
-     - GDS
-     - +45.3 (global route); -1.3 (final report, extracted, 1 endpoint)
+     - GDS and whole sign-off (open: slack, port skew, slew)
+     - +45.3 (global route); -1.3 (final report, extracted, 1 endpoint); -1.25 (sign-off, 1 endpoint)
      - -1.3 (final report)
-     - +4.9 at FF (global route); -0.4 at FF (final report, 5 endpoints)
+     - +4.9 at FF (global route); -0.4 at FF (final report, 5 endpoints); -0.43 at FF (sign-off, 3 endpoints)
      - 0
-     - 33,150 / 7,755 / 6,058 / 507 / 105 / 28 / 6 / 0 markers over eight iterations
+     - 33,150 / 7,755 / 6,058 / 507 / 105 / 28 / 6 / 0 markers over eight iterations; sign-off drc passes
      - 12,082 (43.6% of rows)
      - Batch partition, fifth build
