@@ -102,8 +102,7 @@ Views and whole sign-off
 ------------------------
 
 ``make abstract-batch_partition PARTITION_CORES=4`` wrote the routed views, one corner a
-session. The LEF keeps the fourth route's outline, pins and obstructions, and the slow view's
-inside insertion (midway between the largest minimum and maximum clock-tree path of the
+session. The slow view's inside insertion (midway between the largest minimum and maximum clock-tree path of the
 rising clock) is 429.7 ps, against 404.7 ps for the fourth route.
 
 ``make signoff-batch_partition SIGNOFF_CORES=6`` (variant ``base``, 55 minutes beside B's

@@ -6,7 +6,7 @@ slice (its ECO variant) and of the batch partition's fourth route (``build/batch
 abstract``, inside insertion 404.7 ps), with ``make final-top-A TOP_CORES=6`` and ``make
 grt-top-B TOP_CORES=4`` then ``make final-top-B TOP_CORES=6`` at commit 815298a. The batch
 partition's fifth build (run record: Batch partition, fifth build) was routed beside them and
-hands the top views with the same LEF and an inside insertion of 429.7 ps. Three changes:
+hands the top views with an inside insertion of 429.7 ps. Three changes:
 
 * The top's own grid ends 0.54 um from the partitions, inside the rows' 1.08 um halo
   (``grid_halo_y`` in ``floorplan.py``). A's third build had a VSS drop of 49.7% at a buffer in
