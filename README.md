@@ -20,9 +20,9 @@ and the hit collector's column at the east edge (run record: Top A, third build)
 
 ![Routed batch partition](doc/images/batch_partition_routed.png)
 
-The routed batch partition (`make picture-batch_partition PICTURE_VARIANT=base` at b34643f):
-M4 in blue, M5 in red, M6 in green; M6 carries the long east-west links over most of its
-width (run record: Batch partition, fourth detailed route, ECO and sign-off).
+The routed batch partition (`make picture-batch_partition` on its fifth build, routed at
+815298a): M4 in blue, M5 in red, M6 in green; M6 carries the long east-west links over most
+of its width (run record: Batch partition, fifth build).
 
 ![Routed slice](doc/images/ray_slice_routed.png)
 
@@ -36,15 +36,13 @@ the recorded figures in `runs/signoff.csv`, gives SIGNOFF PASS with 28 checks
 passed (`make signoff-ray_slice` at ec690ee; setup +10.3 ps at SS, hold +7.0 ps,
 run record: Ray slice, third build: ECO and sign-off).
 
-The batch partition is routed to GDS (0 markers after nine router iterations)
-and went through a whole sign-off at c500232. It fails: one register
-(`u_result.head_wait[13]`) reads the wrong flop, because the scan reorder after
-the tree moved a buffer that fed logic as well as `scan_out`, so equivalence and
-ten of the 22 gate-level simulation items on the final netlist fail; setup is -81.2 ps at SS
-on slow edges after routing. The reorder is fixed (2badfb8), but the partition
-has not been built again from its tree, and its timing ECO (which reached
--29.8 ps) was stopped unfinished (run record: Batch partition, fourth detailed
-route, ECO and sign-off).
+The batch partition's fifth build (from its tree with the fixed scan reorder and
+repair margins, at 815298a) is routed to GDS (0 markers after eight router
+iterations). Its whole sign-off passes equivalence, the RTL comparison, gate-level
+simulation, power, IR drop, DRC and LVS, and is open on setup (-1.25 ps at SS on
+one endpoint), hold (-0.43 ps at FF on three), 142 pins over the slew limit at SS
+and port skew on three queue-entry registers. Its ECO, which should take the
+timing and slew items, has not run (run record: Batch partition, fifth build).
 
 Revision A of the top was built again with the clock-net naming and port-buffer
 supply fixes against the routed slice views and routed to GDS (0 markers after
