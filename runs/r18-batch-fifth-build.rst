@@ -96,7 +96,20 @@ estimate). The repair took LVT BUFx4f cells for them, not the tree's SLVT buffer
 the free registers' branch with eight delay buffers (about 150 ps at SS) to meet the gated
 queue entries, whose clock gates are clocked early by their own subtrees. Both add to the
 insertion delay across the hierarchy, which already missed its limit (run record: Top A,
-third build).
+third build). ``make flat-timing clock-tree-report`` on every level's extracted sign-off
+(A's third build, this build, the slice's ECO variant) shows the cost:
+
+.. code-block:: text
+
+                              fourth route (c500232)     fifth build (6077860)
+   slow core_clk insertion      575.2 to 678.8 ps          575.2 to 737.7 ps
+     u_batch                    588.7 to 678.8 ps          583.3 to 737.7 ps
+   skew at SS / FF              103.6 / 119.4 ps           162.5 / 140.1 ps
+   flat hold at FF (func)       -26.4 ps                   -24.8 ps (into u_batch)
+   latest  u_batch/u_queue.g_type[1].u_queue.g_entry[3].even_q[11]$_DFF_P_/CLK
+
+The bound fixed the partition's own clock-slew item and made the hierarchy's insertion and
+skew misses larger. It should give way to the tree builder's own clustering.
 
 Views and whole sign-off
 ------------------------
