@@ -71,19 +71,19 @@ SRAM views.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, 1.176 ns, 5% OCV, 35 ps uncertainty | no worse than -59 ps at placement (trial), 0 at sign-off | `ray_slice` +10.3 ps (sign-off of the ECO variant, SIGNOFF PASS at ec690ee); `batch_partition` -81.2 ps on 232 endpoints (sign-off of the routed base flow; +0.4 ps at global route); top A -14.9 ps on 1 endpoint (sign-off, routed views; placed against early batch views), B met (sign-off of its previous build) | `make signoff-ray_slice` at ec690ee; `make signoff-batch_partition` and `signoff run signoff/hit_scheduler.toml -D revision=A` (and B) at c500232; run records: Batch partition, fourth detailed route, ECO and sign-off; Top A, third build |
-| Hold at FF and SS | 0 at sign-off | `ray_slice` +7.0 ps, worst corner (sign-off of the ECO variant); batch -3.8 ps at FF on 5 endpoints (sign-off); top A -22.9 ps at FF on 6 endpoints (sign-off), B -71.2 ps at SS and -67.4 ps at FF on 415 (sign-off of its previous build) | as above |
+| Setup at SS, 1.176 ns, 5% OCV, 35 ps uncertainty | no worse than -59 ps at placement (trial), 0 at sign-off | `ray_slice` +10.3 ps (sign-off of the ECO variant, SIGNOFF PASS at ec690ee); `batch_partition` -1.25 ps on 1 endpoint (sign-off of the fifth build; +45.3 ps at global route); top A met (sign-off of its third build with the batch partition's fifth-build views); B: see `signoff/pending` | `make signoff-ray_slice` at ec690ee; `make signoff-batch_partition` at 815298a; `signoff run signoff/hit_scheduler.toml -D revision=A` at 307028f; run records: Batch partition, fifth build; Top, fourth build of both revisions |
+| Hold at FF and SS | 0 at sign-off | `ray_slice` +7.0 ps, worst corner (sign-off of the ECO variant); batch -0.43 ps at FF on 3 endpoints (sign-off of the fifth build); top A -22.9 ps at FF on 6 endpoints (sign-off of its third build); B: see `signoff/pending` | as above |
 | Sustained rate | at least 1,500 candidates per 1,000 cycles | 1,528 (seed 1), 1,539 (seed 11) | bench `workload` at 6d1c257; run record: Batch partition timing |
 | Result to committed distance | at most 10 cycles | 7 cycles by design, culling seen 1 cycle after the result at the ports | bench `latency`; specification |
 | Cells (planned 42,000, 38,000, 24,000; 1.5 times allowed) | 63,000, 57,000, 36,000 | 41,186 placed in the routed slice (35,024 after synthesis); 56,244 batch after synthesis; top 25,527 after its tree | `make signoff-ray_slice` at 5e5e186; run records: Batch partition to GDS, Top routing against early partition views |
-| SLVT share | at most 32% of cells | 8.1% in the routed slice (third build); 12.3% in the batch partition at placement | `make final-ray_slice` at 846caf5; run record: Batch partition to GDS |
-| Utilization | slice 54%, batch 52% | slice 55.0% routed with chains in clock order (third build, floorplan check passes); batch 43.2% routed on its 66.96 um outline, set by its horizontal tracks (a miss: the floorplan check fails) | floorplan check; run records: Ray slice, second build to GDS; Batch partition, fourth detailed route, ECO and sign-off |
+| SLVT share | at most 32% of cells | 8.1% in the routed slice (third build); 9.6% of the block's cells (A's third build with the batch partition's fifth build and the slice's ECO variant) | `make final-ray_slice` at 846caf5; `make block-targets` at 6077860 |
+| Utilization | slice 54%, batch 52% | slice 55.0% routed (third build, base flow), 56.0% in its ECO variant (a miss by a hair: the window is 52 to 56%); batch 43.6% routed on its 66.96 um outline, set by its horizontal tracks (a miss) | `make block-targets` at 6077860; run records: Ray slice, second build to GDS; Batch partition, fifth build |
 | Outline | 2:1; B narrowed by 10% from the east | A 522.720 x 261.360 um, B 470.448 x 261.360 um (batch partition 422.064 x 66.960 um, north strip 17.304 um) | `flow/hit_scheduler/floorplan.py` |
 | Channels | at most 12 um | 6.48 um between slices, 10.8 um to the batch partition | `make top-floorplan-check` on the placed A and B |
 | Mutants | 26 of 30 and 14 of 20 | 27 of 30 at every level (control 17, 19 and 20 of 20 for slice, batch, top) | `signoff run --only mutants` at e17e6d5 |
 | Coverage | 90% of lines and branches | lines 100% at every level; branches 100% (slice), 99.6% (batch partition), 99.8% (top) | `signoff run --only lock,design,coverage` at 13da4bb (RTL of 6d1c257) |
-| Insertion delay, skew | 595 ps, 100 ps | across the hierarchy (flat timing of A with every level's extracted parasitics): 575.2 to 678.8 ps at SS, skew 103.6 ps at SS and 119.4 ps at FF (misses); slice alone 262 ps mean arrival and 24 ps skew; top A's port skew 63.4 ps against the 58.8 ps port limit (sign-off) | `make flat-timing clock-tree-report` after the whole runs at c500232; run record: Top A, third build |
-| Static IR drop | 2% top, 1% partitions | slice 0.66% (4.6 mV); power 66.3 mW at the typical corner (an estimate on typical-only SRAM views); batch not judged (its activity run fails on the wrong register); top A: see `signoff/pending` | `make signoff-ray_slice` at ec690ee; whole runs at c500232 |
+| Insertion delay, skew | 595 ps, 100 ps | across the hierarchy (flat timing of A's third build with every level's extracted parasitics): 575.2 to 737.7 ps at SS, skew 162.5 ps at SS and 140.1 ps at FF (misses; the batch partition's latest registers, behind the buffers of its clock wire bound, set both); slice alone 262 ps mean arrival and 24 ps skew; top A's port skew 63.4 ps at FF against the 58.8 ps port limit (sign-off) | `make flat-timing clock-tree-report` at 6077860; run records: Batch partition, fifth build; Top A, third build |
+| Static IR drop | 2% top, 1% partitions | slice 0.66% (4.6 mV); batch partition passes (sign-off of the fifth build); power 66.3 mW per slice at the typical corner (an estimate on typical-only SRAM views); top A 49.7% on VSS at one buffer in the first row above slice 2 (its third build: that rail had no via to the straps over 437 um; the grid generator is fixed and the fourth build carries it) and 4.6% on VDD | `make signoff-ray_slice` at ec690ee; `make signoff-batch_partition` at 815298a; A's sign-off at 307028f; run record: Top, fourth build of both revisions |
 | Revision B pins and strip | no differences, nothing in the strip | no differences on 362 north, 1,096 south and 372 west pins, 89 east pins in order, nothing in the strip, on the routed A and B (early partition views) | `make check-top-revisions` and `make strip-check` at b944c77; run record: Top port buffers, clock feeds and routing |
 
 The batch partition's first outline (51.84 um tall, sized like the slice from
