@@ -44,18 +44,19 @@ one endpoint), hold (-0.43 ps at FF on three), 142 pins over the slew limit at S
 and port skew on three queue-entry registers. Its ECO, which should take the
 timing and slew items, has not run (run record: Batch partition, fifth build).
 
-Revision A of the top was built again with the clock-net naming and port-buffer
-supply fixes against the routed slice views and routed to GDS (0 markers after
-seven iterations); its whole sign-off at c500232, with the routed views of both
-partitions, now reads the netlist: equivalence, RTL, gate-level simulation,
-power and the grid pass, setup is -14.9 ps on one endpoint (`disp_ready`) and
-hold -22.9 ps at FF on six. It was placed against the batch partition's early
-views, so its layout check cannot trace the routed batch partition (run record:
-Top A, third build). Revision B is the previous build; its whole sign-off at
-c500232 fails on the faults fixed since (names, supplies) and on hold. The
-revision and strip checks pass on the routed A and B. Every open item stands in
-`signoff/pending` with its figure. The function checks (lock, design, bench,
-coverage) pass at every level.
+Revision A of the top is its third build, routed against the batch partition's early views.
+Its whole sign-off, run again with the batch partition's fifth-build views and with the top's
+unread inputs and crossings listed, now meets setup and passes equivalence, the RTL
+comparison, gate-level simulation, crossings, structure and power. It is open on hold
+(-22.9 ps at FF on six endpoints), 203 slew pins at SS, port skew, a VSS drop of 49.7% on a
+rail that had no via to the grid (fixed in the grid generator since), and the layout checks
+that need the batch partition's routed views. A's fourth build, which carries the grid fix,
+the port buffers' sizes and the repair margins, stopped in global route after its hold
+repair (run record: Top, fourth build of both revisions). Revision B's fourth build, with the same
+changes, was in its detailed route when this was written; its rows in `signoff/pending` are
+still those of its previous build. The revision and strip checks passed on A's third build
+against B's previous build. Every open item stands in `signoff/pending`
+with its figure. The function checks (lock, design, bench, coverage) pass at every level.
 
 **RTL freeze** is declared at commit 6d1c257, the last commit that changed
 `rtl/` (specification, RTL freeze). An RTL change after it needs a reason from
