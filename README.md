@@ -133,10 +133,10 @@ the top (`make xcheck`). Each is seen to fail on a bad input, in CI or in
 | `make signoff-LEVEL`, `make signoff-top-A`, `make signoff` | Whole sign-off runs (see above) |
 | `make checks`, `make check-cases` | The project's own checks, and their bad inputs |
 
-`make test` took 22 minutes 36 seconds on a fresh clone with an empty `build/`
-and an empty `HOME` (commit 952c611, coverage included), with the machine's
-15 cores shared with a detailed route on 8 threads; the top level's mutant run
-and the slice's CI placement are the longest parts.
+`make test` (through `.ci/run`) took 22 minutes 11 seconds on a fresh clone with an empty
+`build/` and an empty `HOME` (commit e5d5eda, 13 checks passed), with the machine's 15 cores
+shared with the batch partition's global route and both top revisions' clock-tree stages;
+the top level's mutant run and the slice's CI placement are the longest parts.
 
 `build/` is where every run writes. It may be a link to a cache folder; a fresh
 clone starts with it empty.
