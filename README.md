@@ -133,9 +133,9 @@ the top (`make xcheck`). Each is seen to fail on a bad input, in CI or in
 | `make signoff-LEVEL`, `make signoff-top-A`, `make signoff` | Whole sign-off runs (see above) |
 | `make checks`, `make check-cases` | The project's own checks, and their bad inputs |
 
-`make test` (through `.ci/run`) took 22 minutes 11 seconds on a fresh clone with an empty
-`build/` and an empty `HOME` (commit e5d5eda, 13 checks passed), with the machine's 15 cores
-shared with the batch partition's global route and both top revisions' clock-tree stages;
+`make test` (through `.ci/run`) took 17 minutes 35 seconds on a fresh clone with an empty
+`build/` and an empty `HOME` (commit 7bb9554, 13 checks passed), with the machine's 15 cores
+shared with revision B's detailed route (6 threads) and A's sign-off (4);
 the top level's mutant run and the slice's CI placement are the longest parts.
 
 `build/` is where every run writes. It may be a link to a cache folder; a fresh
