@@ -71,3 +71,30 @@ route):
    B, global route:  0 overflow (16.1% of the resources used)
                      setup -48.3 ps at u_batch/disp_ready (11 endpoints, through the batch
                      partition's view of the fourth route)
+
+B's detailed route and GDS
+--------------------------
+
+``make final-top-B TOP_CORES=6`` (from B's global route of commit 815298a, passed to make as
+up to date with ``-o``, since only the global-route script's later, reverted edits were newer)
+routed B in seven iterations, 2 hours 18 minutes on 6 threads (11.8 GB at its peak), beside
+the batch partition's sign-off and A's:
+
+.. code-block:: text
+
+   iteration     0      1      2    3   4   5   6
+   markers   8,925  1,362  1,095   26   2   2   0
+   finish report_worst_slack   worst slack max -13.41   (tns max -27.09)
+
+On A's third build against B's fourth, ``make check-top-revisions`` passes (362 north, 1,096
+south and 372 west pins at the same coordinates, 89 east pins in order) and ``make
+strip-check`` finds nothing of B in the strip. B's whole sign-off was started after its GDS
+and had not finished when this was written.
+
+What we would fix first
+-----------------------
+
+* Hold margin back to 15 ps, and the clock-tap crossings repaired on the routed database by
+  the top's ECO.
+* A built again with that margin, against the batch partition's routed views.
+* The top's clock balance judged at FF as well as SS, for the port skew at FF.

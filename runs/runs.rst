@@ -319,3 +319,25 @@ target named, at the commit named.
      - 33,150 / 7,755 / 6,058 / 507 / 105 / 28 / 6 / 0 markers over eight iterations; sign-off drc passes
      - 12,082 (43.6% of rows)
      - Batch partition, fifth build
+   * - ``grt-top-B``, ``final-top-B`` (fourth build: grid halo, port buffers at placement, hold margin 40 ps)
+     - 815298a
+     - ``hit_scheduler``
+     - GDS
+     - -48.3 (global route, batch views of the fourth route); -13.4 (final report)
+     - -27.1 (final report)
+     - +5.7 after repair at global route
+     - 0
+     - 8,925 / 1,362 / 1,095 / 26 / 2 / 2 / 0 markers over seven iterations
+     - not read
+     - Top, fourth build of both revisions
+   * - ``grt-top-A`` (fourth build, as B)
+     - 815298a, e9fe245, 33308ba
+     - ``hit_scheduler``
+     - stopped in global route after hold repair (GRT-0232, then EST-0005)
+     - -69.4 (global route, before it stopped)
+     - 
+     - +24.1 at an output port after repair
+     - 1 to 3 tracks on six gcells
+     - not reached
+     - not read
+     - Top, fourth build of both revisions

@@ -53,9 +53,9 @@ rail that had no via to the grid (fixed in the grid generator since), and the la
 that need the batch partition's routed views. A's fourth build, which carries the grid fix,
 the port buffers' sizes and the repair margins, stopped in global route after its hold
 repair (run record: Top, fourth build of both revisions). Revision B's fourth build, with the same
-changes, was in its detailed route when this was written; its rows in `signoff/pending` are
-still those of its previous build. The revision and strip checks passed on A's third build
-against B's previous build. Every open item stands in `signoff/pending`
+changes, is routed to GDS (0 markers after seven iterations); its whole sign-off had not
+finished when this was written, so its rows in `signoff/pending` are still those of its
+previous build. The revision and strip checks pass on A's third build against B's fourth. Every open item stands in `signoff/pending`
 with its figure. The function checks (lock, design, bench, coverage) pass at every level.
 
 **RTL freeze** is declared at commit 6d1c257, the last commit that changed
