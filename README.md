@@ -85,7 +85,7 @@ SRAM views.
 | Coverage | 90% of lines and branches | lines 100% at every level; branches 100% (slice), 99.6% (batch partition), 99.8% (top) | `signoff run --only lock,design,coverage` at 13da4bb (RTL of 6d1c257) |
 | Insertion delay, skew | 595 ps, 100 ps | across the hierarchy (flat timing of A's third build with every level's extracted parasitics): 575.2 to 737.7 ps at SS, skew 162.5 ps at SS and 140.1 ps at FF (misses; the batch partition's latest registers, behind the buffers of its clock wire bound, set both); slice alone 262 ps mean arrival and 24 ps skew; top A's port skew 63.4 ps at FF against the 58.8 ps port limit (sign-off) | `make flat-timing clock-tree-report` at 6077860; run records: Batch partition, fifth build; Top A, third build |
 | Static IR drop | 2% top, 1% partitions | slice 0.66% (4.6 mV); batch partition passes (sign-off of the fifth build); power 66.3 mW per slice at the typical corner (an estimate on typical-only SRAM views); top A 49.7% on VSS at one buffer in the first row above slice 2 (its third build: that rail had no via to the straps over 437 um; the grid generator is fixed and the fourth build carries it) and 4.6% on VDD | `make signoff-ray_slice` at ec690ee; `make signoff-batch_partition` at 815298a; A's sign-off at 307028f; run record: Top, fourth build of both revisions |
-| Revision B pins and strip | no differences, nothing in the strip | no differences on 362 north, 1,096 south and 372 west pins, 89 east pins in order, nothing in the strip, on the routed A and B (early partition views) | `make check-top-revisions` and `make strip-check` at b944c77; run record: Top port buffers, clock feeds and routing |
+| Revision B pins and strip | no differences, nothing in the strip | no differences on 362 north, 1,096 south and 372 west pins, 89 east pins in order, nothing in the strip (A's third build against B's fourth) | `make check-top-revisions` and `make strip-check` at 7bb9554; run record: Top, fourth build of both revisions |
 
 The batch partition's first outline (51.84 um tall, sized like the slice from
 its synthesized area at its target) and its second (60.48 um) did not route
