@@ -173,6 +173,7 @@ module hit_scheduler_tb;
   int unsigned window_cycles;
   real         core_period_ns;
   logic [63:0] rng;
+  logic [63:0] idle_rng;
 
   // scoreboard, one epoch per ray
   int          sb_state    [RAYS];
@@ -1116,14 +1117,33 @@ module hit_scheduler_tb;
     present_open(o, 0);
   endfunction
 
+  // A lane without res_valid carries no result, so its fields get junk
+  // (action 3 included) from a generator of their own, which leaves the
+  // rest of the stimulus as it was.
+  function automatic logic [63:0] idle_junk();
+    idle_rng = idle_rng ^ (idle_rng << 13);
+    idle_rng = idle_rng ^ (idle_rng >> 7);
+    idle_rng = idle_rng ^ (idle_rng << 17);
+    return idle_rng;
+  endfunction
+
   function automatic void present_group(group_t g);
+    logic [63:0] junk;
     cur_group = g;
     res_valid <= g.valid;
     for (int l = 0; l < RES_LANES; l++) begin
-      res_ray[l*RAY_W +: RAY_W] <= g.ray[l];
-      res_slot[l*SLOT_W +: SLOT_W] <= g.slot[l];
-      res_action[l*ACT_W +: ACT_W] <= g.action[l];
-      res_dist[l*DIST_W +: DIST_W] <= g.rep[l];
+      if (g.valid[l]) begin
+        res_ray[l*RAY_W +: RAY_W] <= g.ray[l];
+        res_slot[l*SLOT_W +: SLOT_W] <= g.slot[l];
+        res_action[l*ACT_W +: ACT_W] <= g.action[l];
+        res_dist[l*DIST_W +: DIST_W] <= g.rep[l];
+      end else begin
+        junk = idle_junk();
+        res_ray[l*RAY_W +: RAY_W] <= junk[8:0];
+        res_slot[l*SLOT_W +: SLOT_W] <= junk[11:9];
+        res_action[l*ACT_W +: ACT_W] <= (junk[14:12] == '0) ? ACT_ACCEPT : ACT_DROP;
+        res_dist[l*DIST_W +: DIST_W] <= junk[63:32];
+      end
     end
   endfunction
 
@@ -2613,6 +2633,7 @@ module hit_scheduler_tb;
     keep_going = $test$plusargs("keep_going");
     rng = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
     if (rng == 0) rng = 1;
+    idle_rng = rng ^ 64'h5DEE_CE66_D1CE_4E5B;
 
     fail_count = 0;
     cycle = 0;
