@@ -226,8 +226,12 @@ Surviving mutants
 
 The mutant runs of the signoff command (``signoff run --only mutants``, with
 the bench that holds directed cases 15 to 17 and the batch partition's RTL of
-commit 6d1c257) kill 27 of 30 mutants at each level. The survivors are
-weaknesses of the bench, listed here:
+commit 6d1c257) kill 27 of 30 mutants at each level. For the batch
+partition, ``signoff run signoff/batch_partition.toml --only mutants -j 2``
+caught 27 of 30 in the draw over all modules and 19 of 20 in the control draw
+at commit 5955b0b, and 28 of 30 and 19 of 20 at commit fae71c4, which adds the
+junk on idle result lanes. The survivors are weaknesses of the bench, listed
+here:
 
 .. list-table::
    :header-rows: 1
@@ -258,8 +262,31 @@ weaknesses of the bench, listed here:
      - A flush marker for that row goes missing only when the count happens to
        read 0.
    * - ``batch_partition``
-     - Three mutants in the result router and the queue
-     - The level passes its bar (27 of 30); not analysed further.
+     - ``u_result.res_valid[3]`` stuck at 1 in the illegal-action logic
+     - Killed. The bench now drives junk fields, action 3 included, on every
+       result lane whose ``res_valid`` is low, and ``ERROR`` bit 3 must stay
+       clear.
+   * - ``batch_partition``
+     - ``u_result.contested[2]`` stuck at 0
+     - Drops for slice 2 wait until the head result row holds no lane of that
+       slice, so drops and results stop taking turns. This only delays the
+       drop, and the top-level bench cannot see the ``result_`` link. No test
+       for it yet. A test needs a long burst of results for slice 2 while a
+       culled lane's drop waits.
+   * - ``batch_partition``
+     - The queue's close condition with ``fill[t] != '0`` stuck at 1
+     - An empty filling buffer closes when a marker search found its ray in a
+       buffer that closed for another reason during the search. The empty
+       batch sends no beat and is not counted, so we expect it to cost cycles
+       only. This has not been proved, and no test for it yet.
+   * - ``batch_partition``
+     - ``!search_busy`` stuck at 1 in ``u_queue.search_start`` (control draw)
+     - A marker that arrives during a search restarts it, and the first ray's
+       handles beyond beat 0 are not found. Its batch then waits for the flush
+       time or a full buffer. No test for it yet. A test needs two rays on
+       different slices, each with a handle at queue position 8 or later of its
+       own type, ending in one beat with ``FLUSH_CYCLES`` at 4095. Both
+       candidates must then leave long before the flush time.
 
 Two earlier survivors in the slice (a row's ungathered count never reset) are
 killed only because Verilator starts that count at a random value, which the
