@@ -278,7 +278,7 @@ here:
      - An empty filling buffer closes when a marker search found its ray in a
        buffer that closed for another reason during the search. The empty
        batch sends no beat and is not counted, so we expect it to cost cycles
-       only. This has not been proved, and no test for it yet.
+       only. This has not been proved, and there is no test for it yet.
    * - ``batch_partition``
      - ``!search_busy`` stuck at 1 in ``u_queue.search_start`` (control draw)
      - A marker that arrives during a search restarts it, and the first ray's
