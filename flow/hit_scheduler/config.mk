@@ -50,11 +50,13 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_SLOW_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_FAST_LIBS)
 export LAYER_PARASITICS_FILE = $(TOP_FLOW)/set_rc.tcl
-# Repair aims above the limits by the gap that the third build of A showed between its global
-# route and its extracted sign-off: hold at FF went from +15.0 to -22.9 ps on clock-tap
-# crossings (the trunk's wires extract slower than their estimate), and 205 pins went over
-# the slew limit at SS. The slew and capacitance margins are in percent of the limit.
-export HOLD_SLACK_MARGIN = 40
+# Slew and capacitance repair aims 20% and 10% under the limits, because 205 pins of A's
+# third build went over the slew limit at SS after extraction. Hold keeps 15 ps. At 40 ps,
+# to cover the -22.9 ps that extraction showed on clock-tap crossings, the tree's repair
+# added about 17,000 hold buffers in each revision, and A's global route overflowed in the
+# channel at the batch partition's northeast corner. The ECO on the routed database takes
+# those few crossings.
+export HOLD_SLACK_MARGIN = 15
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
 

@@ -20,21 +20,25 @@ add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 10.8 -offset 2.7 -spacing 3
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-# Cut pitches keep the stacked cuts at the deck's spacing.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.114
+# Cut pitches keep the stacked cuts at the deck's spacing. A stack's M6 landing takes
+# the height of its cut array, and M6 is at most 0.64 um tall (M6.W.2), so the stack
+# under a 1.6 um M8 strap keeps five rows of cuts (0.51 um).
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.114 -max_rows 5
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions: their M6 supply straps join the M9 straps above by stacked vias through M7 and
-# M8. Their own M8 straps run midway between M6 strap pairs, where no via landing lies. The
-# halo keeps the top's M8 out of the channels between slices and 0.54 um away from
-# the partitions elsewhere, inside the rows' halo (1.08 um), so that the
-# top's M5 straps reach the first rail beyond it.
+# M8. Three columns of cuts keep each M7 landing 0.52 um wide, under M7's 0.64 um maximum
+# (M7.W.2), where the whole 1.6 um strap width gave 1.54 um. Their own M8 straps run midway
+# between M6 strap pairs, where no via landing lies. The halo keeps the top's M8 out of the
+# channels between slices and 0.54 um away from the partitions elsewhere, inside
+# the rows' halo (1.08 um), so that the top's M5 straps reach the first rail
+# beyond it.
 define_pdn_grid -name slices -macro -cells ray_slice -grid_over_boundary -halo {3.24 0.54 3.24 0.54} -voltage_domains CORE
 add_pdn_stripe -grid slices -layer M8 -width 1.6 -pitch 10.8 -offset 3.945 -spacing 3.800 -starts_with POWER
-add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch 0.114
+add_pdn_connect -grid slices -layers {M6 M9} -cut_pitch 0.114 -max_columns 3
 add_pdn_connect -grid slices -layers {M8 M9} -cut_pitch 0.114
 
 define_pdn_grid -name batch -macro -cells batch_partition -grid_over_boundary -halo {3.24 0.54 3.24 0.54} -voltage_domains CORE
 add_pdn_stripe -grid batch -layer M8 -width 1.6 -pitch 10.8 -offset 3.945 -spacing 3.800 -starts_with POWER
-add_pdn_connect -grid batch -layers {M6 M9} -cut_pitch 0.114
+add_pdn_connect -grid batch -layers {M6 M9} -cut_pitch 0.114 -max_columns 3
 add_pdn_connect -grid batch -layers {M8 M9} -cut_pitch 0.114
