@@ -341,3 +341,25 @@ target named, at the commit named.
      - not reached
      - not read
      - Top, fourth build of both revisions
+   * - ``final-ray_slice`` (rebuild, new machine)
+     - 5955b0b
+     - ``ray_slice``
+     - GDS
+     - +10.4
+     - 0
+     - -8.4 (FF, final)
+     - 0
+     - 0
+     - not read
+     - Rebuild on a new machine, and the supply via landings
+   * - ``route-batch_partition`` (rebuild, new machine)
+     - 5955b0b
+     - ``batch_partition``
+     - global route
+     - +34.0
+     - 0
+     - +8.0 (FF, after repair)
+     - 0
+     - not reached
+     - not read
+     - Rebuild on a new machine, and the supply via landings
