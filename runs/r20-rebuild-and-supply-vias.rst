@@ -60,8 +60,18 @@ commands as the top's grid shows it:
 
 With ``-max_rows 5`` on the top's M5-M8 connection and ``-max_columns 3`` on the
 partitions' M6-M9 connections the same grid gives landings of 0.51 um on M6 and
-0.516 um on M7. The grid generator carries both (commit db53ed3). Neither revision has
-been built or checked by the layout deck with them yet. The stacks now hold 5 cuts in
+0.516 um on M7. The grid generator carries both (commit db53ed3). A's floorplan at that
+commit (``make floorplan-top-A`` against the partitions' early views) has the same
+largest landings over all 9,370 M7 landings, and the grid check finds every supply shape
+connected:
+
+.. code-block:: text
+
+   M6 tallest 0.51 um, M7 widest 0.516 um, M7 landings 9370
+   [INFO PSM-0040] All shapes on net VDD are connected.
+   [INFO PSM-0040] All shapes on net VSS are connected.
+
+Neither revision has been routed or checked by the layout deck with them yet. The stacks now hold 5 cuts in
 place of 14 (top) and 9 in place of 36 (partitions). Each stack carries well under a
 milliampere, so the static drop they add is expected to be small, but no IR figure was
 taken.
