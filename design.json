@@ -95,7 +95,8 @@
       "+test=directed +seed=8",
       "+test=stalls +seed=9",
       "+test=churn +seed=10",
-      "+test=slots +seed=11"
+      "+test=slots +seed=11",
+      "+test=contention +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -5,7 +5,7 @@ BENCH_RTL    := rtl/hs_pkg.sv $(filter-out rtl/hs_pkg.sv,$(sort $(wildcard rtl/*
                 $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard rtl/macros/*.sv))
 BENCH_TB     := tb/hit_scheduler_tb.sv
 BENCH_CASES  := tests/cases/directed.hex
-BENCH_RUNS   := workload:1 single_type:2 churn:3 stalls:4 resets:5 protocol:6 latency:7 directed:8 stalls:9 churn:10 slots:11
+BENCH_RUNS   := workload:1 single_type:2 churn:3 stalls:4 resets:5 protocol:6 latency:7 directed:8 stalls:9 churn:10 slots:11 contention:12
 BENCH_PERIOD := 1.176
 
 .PHONY: bench bench-build refcheck

@@ -32,6 +32,16 @@ module hit_scheduler_tb;
   // must leave within FLUSH_WAIT cycles even with FLUSH_CYCLES at 4095.
   localparam int FLUSH_WAIT      = 100;
 
+  // A lane found culled at gather frees its slot by a drop, which takes
+  // turns with the results for its slice. Its ray's hit must leave within
+  // DROP_WAIT cycles of the beat that left the lane out, even while the
+  // results of BURST_ROWS held rays and the inserts of STREAM_ROWS rays
+  // keep that slice busy.
+  localparam int DROP_WAIT       = 100;
+  localparam int BURST_ROWS      = 64;
+  localparam int STREAM_ROWS     = 15;
+  localparam int BATCH_LANES     = 32;
+
   // side buffer depth of the ray slice
   localparam int SIDE_ENTRIES    = 8;
 
@@ -2408,6 +2418,243 @@ module hit_scheduler_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // requests that meet in the batch partition
+
+  // rays that fill up a batch, in slices 0, 1 and 3 only
+  function automatic int filler_ray(int row);
+    return row * SLICES + ((row % 3 == 2) ? 3 : row % 3);
+  endfunction
+
+  // eight candidates of one ray and type, the last one ending the ray if asked
+  task automatic queue_ray(int r, logic [23:0] prim_base, logic [2:0] shader_type, int policy, bit is_last);
+    beat_t b;
+    for (int n = 0; n < PENDING; n += CAND_LANES) begin
+      b = '0;
+      b.gap = 1;
+      for (int l = 0; l < CAND_LANES; l++) begin
+        b.hit[l] = 1;
+        b.last[l] = is_last && (n + l == PENDING - 1);
+        b.ray[l] = 9'(r);
+        b.distance[l] = DIST_ONE + 32'((n + l) << 12);
+        b.prim[l] = prim_base + 24'(n + l);
+        b.inst[l] = 20'(l);
+        b.stype[l] = shader_type;
+        b.policy[l] = 3'(policy);
+      end
+      beat_q.push_back(b);
+    end
+  endtask
+
+  // lane l of a beat carries candidate k of count filler candidates of one
+  // type, eight to a filler ray from first_row on
+  function automatic void filler_lane(inout beat_t b, input int l, input int first_row, input logic [23:0] prim_base,
+                                      input int k, input int count, input logic [2:0] shader_type);
+    b.hit[l] = 1;
+    b.last[l] = (k % PENDING == PENDING - 1) || (k == count - 1);
+    b.ray[l] = 9'(filler_ray(first_row + k / PENDING));
+    b.distance[l] = DIST_ONE + 32'((k % PENDING) << 12);
+    b.prim[l] = prim_base + 24'(k);
+    b.inst[l] = 20'(k % PENDING);
+    b.stype[l] = shader_type;
+    b.policy[l] = 3'(POL_IGNORE);
+  endfunction
+
+  task automatic fill_type(int first_row, logic [23:0] prim_base, int count, logic [2:0] shader_type);
+    beat_t b;
+    for (int k = 0; k < count; k += CAND_LANES) begin
+      b = '0;
+      b.gap = 1;
+      for (int l = 0; l < CAND_LANES && k + l < count; l++) filler_lane(b, l, first_row, prim_base, k + l, count, shader_type);
+      beat_q.push_back(b);
+    end
+  endtask
+
+  task automatic test_contention();
+    open_t       o;
+    group_t      g;
+    beat_t       b;
+    int          drop_ray;
+    int          waited;
+    int unsigned t0;
+    logic [23:0] near_prim;
+    logic [23:0] far_prim;
+    logic [23:0] probe;
+    int          fill_count;
+
+    reg_write(REG_FLUSH, 4095);
+    dir_active = 1;
+    fill_count = BATCH_LANES - 1;
+
+    // A drop behind a long run of results for its slice. Rows 0 to
+    // BURST_ROWS-1 of slice 2 get eight candidates each, dispatched with
+    // their results held. Ray 402, also of slice 2, has a near candidate,
+    // dispatched and accepted, and a far one in a partial batch of another
+    // type, culled by that commit. The held results then return, all for
+    // slice 2. At the same time slice 2 takes a stream of inserts that stay
+    // queued, so its results and inserts take turns and its results arrive
+    // at half rate, and rays of other slices fill the far candidate's batch.
+    // The drop takes turns with the results, so the ray's hit must leave
+    // within DROP_WAIT cycles of the beat that left the far lane out.
+    drop_ray = 100 * SLICES + 2;
+    near_prim = 24'h60_0000;
+    far_prim = 24'h60_0001;
+    o = '0;
+    o.max_dist = DIST_FAR;
+    for (int row = 0; row < BURST_ROWS; row++) begin
+      o.ray = 9'(row * SLICES + 2);
+      open_q.push_back(o);
+    end
+    for (int row = 64; row < 64 + STREAM_ROWS; row++) begin
+      o.ray = 9'(row * SLICES + 2);
+      open_q.push_back(o);
+    end
+    o.ray = 9'(drop_ray);
+    open_q.push_back(o);
+    for (int row = 110; row < 118; row++) begin
+      o.ray = 9'(filler_ray(row));
+      open_q.push_back(o);
+    end
+    wait_queues(3000);
+    for (int row = 0; row < BURST_ROWS; row++) begin
+      queue_ray(row * SLICES + 2, 24'h50_0000 + 24'(row * PENDING), 3'd2, POL_HOLD, 1);
+    end
+    wait_queues(6000);
+    wait_all_dispatched(BURST_ROWS * PENDING, 6000);
+
+    b = one_lane(0, drop_ray, 1, 0, DIST_ONE, near_prim, 20'd1, 3'd0, POL_HOLD);
+    b.hit[1] = 1;
+    b.last[1] = 1;
+    b.ray[1] = 9'(drop_ray);
+    b.distance[1] = DIST_ONE + 32'h0001_0000;
+    b.prim[1] = far_prim;
+    b.inst[1] = 20'd2;
+    b.stype[1] = 3'd1;
+    b.policy[1] = 3'(POL_IGNORE);
+    send_beat(b);
+    fill_type(110, 24'h61_0000, fill_count, 3'd0);
+    wait_queues(3000);
+    wait_dispatched(near_prim, 600);
+    g = '0;
+    g.gap = 1;
+    g.valid[0] = 1;
+    g.ray[0] = 9'(drop_ray);
+    g.prim[0] = near_prim;
+    g.action[0] = ACT_ACCEPT;
+    g.rep[0] = DIST_ONE;
+    group_q.push_back(g);
+    wait_queues(3000);
+    tick(30);
+
+    for (int row = 0; row < BURST_ROWS; row++) begin
+      g = '0;
+      g.gap = 1;
+      for (int k = 0; k < PENDING; k++) begin
+        g.valid[k] = 1;
+        g.ray[k] = 9'(row * SLICES + 2);
+        g.prim[k] = 24'h50_0000 + 24'(row * PENDING + k);
+        g.action[k] = ACT_IGNORE;
+      end
+      group_q.push_back(g);
+    end
+    probe = 24'h62_0000;
+    for (int k = 0; k < STREAM_ROWS * PENDING; k += 2) begin
+      b = '0;
+      b.gap = 1;
+      for (int l = 0; l < 2; l++) begin
+        b.hit[l] = 1;
+        b.last[l] = ((k + l) % PENDING == PENDING - 1);
+        b.ray[l] = 9'((64 + (k + l) / PENDING) * SLICES + 2);
+        b.distance[l] = DIST_ONE + 32'(((k + l) % PENDING) << 12);
+        b.prim[l] = 24'h63_0000 + 24'(k + l);
+        b.inst[l] = 20'(l);
+        b.stype[l] = 3'(3 + ((k + l) / PENDING) % 5);
+        b.policy[l] = 3'(POL_IGNORE);
+      end
+      for (int l = 2; l < CAND_LANES; l++) begin
+        if (k + l - 2 < fill_count) filler_lane(b, l, 114, probe, k + l - 2, fill_count, 3'd1);
+      end
+      beat_q.push_back(b);
+    end
+    wait_dispatched(probe, 600);
+    t0 = case_disp_cyc[probe];
+    if (case_disp.exists(far_prim)) fail("the far candidate was dispatched after its ray committed a nearer hit");
+    if (group_q.size() < BURST_ROWS / 4 || beat_q.size() < STREAM_ROWS) begin
+      fail($sformatf("only %0d rows of slice 2 results and %0d beats of its candidates were left when the culled lane's beat left",
+                     group_q.size(), beat_q.size()));
+    end
+    waited = int'(cycle - t0);
+    while (sb_state[drop_ray] != RS_CLOSED && waited <= DROP_WAIT) begin
+      tick(1);
+      waited = int'(cycle - t0);
+    end
+    if (sb_state[drop_ray] != RS_CLOSED) begin
+      fail($sformatf("ray %0d: no hit %0d cycles after the beat that left its culled lane out, %0d rows of slice 2 results still waiting",
+                     drop_ray, waited, group_q.size()));
+    end
+    $display("FIGURE drop_to_hit_cycles %0d", waited);
+    wait_queues(6000);
+    reg_write(REG_FLUSH, 16);
+    drain(4000);
+    reg_write(REG_FLUSH, 4095);
+
+    // Two flush markers at once. For each pair of neighbouring slices, a
+    // full ray of each slice queues its eight candidates, one ray in type 3
+    // and the other in type 4, behind eight candidates of a ray of another
+    // slice, so every handle of the two full rays lies at queue position 8
+    // or later. Their ninth candidates share one beat, so both markers
+    // reach the batch partition together, and both rays' handles must
+    // leave within FLUSH_WAIT cycles with FLUSH_CYCLES at 4095. The ninth
+    // candidates lie beyond the maximum distance and end the rays.
+    for (int pair = 0; pair < SLICES; pair++) begin
+      int          full_ray [2];
+      int          front_ray [2];
+      logic [23:0] full_base [2];
+      for (int m = 0; m < 2; m++) begin
+        full_ray[m] = (20 + pair) * SLICES + (pair + m) % SLICES;
+        front_ray[m] = (30 + pair) * SLICES + (pair + m + 2) % SLICES;
+        full_base[m] = 24'h70_0000 + 24'(pair * 64 + m * 16);
+        open_ray(full_ray[m], DIST_FAR, 0);
+        open_ray(front_ray[m], DIST_FAR, 0);
+      end
+      for (int m = 0; m < 2; m++) queue_ray(front_ray[m], 24'h71_0000 + 24'(pair * 64 + m * 16), 3'(3 + m), POL_IGNORE, 1);
+      wait_queues(3000);
+      tick(30);
+      for (int m = 0; m < 2; m++) queue_ray(full_ray[m], full_base[m], 3'(3 + m), POL_IGNORE, 0);
+      wait_queues(3000);
+      tick(30);
+      b = '0;
+      b.gap = 1;
+      for (int m = 0; m < 2; m++) begin
+        b.hit[m] = 1;
+        b.last[m] = 1;
+        b.ray[m] = 9'(full_ray[m]);
+        b.distance[m] = DIST_FAR + 32'd1;
+        b.prim[m] = full_base[m] + 24'd8;
+        b.inst[m] = 20'd9;
+        b.stype[m] = 3'(5 + m);
+        b.policy[m] = 3'(POL_IGNORE);
+      end
+      send_beat(b);
+      t0 = cand_hs_cyc[full_base[0] + 24'd8];
+      for (int m = 0; m < 2; m++) begin
+        for (int k = 0; k < PENDING; k++) begin
+          wait_dispatched(full_base[m] + 24'(k), 2 * FLUSH_WAIT);
+          if (case_disp.exists(full_base[m] + 24'(k)) && case_disp_cyc[full_base[m] + 24'(k)] - t0 > FLUSH_WAIT) begin
+            fail($sformatf("ray %0d full with queued candidates, its marker met another, and they left %0d cycles later, FLUSH_CYCLES is 4095",
+                           full_ray[m], case_disp_cyc[full_base[m] + 24'(k)] - t0));
+          end
+        end
+      end
+      for (int m = 0; m < 2; m++) begin
+        wait_closed(full_ray[m], 1000);
+        wait_closed(front_ray[m], 1000);
+      end
+    end
+    dir_active = 0;
+    check_counters("contention");
+  endtask
+
+  // ---------------------------------------------------------------------
   // directed cases from the reference model
 
   task automatic case_start(int number);
@@ -2737,6 +2984,7 @@ module hit_scheduler_tb;
       "latency":     test_latency();
       "directed":    test_directed();
       "slots":       test_slots();
+      "contention":  test_contention();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
