@@ -42,6 +42,9 @@ module hit_scheduler_tb;
   localparam int STREAM_ROWS     = 15;
   localparam int BATCH_LANES     = 32;
 
+  // epochs of eight flush markers each for a reused ray
+  localparam int REUSE_EPOCHS    = 8;
+
   // side buffer depth of the ray slice
   localparam int SIDE_ENTRIES    = 8;
 
@@ -2171,6 +2174,88 @@ module hit_scheduler_tb;
     end
   endtask
 
+  // One ray reused for many flush markers. In each epoch the ray is opened,
+  // takes eight candidates with their results held and a ninth that finds
+  // it full. Then for q from 1 to 7 its q oldest held results return, q new
+  // candidates take the freed slots and stay queued, and after a wait of 10
+  // to 25 cycles a candidate that finds the ray full must raise a marker
+  // that releases them within FLUSH_WAIT cycles. Each candidate of an epoch
+  // lies beyond the ones before it, so the oldest held results are the
+  // closest and free their slots at once. The candidates that find the ray
+  // full lie beyond the maximum distance, so they are culled once a slot
+  // frees. FLUSH_CYCLES must be 4095.
+  task automatic reuse_flush(int r, logic [2:0] shader_type, logic [23:0] prim_base, int epochs);
+    logic [23:0] held [$];
+    logic [23:0] next;
+    logic [23:0] first;
+    logic [23:0] probe;
+    beat_t       b;
+    group_t      g;
+    int          count;
+    next = prim_base;
+    for (int e = 0; e < epochs; e++) begin
+      first = next;
+      open_ray(r, DIST_FAR, 0);
+      for (int q = 0; q < PENDING; q++) begin
+        count = (q == 0) ? PENDING : q;
+        if (q > 0) begin
+          g = '0;
+          g.gap = 1;
+          for (int k = 0; k < q; k++) begin
+            g.valid[k] = 1;
+            g.ray[k] = 9'(r);
+            g.prim[k] = held.pop_front();
+            g.action[k] = ACT_IGNORE;
+          end
+          group_q.push_back(g);
+          wait_queues(3000);
+          tick(10);
+        end
+        for (int k = 0; k < count; k += CAND_LANES) begin
+          b = '0;
+          b.gap = 1;
+          for (int l = 0; l < CAND_LANES && k + l < count; l++) begin
+            b.hit[l] = 1;
+            b.ray[l] = 9'(r);
+            b.distance[l] = DIST_ONE + (32'(next - first + 24'(k + l)) << 12);
+            b.prim[l] = next + 24'(k + l);
+            b.inst[l] = 20'(l);
+            b.stype[l] = shader_type;
+            b.policy[l] = 3'(POL_HOLD);
+          end
+          beat_q.push_back(b);
+        end
+        wait_queues(3000);
+        tick(urange(10, 25));
+        probe = next + 24'(count);
+        send_beat(one_lane(0, r, 1, 0, DIST_FAR + 32'd1, probe, 20'd9, shader_type, POL_IGNORE));
+        for (int k = 0; k < count; k++) begin
+          wait_dispatched(next + 24'(k), 2 * FLUSH_WAIT);
+          if (case_disp.exists(next + 24'(k)) && case_disp_cyc[next + 24'(k)] - cand_hs_cyc[probe] > FLUSH_WAIT) begin
+            fail($sformatf("ray %0d full with %0d queued candidates, but they left %0d cycles later, FLUSH_CYCLES is 4095",
+                           r, count, case_disp_cyc[next + 24'(k)] - cand_hs_cyc[probe]));
+          end
+          held.push_back(next + 24'(k));
+        end
+        next = next + 24'(count + 1);
+      end
+
+      // the rest of the results, then the ray's end
+      g = '0;
+      g.gap = 1;
+      for (int k = 0; k < PENDING; k++) begin
+        g.valid[k] = 1;
+        g.ray[k] = 9'(r);
+        g.prim[k] = held.pop_front();
+        g.action[k] = ACT_IGNORE;
+      end
+      group_q.push_back(g);
+      wait_queues(3000);
+      end_ray(r);
+      wait_closed(r, 1000);
+    end
+  endtask
+
   task automatic test_slots();
     int          pair [SLICES];
     bit          busy [RAYS][PENDING];
@@ -2412,6 +2497,10 @@ module hit_scheduler_tb;
       wait_queues(3000);
       for (int n = 0; n < TYPES; n++) wait_closed(rays[n], 400);
     end
+
+    // long reuse of ray 256 (slice 0) and ray 481 (slice 1)
+    reuse_flush(64 * SLICES, 3'd7, 24'h90_0000, REUSE_EPOCHS);
+    reuse_flush(120 * SLICES + 1, 3'd6, 24'hA0_0000, REUSE_EPOCHS);
     reg_write(REG_FLUSH, 16);
     dir_active = 0;
     check_counters("slots");
