@@ -26,6 +26,9 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # the tree, with 11 to 12 pins per um2, where the detailed route stalled on M2.
 export PLACE_DENSITY = 0.42
 
+# Port buffers beside their pins before repair (port_buffers.tcl)
+export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/batch_partition/port_buffers.tcl
+
 # Gated clock nets lose the tree's double spacing before global routing.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/batch_partition/grt_pre.tcl
 

@@ -23,3 +23,11 @@ utl::info FLW 955 "global route: non-default rule taken off $cleared gated clock
 # The flow applies FASTROUTE_TCL at the floorplan stage only, so a change to
 # the reserves would otherwise need a new floorplan and placement.
 source $::env(FASTROUTE_TCL)
+
+# Output port slew
+# Routed port nets came out at about 1.34 times the global route's slew estimate
+# (0.389 ns at sign-off against 0.290 ns, with the port buffers away from their
+# pins). The buffers now stand at their pins (port_buffers.tcl), and the ports
+# are held to 240 ps here as well, so that a long port net is repaired at global
+# route with room for that gap.
+set_max_transition 240 [all_outputs]

@@ -115,9 +115,16 @@ foreach inst_name [lsort -unique [lmap entry $::sram_clock_pins {lindex $entry 0
 # partition a queue entry's clock gate drives twelve flops spread over 138 um,
 # and its two leaf buffers each drove six of them over up to 98 um: 141.7 ps of
 # slew at TT against the clock's 60 ps.
+#
+# The repair takes the tree's own buffer. Left free it chose LVT BUFx4f, 29 ps
+# a stage at SS, and made the gated queue entries the latest registers.
 if {[info exists ::env(CTS_CLOCK_WIRE_MAX)] && $::env(CTS_CLOCK_WIRE_MAX) ne ""} {
   estimate_parasitics -placement
+  set_dont_use [get_lib_cells */BUF*]
+  unset_dont_use [get_lib_cells */[lindex $::env(CTS_BUF_LIST) 0]]
   repair_clock_nets -max_wire_length $::env(CTS_CLOCK_WIRE_MAX)
+  unset_dont_use [get_lib_cells */BUF*]
+  set_dont_use $::env(DONT_USE_CELLS)
 }
 detailed_placement
 
