@@ -42,8 +42,10 @@ module hit_scheduler_tb;
   localparam int STREAM_ROWS     = 15;
   localparam int BATCH_LANES     = 32;
 
-  // epochs of eight flush markers each for a reused ray
-  localparam int REUSE_EPOCHS    = 8;
+  // A reused ray takes REUSE_EPOCHS epochs of REUSE_ROUNDS + 1 flush
+  // markers, at most 57 candidates an epoch.
+  localparam int REUSE_EPOCHS    = 10;
+  localparam int REUSE_ROUNDS    = 6;
 
   // side buffer depth of the ray slice
   localparam int SIDE_ENTRIES    = 8;
@@ -2176,14 +2178,15 @@ module hit_scheduler_tb;
 
   // One ray reused for many flush markers. In each epoch the ray is opened,
   // takes eight candidates with their results held and a ninth that finds
-  // it full. Then for q from 1 to 7 its q oldest held results return, q new
-  // candidates take the freed slots and stay queued, and after a wait of 10
-  // to 25 cycles a candidate that finds the ray full must raise a marker
-  // that releases them within FLUSH_WAIT cycles. Each candidate of an epoch
-  // lies beyond the ones before it, so the oldest held results are the
-  // closest and free their slots at once. The candidates that find the ray
-  // full lie beyond the maximum distance, so they are culled once a slot
-  // frees. FLUSH_CYCLES must be 4095.
+  // it full. Then in each of REUSE_ROUNDS rounds a random number q from 1 to
+  // 7 of its oldest held results return, q new candidates take the freed
+  // slots and stay queued, and after a wait of 10 to 25 cycles a candidate
+  // that finds the ray full must raise a marker that releases them within
+  // FLUSH_WAIT cycles. Each candidate of an epoch lies beyond the ones
+  // before it, so the oldest held results are the closest and free their
+  // slots at once. The candidates that find the ray full lie beyond the
+  // maximum distance, so they are culled once a slot frees. FLUSH_CYCLES
+  // must be 4095.
   task automatic reuse_flush(int r, logic [2:0] shader_type, logic [23:0] prim_base, int epochs);
     logic [23:0] held [$];
     logic [23:0] next;
@@ -2192,13 +2195,15 @@ module hit_scheduler_tb;
     beat_t       b;
     group_t      g;
     int          count;
+    int          q;
     next = prim_base;
     for (int e = 0; e < epochs; e++) begin
       first = next;
       open_ray(r, DIST_FAR, 0);
-      for (int q = 0; q < PENDING; q++) begin
-        count = (q == 0) ? PENDING : q;
-        if (q > 0) begin
+      for (int round = 0; round <= REUSE_ROUNDS; round++) begin
+        q = urange(1, PENDING - 1);
+        count = (round == 0) ? PENDING : q;
+        if (round > 0) begin
           g = '0;
           g.gap = 1;
           for (int k = 0; k < q; k++) begin
@@ -2564,6 +2569,7 @@ module hit_scheduler_tb;
     beat_t       b;
     int          drop_ray;
     int          waited;
+    int          n;
     int unsigned t0;
     logic [23:0] near_prim;
     logic [23:0] far_prim;
@@ -2738,6 +2744,45 @@ module hit_scheduler_tb;
         wait_closed(full_ray[m], 1000);
         wait_closed(front_ray[m], 1000);
       end
+    end
+
+    // A batch filled in two parts. For n from 25 to 31, n candidates of one
+    // type are queued, and after a pause of 30 cycles the other 32 - n, so
+    // the batch is released by the last one and must leave within
+    // FLUSH_WAIT cycles of it with FLUSH_CYCLES at 4095.
+    for (int part = 25; part < BATCH_LANES; part++) begin
+      int          first_row;
+      logic [23:0] base;
+      first_row = 40 + (part - 25) * 4;
+      base = 24'h74_0000 + 24'((part - 25) * 64);
+      for (int k = 0; k < BATCH_LANES; k += PENDING) open_ray(filler_ray(first_row + k / PENDING), DIST_FAR, 0);
+      b = '0;
+      b.gap = 1;
+      n = 0;
+      for (int k = 0; k < BATCH_LANES; k++) begin
+        filler_lane(b, n, first_row, base, k, BATCH_LANES, 3'(part - 25));
+        n++;
+        if (n == CAND_LANES || k == part - 1 || k == BATCH_LANES - 1) begin
+          beat_q.push_back(b);
+          b = '0;
+          b.gap = 1;
+          n = 0;
+        end
+        if (k == part - 1) begin
+          wait_queues(3000);
+          tick(30);
+        end
+      end
+      wait_queues(3000);
+      for (int k = 0; k < BATCH_LANES; k++) begin
+        wait_dispatched(base + 24'(k), 2 * FLUSH_WAIT);
+        if (case_disp.exists(base + 24'(k)) && case_disp_cyc[base + 24'(k)] - cand_hs_cyc[base + 24'(BATCH_LANES - 1)] > FLUSH_WAIT) begin
+          fail($sformatf("a batch queued as %0d and %0d candidates left %0d cycles after its last one, FLUSH_CYCLES is 4095",
+                         part, BATCH_LANES - part, case_disp_cyc[base + 24'(k)] - cand_hs_cyc[base + 24'(BATCH_LANES - 1)]));
+          break;
+        end
+      end
+      for (int k = 0; k < BATCH_LANES; k += PENDING) wait_closed(filler_ray(first_row + k / PENDING), 1000);
     end
     dir_active = 0;
     check_counters("contention");
