@@ -2746,21 +2746,23 @@ module hit_scheduler_tb;
       end
     end
 
-    // A batch filled in two parts. For n from 25 to 31, n candidates of one
-    // type are queued, and after a pause of 30 cycles the other 32 - n, so
-    // the batch is released by the last one and must leave within
-    // FLUSH_WAIT cycles of it with FLUSH_CYCLES at 4095.
-    for (int part = 25; part < BATCH_LANES; part++) begin
+    // A batch filled in two parts. For every type and n from 25 to 31, n
+    // candidates of the type are queued, and after a pause of 30 cycles the
+    // other 32 - n, so the batch is released by the last one and must leave
+    // within FLUSH_WAIT cycles of it with FLUSH_CYCLES at 4095.
+    for (int trial = 0; trial < TYPES * 7; trial++) begin
+      int          part;
       int          first_row;
       logic [23:0] base;
-      first_row = 40 + (part - 25) * 4;
-      base = 24'h74_0000 + 24'((part - 25) * 64);
+      part = 25 + trial % 7;
+      first_row = 40 + (trial % 7) * 4;
+      base = 24'h74_0000 + 24'(trial * 64);
       for (int k = 0; k < BATCH_LANES; k += PENDING) open_ray(filler_ray(first_row + k / PENDING), DIST_FAR, 0);
       b = '0;
       b.gap = 1;
       n = 0;
       for (int k = 0; k < BATCH_LANES; k++) begin
-        filler_lane(b, n, first_row, base, k, BATCH_LANES, 3'(part - 25));
+        filler_lane(b, n, first_row, base, k, BATCH_LANES, 3'(trial / 7));
         n++;
         if (n == CAND_LANES || k == part - 1 || k == BATCH_LANES - 1) begin
           beat_q.push_back(b);
