@@ -111,7 +111,8 @@ First review
      - Drops had no flow control.
      - minor
      - Drops travel on the result link under its credits.
-     - Run ``directed`` (all-culled batch)
+     - Runs ``directed`` (all-culled batch) and ``contention`` (a drop
+       behind a long run of results for its slice)
    * - 15
      - A duplicated result after its slot was reused is applied to the new
        candidate.
@@ -211,7 +212,8 @@ Second reading
        hold that ray's handles, with what was queued before it.
      - Runs ``workload`` and ``single_type`` (lanes per batch), ``slots``
        (flush per row and per side-buffer entry, and in every row of every
-       slice a flush with each number of queued handles from 1 to 8)
+       slice a flush with each number of queued handles from 1 to 8),
+       ``contention`` (two markers at once)
    * - 28
      - With a terminate, results that arrive after its slot retires are lost,
        so equal distances, or a terminate reporting a distance beyond a later
@@ -224,69 +226,140 @@ Second reading
 Surviving mutants
 -----------------
 
-The mutant runs of the signoff command (``signoff run --only mutants``, with
-the bench that holds directed cases 15 to 17 and the batch partition's RTL of
-commit 6d1c257) kill 27 of 30 mutants at each level. For the batch
-partition, ``signoff run signoff/batch_partition.toml --only mutants -j 2``
-caught 27 of 30 in the draw over all modules and 19 of 20 in the control draw
-at commit 5955b0b, and 28 of 30 and 19 of 20 at commit fae71c4, which adds the
-junk on idle result lanes. The survivors are weaknesses of the bench, listed
-here:
+Each level's mutant check draws 30 mutants over all modules and 20 more in
+control logic, and runs every bench run on each. With the RTL of commit
+6d1c257 and the bench that holds directed cases 15 to 17, the first runs
+caught 27 of 30 at each level. At commit fae71c4 the batch partition caught
+28 of 30 and 19 of 20. Run ``contention`` was then added for the survivors:
+a drop of a culled lane while its slice takes a long run of results and
+inserts in turn, two flush markers at once whose rays' handles all lie at
+queue position 8 or later, and batches filled in two parts with a pause after
+25 to 31 candidates. Before commit b0455db each of types 0 to 6 had one of
+these pauses, and from that commit every type has all seven. Run ``slots`` now also reuses rays 256
+and 481 for ten epochs of seven flush markers each, with a random number of
+queued candidates. The counts below come from these commands, run one after
+the other, for the batch partition and the slice at commit b617aa0 and for
+the top at commit b0455db:
+
+.. code-block:: none
+
+   signoff run signoff/batch_partition.toml --only mutants -j 2 --out build/mut_batch
+   signoff run signoff/ray_slice.toml --only mutants -j 2 --out build/mut_slice
+   signoff run signoff/hit_scheduler.toml --only mutants -j 2 --out build/mut_top
 
 .. list-table::
    :header-rows: 1
 
    * - Level
+     - All modules
+     - Control logic
+   * - ``batch_partition``
+     - 29 of 30
+     - 20 of 20
+   * - ``ray_slice``
+     - 28 of 30
+     - 17 of 20
+   * - ``hit_scheduler``
+     - 29 of 30
+     - 20 of 20
+
+Each mutant named below survived these runs or an earlier one. Those still
+standing are weaknesses of the bench, or changes that no port shows, and stay
+listed here:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Level
      - Mutant
-     - Why the bench does not see it
-   * - ``ray_slice``
-     - Payload bank 2's read enable stuck at 1
-     - Adds idle reads only, which no top-level port shows.
-   * - ``ray_slice``
-     - Side-buffer entry 0 not marked waiting when placed
-     - Costs an extra trip through the held register and a second flush check,
-       so cycles only.
-   * - ``ray_slice``
-     - Row 64's ungathered count misses its lane-1 decrement
-     - The count drifts up, and a flush marker goes missing only when the drift
-       reaches 8 modulo 16 while handles are queued.
-   * - ``hit_scheduler``
-     - Dispatch lane 7 distance bit 31 stuck at 0
-     - No legal distance sets the sign bit.
-   * - ``hit_scheduler``
-     - One term of a queue half's two-handle space
-     - A type takes nothing for one cycle at fill 29, which costs intake cycles
-       only.
-   * - ``hit_scheduler``
-     - Slice 1 row 120's ungathered add inverted
-     - A flush marker for that row goes missing only when the count happens to
-       read 0.
+     - Outcome
    * - ``batch_partition``
      - ``u_result.res_valid[3]`` stuck at 1 in the illegal-action logic
-     - Killed. The bench now drives junk fields, action 3 included, on every
-       result lane whose ``res_valid`` is low, and ``ERROR`` bit 3 must stay
-       clear.
+     - Killed (commit fae71c4). The bench drives junk fields, action 3
+       included, on every result lane whose ``res_valid`` is low, and
+       ``ERROR`` bit 3 must stay clear.
    * - ``batch_partition``
      - ``u_result.contested[2]`` stuck at 0
-     - Drops for slice 2 wait until the head result row holds no lane of that
-       slice, so drops and results stop taking turns. This only delays the
-       drop, and the top-level bench cannot see the ``result_`` link. No test
-       for it yet. A test needs a long burst of results for slice 2 while a
-       culled lane's drop waits.
-   * - ``batch_partition``
-     - The queue's close condition with ``fill[t] != '0`` stuck at 1
-     - An empty filling buffer closes when a marker search found its ray in a
-       buffer that closed for another reason during the search. The empty
-       batch sends no beat and is not counted, so we expect it to cost cycles
-       only. This has not been proved, and there is no test for it yet.
+     - Killed by run ``contention``. A drop for slice 2 then goes only in a
+       cycle where the head result row has no lane of that slice left and a
+       credit is free. With results at half rate, because slice 2 takes
+       inserts in turn, the credit is not free in that cycle, so the drop
+       waits for the end of the run of results. The ray's hit must leave
+       within 100 cycles of the beat that left the culled lane out. It took
+       16 cycles without the mutant and 214 with it, in a local build with
+       the limit raised.
    * - ``batch_partition``
      - ``!search_busy`` stuck at 1 in ``u_queue.search_start`` (control draw)
-     - A marker that arrives during a search restarts it, and the first ray's
-       handles beyond beat 0 are not found. Its batch then waits for the flush
-       time or a full buffer. No test for it yet. A test needs two rays on
-       different slices, each with a handle at queue position 8 or later of its
-       own type, ending in one beat with ``FLUSH_CYCLES`` at 4095. Both
-       candidates must then leave long before the flush time.
+     - Killed by run ``contention``. The second of two markers restarts the
+       search after beat 0, so the first ray's handles at queue positions 8
+       to 15 stay queued for the flush time of 4,095 cycles.
+   * - ``batch_partition``
+     - The queue's close condition with ``fill[t] != '0`` stuck at 1
+     - Not killed. An empty filling buffer closes only when a marker search
+       finds its ray in a buffer that closes for its flush time during the
+       four search cycles. The empty batch is later read as one beat with no
+       lane, which is discarded, so the beats on ``disp_`` keep their order,
+       lanes and number, and ``BATCH_COUNT`` does not count it. Until the
+       batch ahead of it has been read, its type takes no handle, which
+       costs intake cycles only. The bench checks no intake timing that
+       exact. We have not proved that no interface bound can be broken.
+   * - ``ray_slice``
+     - Payload bank 2's read enable stuck at 1 (``update_payload`` term of
+       ``payload_read_en``)
+     - Not killed. The bank then also reads at the gather address in idle
+       cycles. Stage 2 and the gather response take the read data only in
+       the cycle after a read of their own, so the difference reaches the
+       slice's ``gather_rsp_`` data only while its valid is low, which the
+       batch partition ignores. We read both users in the RTL. This was not
+       proved with a tool, and no top-level test can show it.
+   * - ``ray_slice``
+     - Side-buffer entry 0 not marked waiting when placed
+     - Not killed. The parked insert makes an extra trip through the held
+       register, finds its ray still full and parks again with a second
+       flush check, whose marker finds no handle left to release. Cycles
+       only.
+   * - ``ray_slice``
+     - Row 64 (ray 256 in slice 0) misses its ungathered count's lane-1
+       decrement
+     - Killed by run ``slots``. With random numbers of queued candidates the
+       drifting count reaches 16, which reads as 0, at a flush check of ray
+       256 while handles are queued, so no marker is sent and they wait for
+       the flush time.
+   * - ``ray_slice``
+     - ``lookup_any`` of the ungathered counts stuck at 1 (control draw)
+     - Not killed. Every flush check then sends a marker. A marker for a ray
+       with no queued handle finds nothing and closes no buffer, so it costs
+       four cycles of intake only.
+   * - ``ray_slice``
+     - The row compare of a side-buffer wake-up stuck at 1 (control draw)
+     - Not killed. A freed slot of any ray wakes every waiting entry. An
+       entry whose ray is still full goes back to wait after a trip through
+       the held register, so this costs cycles only.
+   * - ``ray_slice``
+     - ``held_free & next_any`` stuck at 0 in the refill of the next queue
+       (control draw)
+     - Not killed. The full next queue then cannot refill in the cycle in
+       which the held register takes its head, which loses a cycle of
+       candidate intake.
+   * - ``hit_scheduler``
+     - Dispatch lane 7 distance bit 31 stuck at 0
+     - Not killed. No legal distance has bit 31 set, so a valid lane 7 is
+       unchanged. The bit differs only on a lane 7 without
+       ``disp_lane_valid`` that still holds a culled lane's all-ones
+       distance, and the interface leaves those fields open.
+   * - ``hit_scheduler``
+     - ``fill[t] == BATCH - 3 && taken[t] != 2`` stuck at 0 in a type's
+       two-handle space
+     - Killed by run ``contention`` at commit b0455db. The mutant sits in
+       type 6. A type 6 buffer whose fill rests at 29 with no handle taken
+       then gets no space in the next cycle either, so it takes nothing
+       until the buffer closes by the flush time or a marker. At commit b617aa0 run ``contention`` paused only type 4 at
+       29, and the mutant survived.
+   * - ``hit_scheduler``
+     - Slice 1 row 120's ungathered add inverted
+     - Killed by run ``slots``. The count then rises almost every cycle, and a
+       flush check of ray 481 that reads it as 0 sends no marker.
 
 Two earlier survivors in the slice (a row's ungathered count never reset) are
 killed only because Verilator starts that count at a random value, which the

@@ -81,7 +81,7 @@ SRAM views.
 | Utilization | slice 54%, batch 52% | slice 55.0% routed (third build, base flow), 56.0% in its ECO variant (a miss by a hair: the window is 52 to 56%); batch 43.6% routed on its 66.96 um outline, set by its horizontal tracks (a miss) | `make block-targets` at 6077860; run records: Ray slice, second build to GDS; Batch partition, fifth build |
 | Outline | 2:1; B narrowed by 10% from the east | A 522.720 x 261.360 um, B 470.448 x 261.360 um (batch partition 422.064 x 66.960 um, north strip 17.304 um) | `flow/hit_scheduler/floorplan.py` |
 | Channels | at most 12 um | 6.48 um between slices, 10.8 um to the batch partition | `make top-floorplan-check` on the placed A and B |
-| Mutants | 26 of 30 and 14 of 20 | 27 of 30 at every level (control 17, 19 and 20 of 20 for slice, batch, top) | `signoff run --only mutants` at e17e6d5 |
+| Mutants | 26 of 30 and 14 of 20 | slice 28 of 30 (control 17 of 20), batch partition 29 of 30 (20 of 20) at b617aa0; top 29 of 30 (20 of 20) at b0455db | `signoff run --only mutants -j 2`; design review, Surviving mutants |
 | Coverage | 90% of lines and branches | lines 100% at every level; branches 100% (slice), 99.6% (batch partition), 99.8% (top) | `signoff run --only lock,design,coverage` at 13da4bb (RTL of 6d1c257) |
 | Insertion delay, skew | 595 ps, 100 ps | across the hierarchy (flat timing of A's third build with every level's extracted parasitics): 575.2 to 737.7 ps at SS, skew 162.5 ps at SS and 140.1 ps at FF (misses; the batch partition's latest registers, behind the buffers of its clock wire bound, set both); slice alone 262 ps mean arrival and 24 ps skew; top A's port skew 63.4 ps at FF against the 58.8 ps port limit (sign-off) | `make flat-timing clock-tree-report` at 6077860; run records: Batch partition, fifth build; Top A, third build |
 | Static IR drop | 2% top, 1% partitions | slice 0.66% (4.6 mV); batch partition passes (sign-off of the fifth build); power 66.3 mW per slice at the typical corner (an estimate on typical-only SRAM views); top A 49.7% on VSS at one buffer in the first row above slice 2 (its third build: that rail had no via to the straps over 437 um; the grid generator is fixed and the fourth build carries it) and 4.6% on VDD | `make signoff-ray_slice` at ec690ee; `make signoff-batch_partition` at 815298a; A's sign-off at 307028f; run record: Top, fourth build of both revisions |
