@@ -3,6 +3,7 @@ ray_slice,bench_candidates_per_kcycle,1528
 ray_slice,bench_core_release_to_ready_cycles,139
 ray_slice,bench_core_reset_to_quiet_cycles,6
 ray_slice,bench_cycles,10300
+ray_slice,bench_drop_to_hit_cycles,16
 ray_slice,bench_lanes_per_batch_x10,172
 ray_slice,bench_measure_end_ns,11367
 ray_slice,bench_measure_start_ns,1959
