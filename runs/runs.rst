@@ -363,3 +363,36 @@ target named, at the commit named.
      - not reached
      - not read
      - Rebuild on a new machine, and the supply via landings
+   * - ``final-batch_partition`` (sixth build, port buffers at their pins)
+     - 579fbac
+     - ``batch_partition``
+     - GDS
+     - +0.2 (final, extracted)
+     - 0
+     - -5.2 (FF, final)
+     - 0
+     - 0
+     - 11,993 (global route)
+     - Batch partition, sixth build: port buffers at their pins, clock repair with the tree's buffer
+   * - ``final-top-A`` (fifth build, routed partition views)
+     - 579fbac
+     - ``hit_scheduler`` A
+     - GDS
+     - -9.3 (finish)
+     - -9.3
+     - -45.5 (FF, sign-off)
+     - 0
+     - 0
+     - not read
+     - Top, fifth build of both revisions
+   * - ``final-top-B`` (fifth build, routed partition views)
+     - 579fbac
+     - ``hit_scheduler`` B
+     - GDS
+     - +27.2 (finish)
+     - 0
+     - -24.8 (FF, sign-off)
+     - 0
+     - 0
+     - not read
+     - Top, fifth build of both revisions

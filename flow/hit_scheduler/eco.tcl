@@ -13,8 +13,9 @@ set block [ord::get_db_block]
 # constraints against the built tree, parasitics as sign-off extracted them
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
-foreach corner {slow fast} {
-  set spef [file join $::env(ECO_SPEF_DIR) $corner.spef]
+# sign-off names its parasitics by corner: SS for the flow's slow, FF for its fast
+foreach corner {slow fast} signoff_corner {SS FF} {
+  set spef [file join $::env(ECO_SPEF_DIR) $signoff_corner.spef]
   if {![file exists $spef]} {
     utl::error FLW 970 "eco: no sign-off parasitics $spef"
   }

@@ -11,18 +11,18 @@ as four hardened `ray_slice` partitions, one `batch_partition` and the top
 
 ![Top, revision A, routed](doc/images/top_routed_A.png)
 
-The routed top of revision A (`make picture-top-A BATCH_VIEWS=build/batch_partition/abstract_4_cts`
-on its third build, routed at 129ca77 against the routed slice views and the batch
-partition's early views, drawn by `scripts/layout_picture.py` from its final DEF): M5 in
-blue, M6 in red, M7 in green, partition outlines in grey, with the slice row above the
-batch partition, the north strip along the top edge, the link channel between the two rows
-and the hit collector's column at the east edge (run record: Top A, third build).
+The routed top of revision A (`make picture-top-A` on its fifth build, routed at 579fbac
+against the routed views of both partitions, drawn by `scripts/layout_picture.py` from its
+final DEF): M5 in blue, M6 in red, M7 in green, partition outlines in grey, with the slice
+row above the batch partition, the north strip along the top edge, the link channel between
+the two rows and the hit collector's column at the east edge (run record: Top, fifth build of
+both revisions).
 
 ![Routed batch partition](doc/images/batch_partition_routed.png)
 
-The routed batch partition (`make picture-batch_partition` on its fifth build, routed at
-815298a): M4 in blue, M5 in red, M6 in green; M6 carries the long east-west links over most
-of its width (run record: Batch partition, fifth build).
+The routed batch partition (`make picture-batch_partition` on its sixth build, routed at
+579fbac): M4 in blue, M5 in red, M6 in green; M6 carries the long east-west links over most
+of its width (run record: Batch partition, sixth build).
 
 ![Routed slice](doc/images/ray_slice_routed.png)
 
@@ -31,32 +31,28 @@ chains in clock order, its GDS-ready database written to DEF), with M4 in
 blue, M5 in red and M6 in green, power straps included.
 
 **Status: the slice is signed off; the batch partition and the top are not.**
-The slice's ECO variant is routed to GDS, and its whole sign-off, compared with
-the recorded figures in `runs/signoff.csv`, gives SIGNOFF PASS with 28 checks
-passed (`make signoff-ray_slice` at ec690ee; setup +10.3 ps at SS, hold +7.0 ps,
-run record: Ray slice, third build: ECO and sign-off).
+The slice's ECO variant, rebuilt from committed files, gives SIGNOFF PASS with 27 checks
+passed (`signoff run signoff/ray_slice.toml -D variant=eco --record` at 579fbac; setup
++10.3 ps at SS, hold +7.8 ps at FF in its final report).
 
-The batch partition's fifth build (from its tree with the fixed scan reorder and
-repair margins, at 815298a) is routed to GDS (0 markers after eight router
-iterations). Its whole sign-off passes equivalence, the RTL comparison, gate-level
-simulation, power, IR drop, DRC and LVS, and is open on setup (-1.25 ps at SS on
-one endpoint), hold (-0.43 ps at FF on three), 142 pins over the slew limit at SS
-and port skew on three queue-entry registers. Its ECO, which should take the
-timing and slew items, has not run (run record: Batch partition, fifth build).
+The batch partition's sixth build (port buffers beside their pins, the clock wire bound
+repaired with the tree's own buffer, at 579fbac) is routed to GDS with 0 markers. Its whole
+sign-off of the base flow passes 23 checks, DRC, LVS, IR drop, equivalence and gate-level
+simulation among them, and meets setup. It is open on hold (-5.2 ps at FF on ten endpoints),
+69 slew pins at SS (142 in the fifth build), clock slew (68.5 ps at TT on four pins) and
+port skew (78.5 ps at SS). Its ECO was killed for memory in its detailed route, so the base
+flow is what the top holds (run record: Batch partition, sixth build).
 
-Revision A of the top is its third build, routed against the batch partition's early views.
-Its whole sign-off, run again with the batch partition's fifth-build views and with the top's
-unread inputs and crossings listed, now meets setup and passes equivalence, the RTL
-comparison, gate-level simulation, crossings, structure and power. It is open on hold
-(-22.9 ps at FF on six endpoints), 203 slew pins at SS, port skew, a VSS drop of 49.7% on a
-rail that had no via to the grid (fixed in the grid generator since), and the layout checks
-that need the batch partition's routed views. A's fourth build, which carries the grid fix,
-the port buffers' sizes and the repair margins, stopped in global route after its hold
-repair (run record: Top, fourth build of both revisions). Revision B's fourth build, with the same
-changes, is routed to GDS (0 markers after seven iterations); its whole sign-off had not
-finished when this was written, so its rows in `signoff/pending` are still those of its
-previous build. The revision and strip checks pass on A's third build against B's fourth. Every open item stands in `signoff/pending`
-with its figure. The function checks (lock, design, bench, coverage) pass at every level.
+Both top revisions are built again against the routed views of both partitions, with the
+grid's smaller via arrays and a 15 ps hold margin. Both routed to GDS with 0 markers. Their
+whole sign-off runs pass equivalence, the RTL comparison, gate-level simulation, crossings,
+structure, power, the grid and LVS, and B passes its clock checks. Both are open on hold at
+FF (A -45.5 ps on 278 endpoints, B -24.8 ps on 169), slew pins (A 50, B 29 at SS), and
+static IR drop (4.9% on VSS and 5.5% on VDD, against 2%). A also misses setup on one
+endpoint (-12.4 ps) and port skew at FF. The revision and strip checks pass on A's fifth
+build against B's fifth (run record: Top, fifth build of both revisions). Every open item
+stands in `signoff/pending` with its figure. The function checks (lock, design, bench,
+coverage, mutants) pass at every level.
 
 **RTL freeze** is declared at commit 6d1c257, the last commit that changed
 `rtl/` (specification, RTL freeze). An RTL change after it needs a reason from
@@ -72,19 +68,19 @@ SRAM views.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, 1.176 ns, 5% OCV, 35 ps uncertainty | no worse than -59 ps at placement (trial), 0 at sign-off | `ray_slice` +10.3 ps (sign-off of the ECO variant, SIGNOFF PASS at ec690ee); `batch_partition` -1.25 ps on 1 endpoint (sign-off of the fifth build; +45.3 ps at global route); top A met (sign-off of its third build with the batch partition's fifth-build views); B: see `signoff/pending` | `make signoff-ray_slice` at ec690ee; `make signoff-batch_partition` at 815298a; `signoff run signoff/hit_scheduler.toml -D revision=A` at 307028f; run records: Batch partition, fifth build; Top, fourth build of both revisions |
-| Hold at FF and SS | 0 at sign-off | `ray_slice` +7.0 ps, worst corner (sign-off of the ECO variant); batch -0.43 ps at FF on 3 endpoints (sign-off of the fifth build); top A -22.9 ps at FF on 6 endpoints (sign-off of its third build); B: see `signoff/pending` | as above |
+| Setup at SS, 1.176 ns, 5% OCV, 35 ps uncertainty | no worse than -59 ps at placement (trial), 0 at sign-off | `ray_slice` +10.3 ps (final report of the ECO variant, SIGNOFF PASS); `batch_partition` met (sign-off of the sixth build, base flow; +0.2 ps in its final report); top A -12.4 ps on 1 endpoint, B met (sign-off of their fifth builds) | slice sign-off at 579fbac; `make signoff-batch_partition` and `signoff run signoff/hit_scheduler.toml -D revision=A` at f7aab12, B at 793e9fc, on builds of 579fbac; run records: Batch partition, sixth build; Top, fifth build of both revisions |
+| Hold at FF and SS | 0 at sign-off | `ray_slice` +7.8 ps at FF (final report of the ECO variant, SIGNOFF PASS); batch -5.2 ps at FF on 10 endpoints (sign-off of the sixth build); top A -45.5 ps at FF on 278 endpoints, B -24.8 ps on 169 (sign-off of their fifth builds) | as above |
 | Sustained rate | at least 1,500 candidates per 1,000 cycles | 1,528 (seed 1), 1,539 (seed 11) | bench `workload` at 6d1c257; run record: Batch partition timing |
 | Result to committed distance | at most 10 cycles | 7 cycles by design, culling seen 1 cycle after the result at the ports | bench `latency`; specification |
 | Cells (planned 42,000, 38,000, 24,000; 1.5 times allowed) | 63,000, 57,000, 36,000 | 41,186 placed in the routed slice (35,024 after synthesis); 56,244 batch after synthesis; top 25,527 after its tree | `make signoff-ray_slice` at 5e5e186; run records: Batch partition to GDS, Top routing against early partition views |
 | SLVT share | at most 32% of cells | 8.1% in the routed slice (third build); 9.6% of the block's cells (A's third build with the batch partition's fifth build and the slice's ECO variant) | `make final-ray_slice` at 846caf5; `make block-targets` at 6077860 |
-| Utilization | slice 54%, batch 52% | slice 55.0% routed (third build, base flow), 56.0% in its ECO variant (a miss by a hair: the window is 52 to 56%); batch 43.6% routed on its 66.96 um outline, set by its horizontal tracks (a miss) | `make block-targets` at 6077860; run records: Ray slice, second build to GDS; Batch partition, fifth build |
+| Utilization | slice 54%, batch 52% | slice 55.0% routed (third build, base flow), 56.0% in its ECO variant (a miss by a hair: the window is 52 to 56%); batch 43.5% routed on its 66.96 um outline, set by its horizontal tracks (a miss) | `make block-targets` at f7aab12 on the sixth batch build and A's fifth; run records: Ray slice, second build to GDS; Batch partition, sixth build |
 | Outline | 2:1; B narrowed by 10% from the east | A 522.720 x 261.360 um, B 470.448 x 261.360 um (batch partition 422.064 x 66.960 um, north strip 17.304 um) | `flow/hit_scheduler/floorplan.py` |
 | Channels | at most 12 um | 6.48 um between slices, 10.8 um to the batch partition | `make top-floorplan-check` on the placed A and B |
 | Mutants | 26 of 30 and 14 of 20 | slice 28 of 30 (control 17 of 20), batch partition 29 of 30 (20 of 20) at b617aa0; top 29 of 30 (20 of 20) at b0455db | `signoff run --only mutants -j 2`; design review, Surviving mutants |
 | Coverage | 90% of lines and branches | lines 100% at every level; branches 100% (slice), 99.6% (batch partition), 99.8% (top) | `signoff run --only lock,design,coverage` at 13da4bb (RTL of 6d1c257) |
 | Insertion delay, skew | 595 ps, 100 ps | across the hierarchy (flat timing of A's third build with every level's extracted parasitics): 575.2 to 737.7 ps at SS, skew 162.5 ps at SS and 140.1 ps at FF (misses; the batch partition's latest registers, behind the buffers of its clock wire bound, set both); slice alone 262 ps mean arrival and 24 ps skew; top A's port skew 63.4 ps at FF against the 58.8 ps port limit (sign-off) | `make flat-timing clock-tree-report` at 6077860; run records: Batch partition, fifth build; Top A, third build |
-| Static IR drop | 2% top, 1% partitions | slice 0.66% (4.6 mV); batch partition passes (sign-off of the fifth build); power 66.3 mW per slice at the typical corner (an estimate on typical-only SRAM views); top A 49.7% on VSS at one buffer in the first row above slice 2 (its third build: that rail had no via to the straps over 437 um; the grid generator is fixed and the fourth build carries it) and 4.6% on VDD | `make signoff-ray_slice` at ec690ee; `make signoff-batch_partition` at 815298a; A's sign-off at 307028f; run record: Top, fourth build of both revisions |
+| Static IR drop | 2% top, 1% partitions | slice 0.66% (4.6 mV); batch partition passes (sign-off of the sixth build); power 66.3 mW per slice at the typical corner (an estimate on typical-only SRAM views); top A 4.87% on VSS (at u_slice1) and 5.50% on VDD (at u_slice2), B the same within 0.03 points (misses; the third build's 49.7% rail is gone) | `make signoff-ray_slice` at ec690ee; sign-off runs at f7aab12; run record: Top, fifth build of both revisions |
 | Revision B pins and strip | no differences, nothing in the strip | no differences on 362 north, 1,096 south and 372 west pins, 89 east pins in order, nothing in the strip (A's third build against B's fourth) | `make check-top-revisions` and `make strip-check` at 7bb9554; run record: Top, fourth build of both revisions |
 
 The batch partition's first outline (51.84 um tall, sized like the slice from
