@@ -103,3 +103,25 @@ A's hold misses at FF run from the candidate buffer's input registers, which are
 earliest port registers (``u_cand/in_alloc_max_dist[9]`` at 342.2 ps against a mean of
 407.6 ps), into the queue entries. The IR drop now peaks inside the slices' outlines rather
 than on a rail without vias. Neither was examined further in this round.
+
+Flat timing and the clock tree across the hierarchy
+---------------------------------------------------
+
+``make flat-timing clock-tree-report TOP_REVISION=A`` at 717ff88 on the extracted sign-off
+of A, the batch partition's sixth build and the slice's ECO variant:
+
+.. code-block:: text
+
+   mode   corner  setup ps   hold ps
+   func   slow        -2.1      -9.0
+   func   fast       196.2     -45.5
+   shift  slow       944.7      -9.0
+   shift  fast      1059.4     -16.2
+   u_batch          0.2 / 27.1 (func slow)     196.2 / -8.9 (func fast)
+   slow core_clk: 49919 sinks, insertion delay 543.7 to 684.4 ps, skew 140.8 ps
+   fast core_clk: 49919 sinks, insertion delay 363.7 to 477.6 ps, skew 113.9 ps
+
+Against A's third build, flat setup went from -292.6 ps to -2.1 ps, the latest insertion from
+737.7 ps to 684.4 ps and the skew at SS from 162.5 ps to 140.8 ps. All three still miss. The
+latest register is the batch partition's ``u_result.read_ptr[0]``, which also sets that
+partition's port skew.

@@ -79,7 +79,7 @@ SRAM views.
 | Channels | at most 12 um | 6.48 um between slices, 10.8 um to the batch partition | `make top-floorplan-check` on the placed A and B |
 | Mutants | 26 of 30 and 14 of 20 | slice 28 of 30 (control 17 of 20), batch partition 29 of 30 (20 of 20) at b617aa0; top 29 of 30 (20 of 20) at b0455db | `signoff run --only mutants -j 2`; design review, Surviving mutants |
 | Coverage | 90% of lines and branches | lines 100% at every level; branches 100% (slice), 99.6% (batch partition), 99.8% (top) | `signoff run --only lock,design,coverage` at 13da4bb (RTL of 6d1c257) |
-| Insertion delay, skew | 595 ps, 100 ps | across the hierarchy (flat timing of A's third build with every level's extracted parasitics): 575.2 to 737.7 ps at SS, skew 162.5 ps at SS and 140.1 ps at FF (misses; the batch partition's latest registers, behind the buffers of its clock wire bound, set both); slice alone 262 ps mean arrival and 24 ps skew; top A's port skew 63.4 ps at FF against the 58.8 ps port limit (sign-off) | `make flat-timing clock-tree-report` at 6077860; run records: Batch partition, fifth build; Top A, third build |
+| Insertion delay, skew | 595 ps, 100 ps | across the hierarchy (flat timing of A's fifth build with every level's extracted parasitics): 543.7 to 684.4 ps at SS, skew 140.8 ps at SS and 113.9 ps at FF (misses; the batch partition's latest registers, such as `u_result.read_ptr[0]`, set both); slice alone 262 ps mean arrival and 24 ps skew; A's port skew 65.4 ps at FF against the 58.8 ps port limit (sign-off) | `make flat-timing clock-tree-report TOP_REVISION=A` at 717ff88; run records: Batch partition, sixth build; Top, fifth build of both revisions |
 | Static IR drop | 2% top, 1% partitions | slice 0.66% (4.6 mV); batch partition passes (sign-off of the sixth build); power 66.3 mW per slice at the typical corner (an estimate on typical-only SRAM views); top A 4.87% on VSS (at u_slice1) and 5.50% on VDD (at u_slice2), B the same within 0.03 points (misses; the third build's 49.7% rail is gone) | `make signoff-ray_slice` at ec690ee; sign-off runs at f7aab12; run record: Top, fifth build of both revisions |
 | Revision B pins and strip | no differences, nothing in the strip | no differences on 362 north, 1,096 south and 372 west pins, 89 east pins in order, nothing in the strip (A's third build against B's fourth) | `make check-top-revisions` and `make strip-check` at 7bb9554; run record: Top, fourth build of both revisions |
 
