@@ -94,6 +94,10 @@ a new date, which would have made make synthesize the top again.
      - open (early batch views)
      - pass
      - pass
+   * - DRC
+     - 503 M6.W.2 and 436 M7.W.2 markers
+     - pass (287 of 1,431 windows)
+     - pass (260 of 1,296 windows)
    * - Equivalence, RTL, gate-level simulation, crossings, structure, power, grid
      - pass
      - pass
@@ -102,7 +106,10 @@ a new date, which would have made make synthesize the top again.
 A's hold misses at FF run from the candidate buffer's input registers, which are also its
 earliest port registers (``u_cand/in_alloc_max_dist[9]`` at 342.2 ps against a mean of
 407.6 ps), into the queue entries. The IR drop now peaks inside the slices' outlines rather
-than on a rail without vias. Neither was examined further in this round.
+than on a rail without vias. Neither was examined further in this round. The grid's smaller
+via arrays cleared the M6 and M7 width rules in both revisions. Both runs end FAIL rather
+than OPEN only on pending rows with nothing left under them, which are removed since, and on
+the level check, which reads the batch partition's own run as OPEN.
 
 Flat timing and the clock tree across the hierarchy
 ---------------------------------------------------
@@ -125,3 +132,17 @@ Against A's third build, flat setup went from -292.6 ps to -2.1 ps, the latest i
 737.7 ps to 684.4 ps and the skew at SS from 162.5 ps to 140.8 ps. All three still miss. The
 latest register is the batch partition's ``u_result.read_ptr[0]``, which also sets that
 partition's port skew.
+
+What we would fix first
+-----------------------
+
+* The top's ECO on each revision (hold at FF, the one setup endpoint, the slew pins), from
+  its sign-off parasitics. ``make eco-top-A TOP_CORES=4`` on this build repaired 399 hold
+  endpoints with 320 buffers and routed 654 nets again, then stopped in the filler placement
+  after the route (``DPL-0005`` one overlap, ``DPL-0033`` detailed placement checks failed).
+  The overlapping cell was not found in this round.
+* The batch partition's ECO with the machine's memory to itself, and the top's views taken
+  from it.
+* The IR drop inside the slices' outlines: where the top's grid meets the slices' M6 pins.
+* The batch partition's latest registers (``u_result.read_ptr``), which set the insertion
+  delay and the skew across the hierarchy.

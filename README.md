@@ -46,7 +46,7 @@ flow is what the top holds (run record: Batch partition, sixth build).
 Both top revisions are built again against the routed views of both partitions, with the
 grid's smaller via arrays and a 15 ps hold margin. Both routed to GDS with 0 markers. Their
 whole sign-off runs pass equivalence, the RTL comparison, gate-level simulation, crossings,
-structure, power, the grid and LVS, and B passes its clock checks. Both are open on hold at
+structure, power, the grid, LVS and DRC (no M6 or M7 width marker on the 287 and 260 windows read), and B passes its clock checks. Both are open on hold at
 FF (A -45.5 ps on 278 endpoints, B -24.8 ps on 169), slew pins (A 50, B 29 at SS), and
 static IR drop (4.9% on VSS and 5.5% on VDD, against 2%). A also misses setup on one
 endpoint (-12.4 ps) and port skew at FF. The revision and strip checks pass on A's fifth
