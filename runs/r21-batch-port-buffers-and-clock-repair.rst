@@ -183,7 +183,20 @@ Its detailed route did not converge quickly (14,218, 892, then 23,972 markers in
 iteration) and was killed by the kernel for memory after 13 minutes of that iteration, at
 31.9 GB, when both top revisions' detailed routes had started beside it. The ECO has not run
 to the end, so the partition hands the top its base flow, whose hold misses at FF stay open.
-It needs the machine's memory to itself.
+
+A second run had the machine to itself (``make eco-batch_partition ECO_VARIANT=eco
+PARTITION_CORES=12``, 34.7 GB at its peak). Its detailed route converged slowly, and it was
+stopped during its sixth iteration, after about an hour, because it could not have been
+signed off in the time left:
+
+.. code-block:: text
+
+   iteration      0    1       2      3      4
+   markers   14,218  892  35,855  8,812  7,791
+
+The ECO's route of 367 repaired nets and 15 scan port buffers disturbs far more of the
+partition than those nets. Its marker count climbed again in the third iteration, as in the
+first run. Where those markers lie was not read.
 
 Sign-off
 --------
