@@ -53,8 +53,12 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/batch_partition/cts_pre.tcl
 
 # The router's marker report after every iteration, not every fifth, so that a
 # route that stalls can be judged by where its markers lie (scripts/drc_markers.py).
-# The iteration limit is the flow's own, which these arguments would otherwise drop.
-export DETAILED_ROUTE_ARGS = -droute_end_iter $(or $(DETAILED_ROUTE_END_ITERATION),64) -verbose 1 -drc_report_iter_step 1
+# The route ends after 40 iterations, not the flow's 64. In the rebuild from an empty
+# build folder (run record "Rebuild from an empty build folder") its markers fell to 3 by
+# the 30th iteration and to 2 by the 40th (2 h 48 min in), then stood at 2 (M3 spacing to
+# the VSS via stacks of the rails) for 12 more iterations and 75 minutes, with passes
+# that rip up every net. What is left at 40 is reported by the sign-off's drc.
+export DETAILED_ROUTE_ARGS = -droute_end_iter $(or $(DETAILED_ROUTE_END_ITERATION),40) -verbose 1 -drc_report_iter_step 1
 
 # Repair after the tree and after global routing aims above the limits by the
 # gap that the base flow's routed result showed against its global route
