@@ -57,8 +57,10 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/batch_partition/cts_pre.tcl
 # build folder (run record "Rebuild from an empty build folder") its markers fell to 3 by
 # the 30th iteration and to 2 by the 40th (2 h 48 min in), then stood at 2 (M3 spacing to
 # the VSS via stacks of the rails) for 12 more iterations and 75 minutes, with passes
-# that rip up every net. What is left at 40 is reported by the sign-off's drc.
-export DETAILED_ROUTE_ARGS = -droute_end_iter $(or $(DETAILED_ROUTE_END_ITERATION),40) -verbose 1 -drc_report_iter_step 1
+# that rip up every net. What is left at 40 is reported by the sign-off's drc. The flow
+# sets its own default of 64 for the variable, so the limit is set here, not as a fallback.
+export DETAILED_ROUTE_END_ITERATION = 40
+export DETAILED_ROUTE_ARGS = -droute_end_iter $(DETAILED_ROUTE_END_ITERATION) -verbose 1 -drc_report_iter_step 1
 
 # Repair after the tree and after global routing aims above the limits by the
 # gap that the base flow's routed result showed against its global route
