@@ -262,11 +262,8 @@ foreach corner $::env(CORNERS) {
 
 global_route -end_incremental
 
-# The routed database's access points are kept, as in the top's ECO. Cleared (15,664 on the
-# slice), they came back elsewhere on cells that the ECO left alone, and the route stood at
-# 190 markers of M1 spacing between gated clock nets and the rails for all 64 iterations.
 source [file join [file dirname [info script]] eco_route.tcl]
-eco_route $block $::env(REPORTS_DIR)/6_eco_drc.rpt keep
+eco_route $block $::env(REPORTS_DIR)/6_eco_drc.rpt
 
 # Rerouted long nets can break antenna rules again.
 for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
