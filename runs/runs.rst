@@ -539,3 +539,47 @@ target named, at the commit named.
      - 0
      - not read
      - Rebuild from an empty build folder, the top against early partition views
+   * - ``route-batch_partition`` at 10 threads, from the saved global route
+     - 1c55781
+     - ``batch_partition``
+     - detailed route, stopped in its 53rd iteration
+     - +56.3 (global route)
+     - 0
+     - not read
+     - 0
+     - 2 markers after 40 iterations
+     - not read
+     - Seventh build, the batch partition's long route and the partitions' ECO route
+   * - ``eco-ray_slice``, stored access points kept
+     - 314f819
+     - ``ray_slice``
+     - ECO, GDS
+     - +3.0 (before its route)
+     - 0
+     - +8.2 (FF, before its route)
+     - 0
+     - 190 markers after 64 iterations
+     - not read
+     - Seventh build, the batch partition's long route and the partitions' ECO route
+   * - ``eco-ray_slice``, non-default rules taken off
+     - 0a7f353
+     - ``ray_slice``
+     - ECO, GDS
+     - +3.0 (before its route)
+     - 0
+     - +8.2 (FF, before its route)
+     - 0
+     - 1 marker (M2 short) after 64 iterations
+     - not read
+     - Seventh build, the batch partition's long route and the partitions' ECO route
+   * - ``eco-ray_slice``, the short's nets routed again
+     - 31ae90f
+     - ``ray_slice``
+     - ECO, GDS
+     - +3.0 (before its route)
+     - 0
+     - +8.2 (FF, before its route)
+     - 0
+     - 0 markers after 2 iterations
+     - not read
+     - Seventh build, the batch partition's long route and the partitions' ECO route

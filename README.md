@@ -49,18 +49,22 @@ open on hold at FF (-24.8 ps on 169 endpoints) and slew (29 pins). Every open it
 in `signoff/pending` with its figure. The function checks (lock, design, bench, coverage,
 mutants) pass at every level.
 
-The newest build (run record: Rebuild from an empty build folder, the top against early
-partition views) rebuilt every level from the committed files at b3daa0b. It has the batch
+The newest build (run records: Rebuild from an empty build folder, the top against early
+partition views; Seventh build, the batch partition's long route and the partitions' ECO
+route) rebuilt every level from the committed files at b3daa0b. It has the batch
 partition's floorplan from its data flow (358.128 x 66.960 um, 23,980 um2, within the
 24,000 um2 goal; run record: Batch partition, seventh build) centred under the slice row,
 with the top's dispatch and result pins under the partition's own rows. Both tops routed to
-0 markers against early views of the partitions. The batch partition's detailed route stood
-at 2 markers after 47 passes when this was written, so its sign-off, the slice's ECO and the
-tops' ECOs and sign-offs have not run on this build, and no release run has ended. The
-figures below are from the earlier builds named in each row. The batch partition's clock
-tree, which sets the block's insertion delay and skew, misses its budget at the tree stage
-(302.0 to 447.9 ps at SS against 290 ps and 50 ps of spread); four trees built to find the
-cause are in the run record Batch partition, clock tree to its budget.
+0 markers against early views of the partitions. The batch partition's detailed route ran
+twice from the same global route with the same markers in every iteration, stood at 2 after
+40 iterations, and was stopped unended in its 53rd, so its sign-off and the tops' ECOs and
+sign-offs have not run on this build, and no release run has ended. The slice's ECO route
+stood at 190 markers between clock nets and the rails until the tree's non-default rules
+were taken off before it (0a7f353). The figures below are from the earlier builds named in
+each row. The batch partition's clock tree, which sets the block's insertion delay and
+skew, misses its budget at the tree stage (302.0 to 447.9 ps at SS against 290 ps and 50 ps
+of spread); four trees built to find the cause are in the run record Batch partition, clock
+tree to its budget.
 
 **RTL freeze** is declared at commit 6d1c257, the last commit that changed
 `rtl/` (specification, RTL freeze). An RTL change after it needs a reason from
