@@ -67,6 +67,29 @@ iterations. The two nets now lose their wires before the route with the nets tha
 changes (``ECO_REROUTE_NETS_ray_slice``, 31ae90f), and the route ended at 0 markers in its
 second iteration, before the pass where DRT-1231 had stopped it.
 
+Slice sign-off on the present flow
+----------------------------------
+
+``make signoff-ray_slice`` on that ECO variant (31ae90f) passed 27 checks, drc, lvs,
+routing, electrical, clocks, gatesim, equivalence and IR drop among them, and failed on
+slack and record:
+
+.. code-block:: text
+
+   FAIL  slack   setup/func/SS: -0.011985 ns (at least 0), u_cand_queue.read_ptr[2]$_SDFFE_PN0P_/QN
+                 to u_admission.held_busy[1]$_DFF_P_/D; 2 of 15688 endpoints miss, by 0.01882 ns in all
+   FAIL  record  cell_area_um2: 5644.5, recorded as 5846.3; wire_length_um: 2.8505e+05, recorded as 2.7224e+05
+   hold at FF +8.0 ps, setup at TT +187.7 ps
+
+The ECO had repaired that path to +3.0 ps before its route, with no setup margin, and the
+route and extraction took 15 ps from it. A second ECO with a setup margin of 20 ps
+(ec83fa0) repaired it to +20.6 ps before its route (8 endpoints under the margin), routed
+to 0 markers, and read the same after the route: -12.3 ps on 3 endpoints in the final report
+and in sign-off, with the same cell area. The margin therefore does not reach the cause,
+which lies in the path's routed wires rather than its cells, and has not been read further.
+The record fails because the present flow's figures differ from those recorded with the last
+PASS (579fbac's flow), and a new record is written only with a PASS.
+
 What failed or was not run
 --------------------------
 
@@ -76,6 +99,8 @@ What failed or was not run
 * No release run (``make signoff`` from an empty build folder) was started: its critical
   path, with the batch partition's route at about two hours at 10 threads, does not fit
   in a session beside the top's ECOs and sign-off.
+* The slice's setup miss on ``u_cand_queue.read_ptr[2]`` to ``u_admission.held_busy[1]``
+  (-12.3 ps at SS) is open; its routed path has not been compared with its estimate.
 * Why the batch partition's route needs 41,789 markers' worth of repair in its first
   iteration (the sixth build on a 28,261 um2 outline needed 9 iterations and 57 minutes)
   has not been read beyond the marker counts.

@@ -17,12 +17,17 @@ at 1adfa2f): the four `ray_slice` partitions with their SRAMs in orange, the
 entry at the southwest corner, and the pin prefixes of each edge. Revision B is the same
 without the east strip. More pictures are in [Layout pictures](doc/layout.rst).
 
-**Status: the slice is signed off; the batch partition and the top are not.**
-The slice's ECO variant, rebuilt from committed files, gives SIGNOFF PASS with 27 checks
-passed (`signoff run signoff/ray_slice.toml -D variant=eco --record` at 579fbac; setup
-+10.3 ps at SS, hold +7.8 ps at FF in its final report). That was the slice's flow of
-579fbac. The present flow fixes hold at its cause (run record: Ray slice, hold at its cause),
-and its ECO and sign-off have not run yet, so the slice's PASS must be shown again.
+**Status: no level is signed off on the present flow.**
+The slice's ECO variant gave SIGNOFF PASS with 27 checks passed on its flow of 579fbac
+(`signoff run signoff/ray_slice.toml -D variant=eco --record`; setup +10.3 ps at SS, hold
++7.8 ps at FF in its final report). The present flow fixes hold at its cause (run record:
+Ray slice, hold at its cause) and takes the tree's non-default rules off the clock nets
+before an ECO's route. Its ECO variant routes to 0 markers and its whole sign-off at ec83fa0
+passes 27 checks, drc, lvs, electrical, clocks, gatesim and IR drop among them, but misses
+setup by 12.3 ps at SS on 3 endpoints (`u_cand_queue.read_ptr[2]` to
+`u_admission.held_busy[1]`), and its record differs from 579fbac's, so the slice is open
+again (run record: Seventh build, the batch partition's long route and the partitions' ECO
+route).
 
 The batch partition's sixth build (port buffers beside their pins, the clock wire bound
 repaired with the tree's own buffer, at 579fbac) is routed to GDS with 0 markers. Its whole
@@ -80,8 +85,8 @@ SRAM views.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, 1.176 ns, 5% OCV, 35 ps uncertainty | no worse than -59 ps at placement (trial), 0 at sign-off | `ray_slice` +10.3 ps (final report of the ECO variant, SIGNOFF PASS); `batch_partition` met (sign-off of the sixth build, base flow; +0.2 ps in its final report); top A -0.7 ps on 1 endpoint (sign-off of its ECO variant), B met (sign-off of its fifth build) | slice sign-off at 579fbac; `make signoff-batch_partition` at f7aab12; `signoff run signoff/hit_scheduler.toml -D revision=A -D variant=eco` at 7d41cea (ECO at 1adfa2f), B at 793e9fc; run records: Batch partition, sixth build; Top, fifth build of both revisions; Top, IR drop at the partitions; ECO routing |
-| Hold at FF and SS | 0 at sign-off | `ray_slice` +7.8 ps at FF (final report of the ECO variant, SIGNOFF PASS); batch -5.2 ps at FF on 10 endpoints (sign-off of the sixth build); top A met at every corner (sign-off of its ECO variant; -45.5 ps on 278 endpoints before it), B -24.8 ps on 169 (sign-off of its fifth build) | as above |
+| Setup at SS, 1.176 ns, 5% OCV, 35 ps uncertainty | no worse than -59 ps at placement (trial), 0 at sign-off | `ray_slice` +10.3 ps (final report of the ECO variant, SIGNOFF PASS, 579fbac's flow), -12.3 ps on 3 endpoints on the present flow (sign-off at ec83fa0); `batch_partition` met (sign-off of the sixth build, base flow; +0.2 ps in its final report); top A -0.7 ps on 1 endpoint (sign-off of its ECO variant), B met (sign-off of its fifth build) | slice sign-off at 579fbac; `make signoff-ray_slice` at ec83fa0; `make signoff-batch_partition` at f7aab12; `signoff run signoff/hit_scheduler.toml -D revision=A -D variant=eco` at 7d41cea (ECO at 1adfa2f), B at 793e9fc; run records: Batch partition, sixth build; Top, fifth build of both revisions; Top, IR drop at the partitions; ECO routing |
+| Hold at FF and SS | 0 at sign-off | `ray_slice` +7.8 ps at FF (final report of the ECO variant, SIGNOFF PASS, 579fbac's flow), +8.0 ps on the present flow (sign-off at ec83fa0); batch -5.2 ps at FF on 10 endpoints (sign-off of the sixth build); top A met at every corner (sign-off of its ECO variant; -45.5 ps on 278 endpoints before it), B -24.8 ps on 169 (sign-off of its fifth build) | as above |
 | Sustained rate | at least 1,500 candidates per 1,000 cycles | 1,528 (seed 1), 1,539 (seed 11) | bench `workload` at 6d1c257; run record: Batch partition timing |
 | Result to committed distance | at most 10 cycles | 7 cycles by design, culling seen 1 cycle after the result at the ports | bench `latency`; specification |
 | Cells (planned 42,000, 38,000, 24,000; 1.5 times allowed) | 63,000, 57,000, 36,000 | 41,186 placed in the routed slice (35,024 after synthesis); 56,244 batch after synthesis; top 25,527 after its tree | `make signoff-ray_slice` at 5e5e186; run records: Batch partition to GDS, Top routing against early partition views |
