@@ -54,7 +54,9 @@ release_vars_cts-batch_partition := PARTITION_CORES=4
 release_vars_abstract-early-ray_slice := PARTITION_CORES=1
 release_vars_abstract-early-batch_partition := PARTITION_CORES=1
 release_vars_handoff-ray_slice := PARTITION_CORES=6 $(release_lock)
-release_vars_handoff-batch_partition := PARTITION_CORES=6 $(release_lock)
+# The batch partition's detailed route sets the run's length (about 2 h on ten threads for its
+# 40 iterations, 30 GB); the top's route beside it takes four threads and 12 GB.
+release_vars_handoff-batch_partition := PARTITION_CORES=10 $(release_lock)
 release_vars_abstract-ray_slice := PARTITION_CORES=2
 release_vars_abstract-batch_partition := PARTITION_CORES=2
 release_vars_signoff-ray_slice := SIGNOFF_CORES=3
