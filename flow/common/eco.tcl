@@ -185,11 +185,63 @@ foreach inst [$block getInsts] {
 utl::info FLW 953 "eco: $count SRAMs given a clock buffer"
 
 # slew and capacitance by the extracted parasitics
+# A net that the repair makes or changes has lost its extracted parasitics. With the source
+# set to placement the resizer estimates exactly those nets from their Steiner trees and the
+# layer values of set_rc.tcl; with no source it timed them by a wire load model (EST-0027),
+# so a resized cell's net looked free of wire.
+est::set_parasitics_src placement
 repair_design_helper
 
 # Hold repair may take HB delay cells, as at the clock tree stage.
+# The repair times a net that it changes by its estimate and every other net by the
+# extracted parasitics. A cell swapped to another threshold voltage keeps its footprint, so
+# its nets keep their wires (below), and after each round their extracted parasitics are
+# read again: the round's own estimate of such nets read up to 60 ps better than their wires
+# in the slice (u_cand_queue.read_ptr[2] to u_admission.held_busy[1], +50 ps estimated, +19.5
+# on the extracted wires). A round that leaves a miss on the extracted wires is followed by
+# another, three in all.
+source [file join [file dirname [info script]] corner_summary.tcl]
+# A net whose pins changed keeps the estimate: its extracted network names pins that are no
+# longer on it.
+proc eco_restore_parasitics {block nets_before} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
+  }
+  set estimated 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+      set sta_net [sta::find_net $name]
+      if {$sta_net eq "NULL" || $sta_net eq ""} {
+        utl::error FLW 967 "eco: net $name not found in the timer"
+      }
+      est::estimate_parasitic_net $sta_net
+      incr estimated
+    }
+  }
+  utl::info FLW 966 "eco: extracted parasitics read again, $estimated changed nets estimated"
+}
 unset_dont_use [get_lib_cells */HB*]
-repair_timing_helper
+for {set round 1} {$round <= 3} {incr round} {
+  repair_timing_helper
+  eco_restore_parasitics $block $nets_before
+  set missed 0
+  foreach corner $::env(CORNERS) {
+    foreach delay {max min} {
+      lassign [corner_slack $corner $delay] worst total failing
+      utl::info FLW 965 "eco: round $round, $delay $corner worst $worst failing $failing on the extracted wires"
+      if {$failing > 0} {
+        set missed 1
+      }
+    }
+  }
+  if {!$missed} {
+    break
+  }
+}
 set_dont_use [get_lib_cells */HB*]
 # A resized cell can be wider than before: it must move, or it overlaps its
 # locked neighbours.
@@ -211,13 +263,49 @@ foreach inst $locked {
   }
 }
 
-# Wires of every net whose pins changed, or that reaches a moved or resized cell
+# Wires of every net whose pins changed, or that reaches a moved or resized cell. A cell
+# swapped in place to another threshold voltage has the same pin shapes, so its nets keep
+# their wires: routed again, the 88-load net into one such cell in the slice came out longer
+# and took 32 ps from a path that the swap had repaired.
+proc mterm_shapes {mterm} {
+  set shapes {}
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      lappend shapes [list [expr {$layer eq "NULL" ? "" : [$layer getName]}] \
+                        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lsort $shapes]
+}
+proc same_footprint {a b} {
+  if {[$a getWidth] != [$b getWidth] || [$a getHeight] != [$b getHeight] ||
+      [llength [$a getMTerms]] != [llength [$b getMTerms]]} {
+    return 0
+  }
+  foreach mterm [$a getMTerms] {
+    set other [$b findMTerm [$mterm getName]]
+    if {$other eq "NULL" || [mterm_shapes $mterm] ne [mterm_shapes $other]} {
+      return 0
+    }
+  }
+  return 1
+}
 set touched {}
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $cells_before $name] &&
-      [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
+  if {[dict exists $cells_before $name]} {
+    lassign [dict get $cells_before $name] master_before location_before
+    if {$location_before eq [$inst getLocation]} {
+      if {$master_before eq [[$inst getMaster] getName]} {
+        continue
+      }
+      if {[same_footprint [[ord::get_db] findMaster $master_before] [$inst getMaster]]} {
+        incr swapped
+        continue
+      }
+    }
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -250,9 +338,8 @@ foreach name [dict keys $touched] {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 950 "eco: [dict size $touched] nets routed again"
+utl::info FLW 950 "eco: [dict size $touched] nets routed again, $swapped cells swapped in place keep their wires"
 
-source [file join [file dirname [info script]] corner_summary.tcl]
 foreach corner $::env(CORNERS) {
   foreach delay {max min} {
     lassign [corner_slack $corner $delay] worst total failing
