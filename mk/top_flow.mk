@@ -188,8 +188,12 @@ $(BUILD)/hit_scheduler_B/results/asap7/hit_scheduler/base/3_place.odb: \
 	$(BUILD)/hit_scheduler_A/results/asap7/hit_scheduler/base/3_place.odb
 
 # Sign-off's own extraction of a routed revision, which its ECO reads, without the rest of
-# the sign-off run
+# the sign-off run. It extracts the top's own wires and reads the partitions' views only to
+# link the netlist, so before the partitions' routed views exist it takes their early ones
+# (the release run extracts the top while the partitions route).
 .PHONY: $(addprefix parasitics-top-,$(TOP_REVISIONS))
+$(addprefix parasitics-top-,$(TOP_REVISIONS)): SLICE_VIEWS ?= $(if $(wildcard $(BUILD)/ray_slice/abstract/ray_slice_slow.lib),,$(BUILD)/ray_slice/abstract_4_cts)
+$(addprefix parasitics-top-,$(TOP_REVISIONS)): BATCH_VIEWS ?= $(if $(wildcard $(BUILD)/batch_partition/abstract/batch_partition_slow.lib),,$(BUILD)/batch_partition/abstract_4_cts)
 $(addprefix parasitics-top-,$(TOP_REVISIONS)): parasitics-top-%:
 	mkdir -p $(BUILD)/signoff
 	set -o pipefail; signoff run $(call top_signoff_config,$*) $(TOP_SIGNOFF_VARS) --only parasitics \
