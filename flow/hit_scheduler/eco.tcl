@@ -227,6 +227,11 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 set_dont_use [get_lib_cells */HB*]
+# On a routed design repair_timing sets the parasitics source to detailed_routing, under which
+# repair_design builds its trees from the global routes. Those of the nets that the hold
+# repair had just split were stale, and B's ECO stopped on RSZ-0074 (net6668, 'found route to
+# 1 pins, expected 11'). The repairs below estimate from placement, as above.
+est::set_parasitics_src placement
 
 # A delay cell drives little wire. One whose loads lie further than ECO_DELAY_CELL_REACH (um,
 # net bounding box) goes to the middle of its loads, so that the stronger driver before it
