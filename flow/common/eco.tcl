@@ -194,15 +194,16 @@ repair_design_helper
 
 # Hold repair may take HB delay cells, as at the clock tree stage.
 # The repair times a net that it changes by its estimate and every other net by the
-# extracted parasitics. A cell swapped to another threshold voltage keeps its footprint, so
+# extracted parasitics (on a routed design repair_timing sets the source to detailed_routing,
+# and estimates the nets that it changes from their global routes). A cell swapped to another threshold voltage keeps its footprint, so
 # its nets keep their wires (below), and after each round their extracted parasitics are
 # read again: the round's own estimate of such nets read up to 60 ps better than their wires
 # in the slice (u_cand_queue.read_ptr[2] to u_admission.held_busy[1], +50 ps estimated, +19.5
 # on the extracted wires). A round that leaves a miss on the extracted wires is followed by
 # another, three in all.
 source [file join [file dirname [info script]] corner_summary.tcl]
-# A net whose pins changed keeps the estimate: its extracted network names pins that are no
-# longer on it.
+# A net whose pins changed is estimated from its placement: its extracted network names pins
+# that are no longer on it.
 proc eco_restore_parasitics {block nets_before} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
