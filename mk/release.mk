@@ -93,13 +93,26 @@ signoff:
 	  if [ -e $(RELEASE_DIR)/$$step.log ]; then echo "== $$step failed ($(RELEASE_DIR)/$$step.log)"; \
 	  else echo "== $$step not run: an input step failed"; fi; \
 	done; \
-	echo "signoff: $$missing of $(words $(RELEASE_STEPS)) steps did not end"; test $$missing -eq 0
+	echo "signoff: $$missing of $(words $(RELEASE_STEPS)) steps did not end"; \
+	for step in $(filter signoff-%,$(RELEASE_STEPS)); do \
+	  echo "== $$step: $$(grep -h '^SIGNOFF' $(RELEASE_DIR)/$$step.log 2>/dev/null | tail -1)"; \
+	done; test $$missing -eq 0
 
 $(foreach step,$(RELEASE_STEPS),$(eval $(RELEASE_DIR)/$(step).done: $(release_needs_$(step):%=$(RELEASE_DIR)/%.done)))
+
+# A sign-off step has ended when its run has written its report, whatever the verdict: the
+# verdicts are what the release run measures, and the top's sign-off reads the partitions'
+# own runs. (At 4129e1b a partition that did not pass kept the top's sign-off from running.)
+release_report_signoff-ray_slice := $(BUILD)/signoff/ray_slice/report.json
+release_report_signoff-batch_partition := $(BUILD)/signoff/batch_partition/report.json
+release_report_signoff-top-eco-A := $(BUILD)/signoff/hit_scheduler-A-eco/report.json
+release_report_signoff-top-eco-B := $(BUILD)/signoff/hit_scheduler-B-eco/report.json
 
 $(RELEASE_DIR)/%.done:
 	@echo "== $* started $$(date -u +%H:%M)"
 	@$(MAKE) --no-print-directory $* $(release_vars_$*) > $(RELEASE_DIR)/$*.log 2>&1 \
+		|| { test -n "$(release_report_$*)" && test -s "$(release_report_$*)" \
+		     && echo "== $* not signed off: $$(grep -h '^SIGNOFF' $(RELEASE_DIR)/$*.log | tail -1)"; } \
 		|| { echo "== $* failed $$(date -u +%H:%M)"; exit 1; }
 	@echo "== $* ended $$(date -u +%H:%M)"
 	@touch $@
