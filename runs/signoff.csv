@@ -11,15 +11,15 @@ ray_slice,bench_result_to_cull_behind_cycles,1
 ray_slice,bench_result_to_cull_head_cycles,1
 ray_slice,bench_single_type_candidates_per_kcycle,1711
 ray_slice,bench_single_type_lanes_per_batch_x10,284
-ray_slice,cell_area_um2,5846.27
+ray_slice,cell_area_um2,5644.17
 ray_slice,core_area_um2,15808.7
 ray_slice,die_area_um2,16088.9
 ray_slice,excepted_endpoints,0
 ray_slice,exceptions,2
-ray_slice,hold_slack_ns,0.006975
+ray_slice,hold_slack_ns,0.008244
 ray_slice,period_ns,1.176
-ray_slice,power_mw,66.3048
-ray_slice,setup_slack_ns,0.010333
+ray_slice,power_mw,66.0661
+ray_slice,setup_slack_ns,0.016185
 ray_slice,synth_cells,35024
 ray_slice,timed_endpoints,31940
-ray_slice,wire_length_um,272238
+ray_slice,wire_length_um,285043
