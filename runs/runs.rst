@@ -583,3 +583,58 @@ target named, at the commit named.
      - 0 markers after 2 iterations
      - not read
      - Seventh build, the batch partition's long route and the partitions' ECO route
+   * - ``eco-ray_slice``, swapped cells keep their wires (release run)
+     - 36869dd
+     - ``ray_slice``
+     - ECO, GDS
+     - +16.2
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0 markers after 3 iterations
+     - 5,644.2
+     - Release run, and the partition ECO's rerouted wires
+   * - ``signoff run signoff/ray_slice.toml -D variant=eco --record``
+     - f903a3d
+     - ``ray_slice``
+     - sign-off, SIGNOFF PASS
+     - +16.2
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0 (drc, routing, lvs pass)
+     - 5,644.2
+     - Release run, and the partition ECO's rerouted wires
+   * - ``handoff-batch_partition``, seventh build (release run)
+     - 4129e1b
+     - ``batch_partition``
+     - GDS, sign-off (SIGNOFF FAIL)
+     - -41.3
+     - -786.4
+     - +0.07 (FF)
+     - 0
+     - 3 markers after 40 iterations
+     - 11,760.0
+     - Release run, and the partition ECO's rerouted wires
+   * - ``eco-top-B`` (release run)
+     - 7f8a9fe
+     - ``hit_scheduler`` B
+     - ECO, GDS
+     - +39.9 (final report)
+     - 0
+     - not read
+     - 0
+     - 0 markers after 4 iterations
+     - not read
+     - Release run, and the partition ECO's rerouted wires
+   * - ``eco-top-A`` (release run)
+     - 7f8a9fe
+     - ``hit_scheduler`` A
+     - ECO, GDS
+     - +25.8 (final report)
+     - 0
+     - not read
+     - 0
+     - 0 markers after 4 iterations
+     - not read
+     - Release run, and the partition ECO's rerouted wires

@@ -37,21 +37,20 @@ file mkdir $out
 write_timing_model -scene $corner $out/$::env(DESIGN_NAME)_$corner.lib
 
 # LEF, with the slow view
-# An early database has no signal wires, so the bloat would leave out the layers
-# that only routing fills, and a top routed against it could use them. Every
-# layer up to the partition's top routing layer therefore gets an obstruction
-# over the whole outline first, as a routed partition covers them. The database
-# is not written back.
+# Every layer up to the partition's top routing layer gets an obstruction over the whole
+# outline first. An early database has no signal wires, so the bloat alone would leave out
+# the layers that only routing fills; a routed one, bloated alone, left strips of 0.4 to
+# 0.54 um along its edges open, so that the top built against the early view did not carry
+# the routed view's LEF (sign-off's macros check: 12 differences, the obstructions of every
+# layer). Both views now block the same. The database is not written back.
 if {$corner eq "slow"} {
-  if {!$routed} {
-    set block [ord::get_db_block]
-    set die [$block getDieArea]
-    set top_level [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
-    foreach layer [[ord::get_db_tech] getLayers] {
-      set level [$layer getRoutingLevel]
-      if {$level >= 1 && $level <= $top_level} {
-        odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
-      }
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set top_level [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  foreach layer [[ord::get_db_tech] getLayers] {
+    set level [$layer getRoutingLevel]
+    if {$level >= 1 && $level <= $top_level} {
+      odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
     }
   }
 
