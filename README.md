@@ -17,59 +17,27 @@ at 1adfa2f): the four `ray_slice` partitions with their SRAMs in orange, the
 entry at the southwest corner, and the pin prefixes of each edge. Revision B is the same
 without the east strip. More pictures are in [Layout pictures](doc/layout.rst).
 
-**Status: no level is signed off on the present flow.**
-The slice's ECO variant gave SIGNOFF PASS with 27 checks passed on its flow of 579fbac
-(`signoff run signoff/ray_slice.toml -D variant=eco --record`; setup +10.3 ps at SS, hold
-+7.8 ps at FF in its final report). The present flow fixes hold at its cause (run record:
-Ray slice, hold at its cause) and takes the tree's non-default rules off the clock nets
-before an ECO's route. Its ECO variant routes to 0 markers and its whole sign-off at ec83fa0
-passes 27 checks, drc, lvs, electrical, clocks, gatesim and IR drop among them, but misses
-setup by 12.3 ps at SS on 3 endpoints (`u_cand_queue.read_ptr[2]` to
-`u_admission.held_busy[1]`), and its record differs from 579fbac's, so the slice is open
-again (run record: Seventh build, the batch partition's long route and the partitions' ECO
-route).
+**Status: the block is not signed off.** Of its levels, the slice gives SIGNOFF PASS; the
+batch partition fails, and both top revisions are open behind it. The figures below are those
+of the release run, `make signoff` from an empty build folder, started at 4129e1b and
+resumed at f76b39b after faults of its own graph (run record: Release run, and the partition
+ECO's rerouted wires).
 
-The batch partition's sixth build (port buffers beside their pins, the clock wire bound
-repaired with the tree's own buffer, at 579fbac) is routed to GDS with 0 markers. Its whole
-sign-off of the base flow passes 23 checks, DRC, LVS, IR drop, equivalence and gate-level
-simulation among them, and meets setup. It is open on hold (-5.2 ps at FF on ten endpoints),
-69 slew pins at SS (142 in the fifth build), clock slew (68.5 ps at TT on four pins) and
-port skew (78.5 ps at SS). Its ECO stops in the detailed route on a pin without access
-(DRT-1231), so the base flow is what the top holds (run records: Batch partition, sixth
-build; Top, IR drop at the partitions; ECO routing).
+| Level | Verdict | What stands open |
+| --- | --- | --- |
+| `ray_slice` (ECO variant) | SIGNOFF PASS, 27 checks (`--record`) | nothing; setup +16.2 ps at SS, hold +8.2 ps at FF |
+| `batch_partition` (seventh build, base flow) | SIGNOFF FAIL, 20 checks pass | 3 route markers on M3 beside the supply via stacks, one of them a VDD short (routing, lvs); setup -41.3 ps at SS on 38 endpoints; slew on 242 pins at SS; port skew 61.6 ps on 1 register; its ECO, which takes such misses, did not run for memory |
+| `hit_scheduler` A (ECO variant) | not yet judged in this run | its ECO routed to 0 markers (31 hold buffers, 69 slew upsizes); its whole sign-off had not ended when this was written; `--only macros` passes against the partitions' corrected views |
+| `hit_scheduler` B (ECO variant, `[frozen]` to A) | not yet judged in this run | its ECO routed to 0 markers (24 hold buffers, 52 slew upsizes); in its running sign-off `frozen`, `slack` (hold met at every corner) and `ir` pass; slew over by 0.8 ps on one pin; `macros` fails on the partitions' earlier routed LEFs (now corrected) |
 
-Both top revisions were built against the routed views of both partitions (fifth build,
-routed at 579fbac) and routed to GDS with 0 markers. A's ECO (hold and slew repair on
-sign-off's parasitics, 320 hold buffers, at 1adfa2f) routed to 0 markers, and its whole
-sign-off meets hold at every corner, passes equivalence, the RTL comparison, gate-level
-simulation, crossings, structure, power, the grid, routing, LVS, DRC and mutants (24
-checks, SIGNOFF OPEN with every miss pending), and misses
-setup by 0.7 ps on one clock-gate enable. It is open on slew (46 pins at SS, two of them
-behind delay cells that the ECO left on long nets), port skew and clock slew, the batch
-partition's level, and IR drop (4.09% against 2%, from the partitions' earlier abstracts;
-read against the pieced abstracts, the same layout passes sign-off's own check at 1.06% on
-VDD and 1.13% on VSS, and B at 1.02% and 1.22%; run record: Top, IR drop with the
-partitions' supply pins in pieces). B's ECO stopped in its route, so B stands on its fifth build's sign-off,
-open on hold at FF (-24.8 ps on 169 endpoints) and slew (29 pins). Every open item stands
-in `signoff/pending` with its figure. The function checks (lock, design, bench, coverage,
-mutants) pass at every level.
-
-The newest build (run records: Rebuild from an empty build folder, the top against early
-partition views; Seventh build, the batch partition's long route and the partitions' ECO
-route) rebuilt every level from the committed files at b3daa0b. It has the batch
-partition's floorplan from its data flow (358.128 x 66.960 um, 23,980 um2, within the
-24,000 um2 goal; run record: Batch partition, seventh build) centred under the slice row,
-with the top's dispatch and result pins under the partition's own rows. Both tops routed to
-0 markers against early views of the partitions. The batch partition's detailed route ran
-twice from the same global route with the same markers in every iteration, stood at 2 after
-40 iterations, and was stopped unended in its 53rd, so its sign-off and the tops' ECOs and
-sign-offs have not run on this build, and no release run has ended. The slice's ECO route
-stood at 190 markers between clock nets and the rails until the tree's non-default rules
-were taken off before it (0a7f353). The figures below are from the earlier builds named in
-each row. The batch partition's clock tree, which sets the block's insertion delay and
-skew, misses its budget at the tree stage (302.0 to 447.9 ps at SS against 290 ps and 50 ps
-of spread); four trees built to find the cause are in the run record Batch partition, clock
-tree to its budget.
+The slice's ECO no longer routes again the nets of cells that it only swaps to another
+threshold voltage (their pin shapes are the same), which had cost a repaired path 32 ps, and
+judges each repair round on the extracted wires. The batch partition has its floorplan from
+the data flow (358.128 x 66.960 um, 23,980 um2, within the 24,000 um2 goal, 50.3% utilized)
+centred under the slice row; its route ends after its 40 iterations at 3 markers, and the
+route's detours took its setup from +56.3 ps at the global route to -41.3 ps. Every open
+item stands in `signoff/pending` with its figure and cause. The function checks (lock,
+design, bench, coverage, mutants) pass at every level.
 
 **RTL freeze** is declared at commit 6d1c257, the last commit that changed
 `rtl/` (specification, RTL freeze). An RTL change after it needs a reason from
