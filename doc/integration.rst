@@ -10,8 +10,10 @@ SS, TT and FF, final netlist, SPEF per corner and the SDC of each mode), and the
 (Pin table) lists every port of both.
 
 The block is not signed off yet. The items that are still open are listed at the end of
-this document with their figures. Every figure below names the run that made it, and
-every timing figure rests on the SRAMs' typical-only views, so it is an estimate.
+this document with their figures. Every figure below names the run that made it; "release
+run" is ``make signoff`` from an empty build folder, started at 4129e1b and resumed at
+f76b39b (run record: Release run, and the partition ECO's rerouted wires). Every timing
+figure rests on the SRAMs' typical-only views, so it is an estimate.
 
 Outline and placement
 ---------------------
@@ -94,19 +96,20 @@ drop limit of 3% of the supply is shared: 2% at the top grid and 1% in each part
      - Run
    * - ``ray_slice``
      - 0.66% (4.6 mV)
-     - ``make signoff-ray_slice`` at ec690ee
+     - release run, the slice's sign-off (``--record``)
    * - ``batch_partition``
-     - passes its 1%
-     - whole sign-off of the sixth build at f7aab12
+     - 0.32%
+     - release run, the batch partition's sign-off (seventh build)
    * - Top, revision A
-     - 1.13% (VSS), 1.06% (VDD)
-     - ``signoff run --only ir`` at a7db678 on A's ECO variant read against pieced partition abstracts
+     - passes its 2% (sign-off's ``ir`` check)
+     - release run, A's sign-off of its ECO variant
    * - Top, revision B
-     - 1.22% (VSS), 1.02% (VDD)
-     - the same on B's fifth build
+     - 0.97% (6.8 mV)
+     - release run, B's sign-off of its ECO variant
 
 The powers behind these figures are at the typical corner with the SRAMs at their assumed
-1.5 and 2 mW, so they are estimates (66.3 mW a slice, 18.0 mW the batch partition).
+1.5 and 2 mW, so they are estimates (66.1 mW a slice, 17.5 mW the batch partition, 288.3 mW
+the whole of revision B, in the release run's sign-offs).
 
 Clocks
 ------
@@ -128,20 +131,21 @@ latency budget gives.
      - Skew
    * - ``core_clk``
      - SS
-     - 543.7 to 684.4 ps (misses 595)
-     - 140.8 ps (misses 100)
+     - 485.0 to 604.5 ps (misses 595)
+     - 119.5 ps (misses 100)
    * - ``core_clk``
      - FF
-     - 363.4 to 477.6 ps
-     - 114.2 ps (misses 100)
+     - 314.2 to 419.9 ps
+     - 105.7 ps (misses 100)
    * - ``fabric_clk``
      - SS
-     - 134.0 to 142.3 ps
-     - 8.4 ps
+     - 144.5 to 155.5 ps
+     - 10.9 ps
 
-These are from flat timing of A's ECO variant with every level's extracted parasitics
-(``make flat-timing clock-tree-report`` at 7d41cea). The spread is set by the batch
-partition's own tree, which its next build shortens.
+These are from flat timing of revision B's ECO variant with every level's extracted
+parasitics (``make clock-tree-report TOP_REVISION=B`` in the release run). The latest
+register is the batch partition's ``u_result.read_ptr[1]``, and that partition's own tree
+spans 112 ps at SS (492.4 to 604.5 ps), so it sets both misses.
 
 Port budgets
 ------------
@@ -253,37 +257,34 @@ with its best figure.
 
    * - Level
      - Item
-     - Best figure
+     - Best figure (release run)
    * - ``batch_partition``
-     - outline goal
-     - 28,261 um2 against 24,000
+     - routing, LVS
+     - 3 route markers on M3 beside the supply via stacks, one a VDD short to a gated clock leaf
    * - ``batch_partition``
-     - hold
-     - -5.2 ps at FF on 10 endpoints (sixth build)
+     - setup
+     - -41.3 ps at SS on 38 endpoints (+56.3 ps at its global route)
    * - ``batch_partition``
      - slew
-     - 69 pins over 0.32 ns at SS
+     - 242 pins over 0.32 ns at SS, worst 0.4815 ns
    * - ``batch_partition``
-     - clock slew, port skew
-     - 68.5 ps at TT (at most 60), 78.5 ps at SS (at most 58.8)
+     - port skew
+     - 61.6 ps at SS on 1 register (at most 58.8)
    * - Top A
-     - setup
-     - -0.7 ps at SS on one clock-gate enable (ECO variant)
-   * - Top A
-     - slew, capacitance
-     - 46 pins at SS, 24.2 fF on one net (ECO variant)
-   * - Top A
-     - clock slew, port skew
-     - 63.7 ps at TT, 65.9 ps at FF
+     - slew
+     - 1 pin at 0.3221 ns at SS (at most 0.32)
    * - Top B
-     - hold
-     - -24.8 ps at FF on 169 endpoints (fifth build, no ECO)
-   * - Top A and B
-     - IR drop
-     - passes once the top holds the pieced partition abstracts (see above)
+     - slew
+     - 1 pin at 0.3208 ns at SS
+   * - Top B
+     - partition LEFs
+     - 12 obstruction differences from the early views the top was built with; the routed views are corrected, and A's check against them passes
    * - Top A and B
      - levels
-     - open while the batch partition is
+     - open while the batch partition fails
+   * - Every level but the slice
+     - record
+     - written with the first SIGNOFF PASS
    * - Hierarchy
-     - insertion delay, skew
+     - insertion delay, skew, flat timing
      - see Clocks
