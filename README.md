@@ -58,13 +58,13 @@ SRAM views.
 | Sustained rate | at least 1,500 candidates per 1,000 cycles | 1,528 (seed 1), 1,539 (seed 11) | bench `workload` at 6d1c257; run record: Batch partition timing |
 | Result to committed distance | at most 10 cycles | 7 cycles by design, culling seen 1 cycle after the result at the ports | bench `latency`; specification |
 | Cells (planned 42,000, 38,000, 24,000; 1.5 times allowed) | 63,000, 57,000, 36,000 | 41,186 placed in the routed slice (35,024 after synthesis); 56,244 batch after synthesis; top 25,527 after its tree | `make signoff-ray_slice` at 5e5e186; run records: Batch partition to GDS, Top routing against early partition views |
-| SLVT share | at most 32% of cells | 8.1% in the routed slice (third build); 9.6% of the block's cells (A's third build with the batch partition's fifth build and the slice's ECO variant) | `make final-ray_slice` at 846caf5; `make block-targets` at 6077860 |
-| Utilization | slice 54%, batch 52% | batch partition 50.3% on its seventh outline (358.128 x 66.960 um, within the 52 +- 2% window); slice 64.6% of its core counting its SRAMs, as sign-off reads it | release run (run record: Release run, and the partition ECO's rerouted wires); `make block-targets` for the window as the specification counts it |
+| SLVT share | at most 32% of cells | 9.5% of the block's 259,687 cells (LVT 35.2%, RVT 55.3%) | `make block-targets` in the release run (run record: Release run, and the partition ECO's rerouted wires) |
+| Utilization | slice 54%, batch 52% | slice 54.1% (ECO variant), batch partition 50.3% on its seventh outline (358.128 x 66.960 um), both within 2 points | `make block-targets` in the release run (run record: Release run, and the partition ECO's rerouted wires) |
 | Outline | 2:1; B narrowed by 10% from the east | A 522.720 x 261.360 um, B 470.448 x 261.360 um (batch partition 358.128 x 66.960 um, centred under the 422.064 um slice row; north strip 17.304 um) | `flow/hit_scheduler/floorplan.py` |
 | Channels | at most 12 um | 6.48 um between slices, 10.8 um to the batch partition | `make top-floorplan-check` on the placed A and B |
 | Mutants | 26 of 30 and 14 of 20 | slice 28 of 30 (control 17 of 20), batch partition 29 of 30 (20 of 20) at b617aa0; top 29 of 30 (20 of 20) at b0455db | `signoff run --only mutants -j 2`; design review, Surviving mutants |
 | Coverage | 90% of lines and branches | lines 100% at every level; branches 100% (slice), 99.6% (batch partition), 99.8% (top) | `signoff run --only lock,design,coverage` at 13da4bb (RTL of 6d1c257) |
-| Insertion delay, skew | 595 ps, 100 ps | across the hierarchy (flat timing of A's ECO variant with every level's extracted parasitics): 543.7 to 684.4 ps at SS, skew 140.8 ps at SS and 114.2 ps at FF (misses; the batch partition's latest registers, such as `u_result.read_ptr[0]`, set both); slice alone 262 ps mean arrival and 24 ps skew; A's port skew 65.9 ps at FF against the 58.8 ps port limit (sign-off) | `make flat-timing clock-tree-report TOP_SIGNOFF=hit_scheduler-A-eco` (7d41cea and that variable); run records: Batch partition, sixth build; Top, fifth build of both revisions |
+| Insertion delay, skew | 595 ps, 100 ps | across the hierarchy (flat, every level's extracted parasitics): A 495.9 to 611.7 ps at SS, skew 115.8 ps at SS and 106.4 ps at FF; B 485.0 to 604.5 ps, 119.5 and 105.7 ps (misses, both set by the batch partition's `u_result.read_ptr`); slice alone 262 ps mean arrival and 31.1 ps skew | `make clock-tree-report` for each revision in the release run (run record: Release run, and the partition ECO's rerouted wires) |
 | Static IR drop | 2% top, 1% partitions | slice 0.66% (4.6 mV), batch partition 0.32%, top B 0.97% (6.8 mV) by sign-off's `ir` check with the partitions' pieced supply pins; top A passes (its `ir` row had nothing left to hold open); power at the typical corner rests on the SRAMs' assumed figures, so these are estimates | release run (run record: Release run, and the partition ECO's rerouted wires) |
 | Revision B pins and strip | no differences, nothing in the strip | no differences on 362 north, 1,096 south and 372 west pins, 89 east pins in order, nothing in the strip (routed base layouts); B's hand-off LEF and Liberty against A's pass `make abstract-check-B`; B's `[frozen]` logic, pins and pin order against A's final layout pass in its sign-off | `make check-top-revisions`, `make abstract-check-B` and B's sign-off in the release run (run record: Release run, and the partition ECO's rerouted wires) |
 
