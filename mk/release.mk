@@ -69,8 +69,11 @@ release_vars_parasitics-top-A := SIGNOFF_CORES=2
 release_vars_parasitics-top-B := SIGNOFF_CORES=2
 release_vars_eco-top-A := TOP_CORES=5 $(release_top_lock)
 release_vars_eco-top-B := TOP_CORES=5 $(release_top_lock)
-release_vars_signoff-top-eco-A := SIGNOFF_CORES=6
-release_vars_signoff-top-eco-B := SIGNOFF_CORES=6
+# The two top sign-offs run side by side. At six jobs each the kernel killed one for memory
+# (each run's own process holds about 15 GB of the top); four and six came within 3.4 GB of
+# the machine's 48.
+release_vars_signoff-top-eco-A := SIGNOFF_CORES=3
+release_vars_signoff-top-eco-B := SIGNOFF_CORES=3
 release_vars_views-top-A := TOP_CORES=2 TOP_VIEWS_VARIANT_A=eco
 release_vars_views-top-B := TOP_CORES=2 TOP_VIEWS_VARIANT_B=eco
 release_top_checks := HANDOFF_VARIANT_hit_scheduler_A=eco HANDOFF_VARIANT_hit_scheduler_B=eco CHECK_THREADS=4

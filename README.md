@@ -85,8 +85,10 @@ variant. `make signoff` rebuilds every level from a clean checkout to GDS, the E
 included, and then runs all of them and the project's own checks. In it the top is placed
 and routed against early views of the partitions (their tree-stage databases) while the
 partitions route, and the top's ECO, sign-off and views read the routed partitions' views.
-Its steps log to `build/release`; never run it with `make -n`, which executes its
-recursive steps.
+Its steps log to `build/release`; a sign-off step ends once its run has written its report,
+whatever the verdict, and the closing lines give each verdict. Never run it with `make -n`,
+which executes its recursive steps. Two top sign-offs side by side at six jobs each ran out
+of the machine's 48 GB in the release run.
 
 The project's own checks cover what the command does not measure: scan shift
 through every chain of every level (`make scan-shift-LEVEL`), flat timing across
@@ -135,10 +137,10 @@ build. The own check that stood in, `make top-ir`, has left the project.
 | `make signoff-LEVEL`, `make signoff-top-A`, `make signoff-top-eco-A`, `make signoff` | Whole sign-off runs (see above); revision B's use `signoff/hit_scheduler_B.toml`, which holds B's pins and logic to A's final layout |
 | `make checks`, `make check-cases` | The project's own checks, and their bad inputs |
 
-`make test` (through `.ci/run`) took 9 minutes 31 seconds on a fresh clone with an empty
-`build/` and an empty `HOME` (commit 92cd3ab, 13 checks passed), with the machine's 15 cores
-shared with the batch partition's detailed route (7 threads); the top level's mutant run and
-the slice's CI placement are the longest parts.
+`make test` (through `.ci/run`) took 10 minutes 28 seconds on a fresh clone with an empty
+`build/` and an empty `HOME` (commit 83541e1, 13 checks passed), with the machine shared with
+the release run's sign-off of revision A; the top level's mutant run and the slice's CI
+placement are the longest parts.
 
 `build/` is where every run writes. It may be a link to a cache folder; a fresh
 clone starts with it empty.
