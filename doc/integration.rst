@@ -101,7 +101,7 @@ drop limit of 3% of the supply is shared: 2% at the top grid and 1% in each part
      - 0.32%
      - release run, the batch partition's sign-off (seventh build)
    * - Top, revision A
-     - passes its 2% (sign-off's ``ir`` check)
+     - 1.06% (7.4 mV)
      - release run, A's sign-off of its ECO variant
    * - Top, revision B
      - 0.97% (6.8 mV)

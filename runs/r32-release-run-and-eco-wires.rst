@@ -158,6 +158,55 @@ Two more faults of the graph showed once the partitions had run:
   killed A's (its Python process at 8.7 GB). B's went on, and A's ran again at four jobs
   beside it.
 
+Top sign-offs and the project's checks
+--------------------------------------
+
+A's sign-off ran against the partitions' routed views written again with the whole outline
+blocked (f76b39b; the same LEF as the early views line for line), B's against the views
+written at 4129e1b:
+
+.. code-block:: text
+
+   SIGNOFF FAIL hit_scheduler-A (not signed off): 23 passed; failed: ir, slack, clocks;
+     open: electrical, levels, record
+   SIGNOFF FAIL hit_scheduler-B (not signed off): 23 passed; failed: frozen, macros, ir, slack;
+     open: electrical, levels, record
+
+                         A                    B
+   setup SS              +47.8 ps             +40.6 ps
+   hold FF               +8.7 ps              +9.9 ps
+   IR drop               1.06% (7.4 mV)       0.97% (6.8 mV)
+   port skew             39.6 ps              36.5 ps
+   clock slew            37.4 ps              32.5 ps
+   slew over 0.32 ns     wire6473/A 0.3221    place5315/Y 0.3208   (1 pin each, SS)
+   macros                pass                 12 LEF differences (earlier routed views)
+   drc, lvs, routing     pass                 pass
+
+``ir``, ``slack``, ``clocks`` and B's ``frozen`` failed only on pending rows that had
+nothing left under them ('nothing fails under the pending row ...: remove the row'); the
+rows are gone. B's ``[frozen]`` logic, pins and pin order against A's final layout pass.
+``levels`` reads the slice's run as PASS and the batch partition's as FAIL.
+
+The project's checks (``make checks`` for A, ``make flat-timing clock-tree-report`` for B):
+
+.. code-block:: text
+
+   scan shift: 16, 32 and 109 chains flushed (slice, batch partition, top)
+   block_targets: batch 50.3%, slice 54.1% (targets 52% and 54% within 2 points);
+     SLVT 9.5% of 259,687 cells                                                       PASS
+   top_floorplan_check, strip_check, abstract_check (B against A)                     PASS
+   flat timing A: setup -41.3 ps in u_batch, -39.3 ps in u_slice3; hold -12.2 ps
+     (func) and -11.0 ps (shift) at FF in u_batch, -7.9 ps at FF at the top            FAIL
+   flat timing B: setup -41.3 ps in u_batch, -10.2 ps in u_slice0; hold -15.4 ps
+     (func) and -12.7 ps (shift) at FF in u_batch                                      FAIL
+   core_clk A: 495.9 to 611.7 ps at SS, skew 115.8 ps (SS), 106.4 ps (FF)             FAIL
+   core_clk B: 485.0 to 604.5 ps at SS, skew 119.5 ps (SS), 105.7 ps (FF)             FAIL
+
+The latest register in both is the batch partition's ``u_result.read_ptr[1]``; that
+partition's own tree spans 112 ps at SS. The slices' setup in flat timing falls by up to
+55 ps against their own sign-off because their clock pins sit at different points of the
+top's trunk than their views assume.
+
 What failed or was not run
 --------------------------
 

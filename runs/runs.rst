@@ -638,3 +638,25 @@ target named, at the commit named.
      - 0 markers after 4 iterations
      - not read
      - Release run, and the partition ECO's rerouted wires
+   * - ``make signoff-top-eco-A`` (release run)
+     - f903a3d
+     - ``hit_scheduler`` A
+     - sign-off (SIGNOFF FAIL, 23 checks pass)
+     - +47.8
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0 (drc, routing, lvs pass)
+     - not read
+     - Release run, and the partition ECO's rerouted wires
+   * - ``make signoff-top-eco-B`` (release run)
+     - 0c69f6a
+     - ``hit_scheduler`` B
+     - sign-off (SIGNOFF FAIL, 23 checks pass)
+     - +40.6
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0 (drc, routing, lvs pass)
+     - not read
+     - Release run, and the partition ECO's rerouted wires

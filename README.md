@@ -18,7 +18,8 @@ entry at the southwest corner, and the pin prefixes of each edge. Revision B is 
 without the east strip. More pictures are in [Layout pictures](doc/layout.rst).
 
 **Status: the block is not signed off.** Of its levels, the slice gives SIGNOFF PASS; the
-batch partition fails, and both top revisions are open behind it. The figures below are those
+batch partition fails; both top revisions meet setup, hold, clocks and IR drop and stay open
+on one slew pin each and behind the batch partition. The figures below are those
 of the release run, `make signoff` from an empty build folder, started at 4129e1b and
 resumed at f76b39b after faults of its own graph (run record: Release run, and the partition
 ECO's rerouted wires).
@@ -27,8 +28,8 @@ ECO's rerouted wires).
 | --- | --- | --- |
 | `ray_slice` (ECO variant) | SIGNOFF PASS, 27 checks (`--record`) | nothing; setup +16.2 ps at SS, hold +8.2 ps at FF |
 | `batch_partition` (seventh build, base flow) | SIGNOFF FAIL, 20 checks pass | 3 route markers on M3 beside the supply via stacks, one of them a VDD short (routing, lvs); setup -41.3 ps at SS on 38 endpoints; slew on 242 pins at SS; port skew 61.6 ps on 1 register; its ECO, which takes such misses, did not run for memory |
-| `hit_scheduler` A (ECO variant) | not yet judged in this run | its ECO routed to 0 markers (31 hold buffers, 69 slew upsizes); its whole sign-off had not ended when this was written; `--only macros` passes against the partitions' corrected views |
-| `hit_scheduler` B (ECO variant, `[frozen]` to A) | not yet judged in this run | its ECO routed to 0 markers (24 hold buffers, 52 slew upsizes); in its running sign-off `frozen`, `slack` (hold met at every corner) and `ir` pass; slew over by 0.8 ps on one pin; `macros` fails on the partitions' earlier routed LEFs (now corrected) |
+| `hit_scheduler` A (ECO variant) | SIGNOFF FAIL, 23 checks pass | setup +47.8 ps at SS, hold +8.7 ps at FF, clocks, IR (1.06%), DRC, LVS and macros pass; slew over by 2.1 ps on one pin; levels open behind the batch partition; the run failed `ir`, `slack` and `clocks` only on pending rows with nothing left under them, since taken out |
+| `hit_scheduler` B (ECO variant, `[frozen]` to A) | SIGNOFF FAIL, 23 checks pass | setup +40.6 ps at SS, hold +9.9 ps at FF, clocks, IR (0.97%), DRC and LVS pass, and `[frozen]` logic, pins and pin order against A's final layout; slew over by 0.8 ps on one pin; `macros` fails on the partitions' earlier routed LEFs (corrected since, not run again for B); levels open behind the batch partition; `frozen`, `ir` and `slack` failed only on stale pending rows |
 
 The slice's ECO no longer routes again the nets of cells that it only swaps to another
 threshold voltage (their pin shapes are the same), which had cost a repaired path 32 ps, and
@@ -53,8 +54,8 @@ SRAM views.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, 1.176 ns, 5% OCV, 35 ps uncertainty | no worse than -59 ps at placement (trial), 0 at sign-off | `ray_slice` +16.2 ps (SIGNOFF PASS); `batch_partition` -41.3 ps on 38 endpoints (seventh build, base flow; +56.3 ps at its global route); top B +40.6 ps, top A met (ECO variants) | release run (run record: Release run, and the partition ECO's rerouted wires) |
-| Hold at FF and SS | 0 at sign-off | `ray_slice` +8.2 ps at FF; `batch_partition` +0.07 ps at FF; top B +9.9 ps at FF, top A met at every corner (ECO variants) | release run (run record: Release run, and the partition ECO's rerouted wires) |
+| Setup at SS, 1.176 ns, 5% OCV, 35 ps uncertainty | no worse than -59 ps at placement (trial), 0 at sign-off | `ray_slice` +16.2 ps (SIGNOFF PASS); `batch_partition` -41.3 ps on 38 endpoints (seventh build, base flow; +56.3 ps at its global route); top A +47.8 ps, top B +40.6 ps (ECO variants) | release run (run record: Release run, and the partition ECO's rerouted wires) |
+| Hold at FF and SS | 0 at sign-off | `ray_slice` +8.2 ps at FF; `batch_partition` +0.07 ps at FF; top A +8.7 ps, top B +9.9 ps at FF (ECO variants) | release run (run record: Release run, and the partition ECO's rerouted wires) |
 | Sustained rate | at least 1,500 candidates per 1,000 cycles | 1,528 (seed 1), 1,539 (seed 11) | bench `workload` at 6d1c257; run record: Batch partition timing |
 | Result to committed distance | at most 10 cycles | 7 cycles by design, culling seen 1 cycle after the result at the ports | bench `latency`; specification |
 | Cells (planned 42,000, 38,000, 24,000; 1.5 times allowed) | 63,000, 57,000, 36,000 | 41,186 placed in the routed slice (35,024 after synthesis); 56,244 batch after synthesis; top 25,527 after its tree | `make signoff-ray_slice` at 5e5e186; run records: Batch partition to GDS, Top routing against early partition views |
@@ -65,7 +66,7 @@ SRAM views.
 | Mutants | 26 of 30 and 14 of 20 | slice 28 of 30 (control 17 of 20), batch partition 29 of 30 (20 of 20) at b617aa0; top 29 of 30 (20 of 20) at b0455db | `signoff run --only mutants -j 2`; design review, Surviving mutants |
 | Coverage | 90% of lines and branches | lines 100% at every level; branches 100% (slice), 99.6% (batch partition), 99.8% (top) | `signoff run --only lock,design,coverage` at 13da4bb (RTL of 6d1c257) |
 | Insertion delay, skew | 595 ps, 100 ps | across the hierarchy (flat, every level's extracted parasitics): A 495.9 to 611.7 ps at SS, skew 115.8 ps at SS and 106.4 ps at FF; B 485.0 to 604.5 ps, 119.5 and 105.7 ps (misses, both set by the batch partition's `u_result.read_ptr`); slice alone 262 ps mean arrival and 31.1 ps skew | `make clock-tree-report` for each revision in the release run (run record: Release run, and the partition ECO's rerouted wires) |
-| Static IR drop | 2% top, 1% partitions | slice 0.66% (4.6 mV), batch partition 0.32%, top B 0.97% (6.8 mV) by sign-off's `ir` check with the partitions' pieced supply pins; top A passes (its `ir` row had nothing left to hold open); power at the typical corner rests on the SRAMs' assumed figures, so these are estimates | release run (run record: Release run, and the partition ECO's rerouted wires) |
+| Static IR drop | 2% top, 1% partitions | slice 0.66% (4.6 mV), batch partition 0.32%, top A 1.06% (7.4 mV), top B 0.97% (6.8 mV) by sign-off's `ir` check with the partitions' pieced supply pins; power at the typical corner rests on the SRAMs' assumed figures, so these are estimates | release run (run record: Release run, and the partition ECO's rerouted wires) |
 | Revision B pins and strip | no differences, nothing in the strip | no differences on 362 north, 1,096 south and 372 west pins, 89 east pins in order, nothing in the strip (routed base layouts); B's hand-off LEF and Liberty against A's pass `make abstract-check-B`; B's `[frozen]` logic, pins and pin order against A's final layout pass in its sign-off | `make check-top-revisions`, `make abstract-check-B` and B's sign-off in the release run (run record: Release run, and the partition ECO's rerouted wires) |
 
 The batch partition's first outline (51.84 um tall, sized like the slice from
@@ -75,6 +76,17 @@ a smaller global-route reserve on M4 and M6. Its utilization therefore stays
 under its target. Its detailed route converged in nine iterations on the
 third rebuild's placement (run records: Batch partition routing, Batch
 partition to GDS; Batch partition, fourth detailed route, ECO and sign-off).
+
+## Release
+
+No release has been made, and no commit is tagged. Release 1.0 waits for two things: the
+batch partition free of its route markers (one of them a supply short, which LVS fails), and
+one `make signoff` on the release commit that runs from an empty build folder to its end
+without a hand on it. The run whose figures stand above was resumed three times after faults
+of its own graph, each fixed in a commit of its own. Its hand-off views of both revisions
+(`make views`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per
+mode, a README in the folder that marks the estimates) built, and B's abstract passes
+`make abstract-check-B`; they are not a release.
 
 ## Sign-off and the project's own checks
 
