@@ -118,8 +118,8 @@ The global route had read +56.3 ps of setup. The worst path runs through BUFx2 a
 drivers whose routed nets reach 211 and 246 ps of slew, so the route's detours, not the
 cells, took the 98 ps. The partition's ECO, which repairs on the extracted wires and routes
 named nets again, is what would take the setup, slew and the three markers; it needs about
-30 GB, which the release run's top ECOs and sign-offs held, so it did not run in this
-session.
+30 GB, which the release run's top ECOs and sign-offs held, so it ran only at the end
+(see below).
 
 Top ECOs: the parasitics source after the hold repair
 -----------------------------------------------------
@@ -215,8 +215,12 @@ What failed or was not run
   time before the first step that reads the changed file, and the failed steps ran again
   from the graph's own targets. Every result kept was made with the flow files of f903a3d; the batch partition's sign-off
   read the pending rows of a7be54c, hence its failure of ``goals`` on a stale row.
-* The batch partition's ECO did not run, so its routing, lvs, slack, electrical and clocks
-  rows stay open with the figures above.
+* The batch partition's ECO ran only after the release run's last sign-off, on a copy of its
+  build (``make eco-batch_partition`` at 88aa528 with the three marker nets in
+  ``ECO_REROUTE_NETS``). Its repair read, on the extracted wires before its route, setup
+  +31.3 ps at SS and hold +6.8 ps at FF (276 cells resized, 1,597 changed nets); its route,
+  final report and sign-off had not ended when this was written, so its routing, lvs,
+  slack, electrical and clocks rows stay open with the release run's figures.
 * The partition ECO's repair rounds: with the source set by ``repair_timing`` to
   ``detailed_routing``, the changed nets inside a round are estimated from their global
   routes; only the check after each round estimates them from placement. How far the two
