@@ -96,7 +96,15 @@
       "+test=stalls +seed=9",
       "+test=churn +seed=10",
       "+test=slots +seed=11",
-      "+test=contention +seed=12"
+      "+test=contention +seed=12",
+      "+test=overtake +seed=13",
+      "+test=overtake +seed=14",
+      "+test=overtake +seed=15",
+      "+test=overtake +seed=16",
+      "+test=two_cand +seed=17",
+      "+test=two_cand +seed=18",
+      "+test=two_cand +seed=19",
+      "+test=two_cand +seed=20"
     ],
     "timescale": "1ns/1ps"
   },

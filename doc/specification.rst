@@ -294,6 +294,17 @@ flush marker on ``ready_`` only if the ray has handles that were sent and not
 yet gathered (a per-ray ungathered count). An insert that waits for ``ready_``
 credits raises no flush.
 
+Hit tokens. The hit of a closing ray needs a place in its slice's receiving
+FIFO in the hit collector, which holds 8 (``HIT_CREDITS``), and the slice holds
+one token for each place. An operation that can close its ray takes a token
+when it issues and gives it back at stage 4, or when its hit has left that FIFO
+if it closed the ray. Only a ray end (alone or with an insert) and a result or
+drop of a ray whose end has already issued can close a ray, so only these take
+a token. The result queue keeps a mark per entry, set when the entry's ray
+ends, and offers the oldest entry that can issue. A result that waits for a
+token therefore holds back only later results of its own ray. Its ray has
+ended, so no candidate of that ray can come after it.
+
 Latencies with nothing contending, counted from the cycle an input is valid at
 the slice's port (cycle n):
 
@@ -372,7 +383,10 @@ all culled sends no beat and is not counted. At most four beats are taken on
 Results. ``res_ready`` comes from a flop and is high only when ``cfg_run`` was
 high two cycles before and the 4-row receiving FIFO has room. Each lane
 goes to slice ``ray_id[1:0]``, up to two a cycle a slice under its 8 result
-credits, with drops and results taking turns.
+credits, with drops and results taking turns. Each slice works through the rows
+in order. One row is read a cycle, the oldest that a slice with credits still
+needs, and a row leaves once every slice is past it. A slice whose results wait
+for hit tokens therefore holds back no other slice's results.
 
 Latencies and rates (directed partition tests with a stand-in slice):
 
@@ -405,6 +419,13 @@ distribution queue, then the slice's receiving queue and admission), so a
 candidate taken on ``cand_`` in the cycle after the result is already judged
 against the new distance. The testbench measures 1 cycle at ports for accepts
 at the head and behind it (run ``latency``).
+
+When hits back up, a result can wait longer, but only for a hit token and only
+when its ray has ended (Ray slice, Hit tokens), and the result router lets
+other slices' results pass one that waits. A result of a ray that can still
+take candidates is therefore never held back by hits, and the testbench checks
+this with ``hit_ready`` held low in its own slice and in another (run
+``overtake``).
 
 Sizing of PENDING
 -----------------
@@ -455,7 +476,8 @@ points, which the RTL follows:
   operation retires the whole run of done slots at the head. When a
   terminating slot retires, the done slots behind it are freed at once.
 * An operation that both commits and retires culls first.
-* A ray's end waits behind its parked inserts. Results and drops never wait.
+* A ray's end waits behind its parked inserts. Results and drops never wait
+  behind parked operations.
 * A terminate reads the distance SRAMs, like an accept.
 * A reported distance below the candidate's own distance is outside the
   interface. Culling relies on it, and the block does not check it.

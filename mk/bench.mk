@@ -5,7 +5,7 @@ BENCH_RTL    := rtl/hs_pkg.sv $(filter-out rtl/hs_pkg.sv,$(sort $(wildcard rtl/*
                 $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard rtl/macros/*.sv))
 BENCH_TB     := tb/hit_scheduler_tb.sv
 BENCH_CASES  := tests/cases/directed.hex
-BENCH_RUNS   := workload:1 single_type:2 churn:3 stalls:4 resets:5 protocol:6 latency:7 directed:8 stalls:9 churn:10 slots:11 contention:12
+BENCH_RUNS   := workload:1 single_type:2 churn:3 stalls:4 resets:5 protocol:6 latency:7 directed:8 stalls:9 churn:10 slots:11 contention:12 overtake:13 overtake:14 overtake:15 overtake:16 two_cand:17 two_cand:18 two_cand:19 two_cand:20
 BENCH_PERIOD := 1.176
 
 .PHONY: bench bench-build refcheck
@@ -30,7 +30,7 @@ bench: $(BENCH_BIN) $(BENCH_CASES)
 	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then verdict=PASS; \
 	  else verdict=FAIL; fails=$$((fails + 1)); fi; \
 	  printf '%-16s %s %6.2f s  %s\n' "$$name-$$seed" $$verdict $$(echo "$$t1 - $$t0" | bc) \
-	    "$$(grep -m1 -E 'BENCH FAIL|^FIGURE (candidates|single_type_cand|result_to)' $$log)"; \
+	    "$$(grep -m1 -E 'BENCH FAIL|^FIGURE (candidates|single_type_cand|result_to|two_cand_cand)' $$log)"; \
 	done; \
 	printf 'all runs %.2f s, %d failed\n' $$(echo "$$(date +%s.%N) - $$start" | bc) $$fails; \
 	test $$fails -eq 0

@@ -74,9 +74,9 @@ release_vars_eco-top-B := TOP_CORES=5 $(release_top_lock)
 # the machine's 48.
 release_vars_signoff-top-eco-A := SIGNOFF_CORES=3
 release_vars_signoff-top-eco-B := SIGNOFF_CORES=3
-release_vars_views-top-A := TOP_CORES=2 TOP_VIEWS_VARIANT_A=eco
-release_vars_views-top-B := TOP_CORES=2 TOP_VIEWS_VARIANT_B=eco
-release_top_checks := HANDOFF_VARIANT_hit_scheduler_A=eco HANDOFF_VARIANT_hit_scheduler_B=eco CHECK_THREADS=4
+release_vars_views-top-A := TOP_CORES=2
+release_vars_views-top-B := TOP_CORES=2
+release_top_checks := CHECK_THREADS=4
 release_vars_checks := $(release_top_checks) TOP_SIGNOFF=hit_scheduler-A-eco
 release_vars_flat-timing-B := $(release_top_checks) TOP_REVISION=B TOP_SIGNOFF=hit_scheduler-B-eco
 

@@ -32,9 +32,12 @@ $(PARTITIONS:%=abstract-early-%): abstract-early-%:
 # Hand-off views of a routed top revision for chip integration, under
 # build/hit_scheduler_REVISION/views: GDS, abstract LEF, Liberty at each corner (one session a
 # corner, the partitions by their own views), the final netlist, SPEF and the SDC of each
-# mode. A hands off its ECO variant, which its sign-off judged; B's ECO did not route.
+# mode. Both revisions hand off their ECO variant, the database that signoff-top-eco-REVISION
+# judges, and the project's checks of the top read the same database.
 TOP_VIEWS_VARIANT_A := eco
-TOP_VIEWS_VARIANT_B := base
+TOP_VIEWS_VARIANT_B := eco
+HANDOFF_VARIANT_hit_scheduler_A := eco
+HANDOFF_VARIANT_hit_scheduler_B := eco
 TOP_VIEW_MODES := func shift
 top_views_variant = $(or $(TOP_VIEWS_VARIANT_$(1)),base)
 top_views_results = $(BUILD)/hit_scheduler_$(1)/results/asap7/hit_scheduler/$(call top_views_variant,$(1))

@@ -22,13 +22,17 @@ module slice_admission
   input  slice_op_t            queue_op,
   output logic                 queue_take,
 
-  // results and drops
+  // results and drops, the oldest that can issue
   input  logic                 result_valid,
+  input  logic                 result_token,
   input  logic [ROW_W-1:0]     result_row,
   input  logic [SLOT_W-1:0]    result_slot,
   input  logic [ACT_W-1:0]     result_action,
   input  logic [DIST_W-1:0]    result_dist,
   output logic                 result_pop,
+  output logic                 token_ok,
+  output logic                 end_issued,
+  output logic [ROW_W-1:0]     end_row,
 
   // credits from the partners and returns from stage 4
   input  logic                 ready_credit,
@@ -109,7 +113,6 @@ module slice_admission
   logic [CREDIT_W-1:0]   credits;
   logic [TOKEN_W-1:0]    tokens;
   logic                  credit_ok;
-  logic                  token_ok;
 
   // arbitration
   logic                  favor_cand;
@@ -325,7 +328,7 @@ module slice_admission
   // credits
 
   assign credit_take = flush_go | (held_go & held_insert);
-  assign token_take  = result_go | (held_go & held_token);
+  assign token_take  = (result_go & result_token) | (held_go & held_token);
   assign credit_ok   = (credits != '0);
   assign token_ok    = (tokens != '0);
 
@@ -341,8 +344,8 @@ module slice_admission
 
   // arbitration
 
-  // a result may close a ray, so it holds a hit token until stage 4
-  assign result_want  = init_done & result_valid & token_ok;
+  // the result queue offers a result that needs a token only while one is free
+  assign result_want  = init_done & result_valid;
   assign flush_want   = init_done & side_flush_valid & credit_ok;
   assign cand_present = flush_want | held_ready;
   assign result_go    = ~sweeping & result_want & ~(favor_cand & cand_present);
@@ -359,6 +362,8 @@ module slice_admission
   end
 
   assign issue_valid = sweeping | result_go | flush_go | held_go;
+  assign end_issued  = held_go & held_token;
+  assign end_row     = held_op.row;
 
   always_comb begin
     issue_op = '0;
@@ -371,7 +376,7 @@ module slice_admission
       issue_op.slot      = result_slot;
       issue_op.action    = result_action;
       issue_op.distance      = result_dist;
-      issue_op.hit_token = 1'b1;
+      issue_op.hit_token = result_token;
     end else if (flush_go) begin
       issue_op.kind         = OP_FLUSH;
       issue_op.row          = side_flush_row;

@@ -8,7 +8,7 @@ package slice_pkg;
   localparam int RESULT_DEPTH  = 8;
   localparam int GATHER_DEPTH  = 8;
   localparam int READY_CREDITS = 8;
-  localparam int HIT_CREDITS   = 4;
+  localparam int HIT_CREDITS   = 8;
 
   // inserts and ray ends parked behind a full ray
   localparam int SIDE_DEPTH = 8;

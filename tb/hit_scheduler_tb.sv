@@ -74,6 +74,11 @@ module hit_scheduler_tb;
 
   localparam logic [31:0] DIST_ONE  = 32'h3F80_0000;
   localparam logic [31:0] DIST_FAR  = 32'h7F00_0000;
+  localparam logic [31:0] DIST_TWO   = 32'h4000_0000;
+  localparam logic [31:0] DIST_THREE = 32'h4040_0000;
+  localparam logic [31:0] DIST_FIVE  = 32'h40A0_0000;
+  localparam logic [31:0] DIST_SIX   = 32'h40C0_0000;
+  localparam logic [31:0] DIST_INF   = 32'h7F80_0000;
 
   // ports
   logic                         core_clk;
@@ -248,6 +253,8 @@ module hit_scheduler_tb;
   int unsigned stat_active;
   int unsigned stat_res_held;
   int unsigned stat_disp_beats;
+  int unsigned stat_both_held;
+  int unsigned stat_in_flight;
 
   // output stability while stalled
   bit          disp_held;
@@ -282,6 +289,9 @@ module hit_scheduler_tb;
   int          opening_n;
   int          free_q [$];
   int          reopen_q [$];
+  logic [31:0] gen_first_dist [RAYS];
+  int          lane_turn;
+  int          open_turn;
   logic [23:0] prim_next;
   int unsigned sentinel_due;
 
@@ -308,6 +318,8 @@ module hit_scheduler_tb;
   int          g_long_dmin;
   int          g_long_dmax;
   int          g_sentinel_period;
+  bit          g_slice_turn;
+  int          g_tie_pct;
   int unsigned g_flush;
   bit          res_hold;
   int          disp_mode;
@@ -343,6 +355,17 @@ module hit_scheduler_tb;
   bit          case_disp [bit [23:0]];
   int unsigned case_disp_cyc [bit [23:0]];
   int unsigned cand_hs_cyc [bit [23:0]];
+
+  // candidates that must be culled on arrival, by primitive, with their ray
+  int          cull_expect [bit [23:0]];
+
+  // last hit taken for each ray
+  int unsigned ray_hits  [RAYS];
+  bit          last_found[RAYS];
+  bit          last_term [RAYS];
+  logic [31:0] last_dist [RAYS];
+  logic [23:0] last_prim [RAYS];
+  logic [19:0] last_inst [RAYS];
 
   // slot choice, filled in where the bench can predict it
   bit          slot_known [RAYS][MAX_CANDS];
@@ -560,6 +583,10 @@ module hit_scheduler_tb;
       return;
     end
     if (cd_disp[r][k]) fail($sformatf("candidate %06x of ray %0d dispatched twice", p, r));
+    if (dir_active && cull_expect.exists(p) && cull_expect[p] == r) begin
+      fail($sformatf("ray %0d candidate %06x at %08x dispatched %0d cycles after its handshake with hit_ready %0d, but a result taken before it had committed %08x, so it must be culled on arrival",
+                     r, p, d, cycle - cd_cyc[r][k], hit_ready, committed_by(r, longint'(cd_cyc[r][k]) - 1)));
+    end
     if (cd_dist[r][k] != d || cd_inst[r][k] != i) begin
       fail($sformatf("lane %0d of ray %0d: distance %08x instance %05x, sent %08x %05x", lane, r, d, i, cd_dist[r][k], cd_inst[r][k]));
     end
@@ -739,6 +766,13 @@ module hit_scheduler_tb;
       end
     end
 
+    ray_hits[r]++;
+    last_found[r] = found;
+    last_term[r] = term;
+    last_dist[r] = d;
+    last_prim[r] = p;
+    last_inst[r] = i;
+
     sb_state[r] = RS_CLOSED;
     sb_hit_count++;
     if (term) sb_terminated++;
@@ -904,6 +938,8 @@ module hit_scheduler_tb;
       stat_active += 32'(active_n);
       if (|res_valid && !res_ready) stat_res_held++;
       if (disp_valid && disp_ready) stat_disp_beats++;
+      if (cand_valid && !cand_ready && alloc_valid && !alloc_ready) stat_both_held++;
+      stat_in_flight += 32'(rays_in_flight());
     end
     if (!(cand_valid && cand_ready)) return;
     last_beat_hs = cycle;
@@ -951,6 +987,7 @@ module hit_scheduler_tb;
     if (g_type_mode == 1) return 3'(g_single_type);
     pct = int'(rnd() % 100);
     if (g_type_mode == 2) return 3'(pct % 7);
+    if (g_type_mode == 3) return 3'(rnd() % 8);
     if (pct < 30) return 3'd0;
     if (pct < 50) return 3'd1;
     if (pct < 65) return 3'd2;
@@ -974,17 +1011,33 @@ module hit_scheduler_tb;
     gen_state[r] = GS_ENDED;
   endfunction
 
+  // Picks an active ray of the slice whose turn it is, by a few random
+  // draws, and any active ray when none of them falls in that slice.
+  function automatic int gen_pick_turn();
+    int r;
+    int want;
+    want = lane_turn;
+    lane_turn = (lane_turn + 1) % SLICES;
+    for (int n = 0; n < 16; n++) begin
+      r = active_list[rnd() % 32'(active_n)];
+      if (r % SLICES == want) return r;
+    end
+    return r;
+  endfunction
+
   function automatic void gen_beat(output beat_t b);
     int r;
     b = '0;
     b.gap = 8'd1;
     for (int l = 0; l < CAND_LANES; l++) begin
       if (active_n == 0) break;
-      r = active_list[rnd() % 32'(active_n)];
+      r = g_slice_turn ? gen_pick_turn() : active_list[rnd() % 32'(active_n)];
       b.ray[l] = 9'(r);
       if (gen_left[r] > 0) begin
         b.hit[l] = 1;
         b.distance[l] = gen_sentinel[r] ? DIST_ONE : gen_dist();
+        if (g_tie_pct > 0 && gen_left[r] == 1 && gen_first_dist[r] != '0 && chance(g_tie_pct)) b.distance[l] = gen_first_dist[r];
+        gen_first_dist[r] = b.distance[l];
         b.prim[l] = prim_next;
         prim_next = (prim_next == 24'hFF_FFFF) ? 24'h1 : prim_next + 24'h1;
         b.inst[l] = 20'(rnd() % 32'(g_inst_span));
@@ -1004,9 +1057,22 @@ module hit_scheduler_tb;
 
   function automatic bit gen_open(output open_t o);
     int r;
+    int pick;
     o = '0;
     if (!gen_open_on || free_q.size() == 0 || active_n + opening_n >= g_target_active) return 0;
-    r = free_q.pop_front();
+    pick = 0;
+    if (g_slice_turn) begin
+      foreach (free_q[n]) begin
+        if (free_q[n] % SLICES == open_turn) begin
+          pick = n;
+          break;
+        end
+      end
+      open_turn = (open_turn + 1) % SLICES;
+    end
+    r = free_q[pick];
+    free_q.delete(pick);
+    gen_first_dist[r] = '0;
     gen_state[r] = GS_OPENING;
     opening_n++;
     o.ray = 9'(r);
@@ -1543,6 +1609,8 @@ module hit_scheduler_tb;
     g_dmax = 40;
     g_long_delay_pct = 0;
     g_sentinel_period = 0;
+    g_slice_turn = 0;
+    g_tie_pct = 0;
   endfunction
 
   function automatic void profile_single();
@@ -1570,6 +1638,27 @@ module hit_scheduler_tb;
     g_dmax = 12;
   endfunction
 
+  // Rays of exactly two candidates, the second ending the ray, with the
+  // lanes and opens taking the slices in turn. Ends are all folded into
+  // inserts, so the update pipeline sees 0.94 operations a cycle.
+  function automatic void profile_two_cand();
+    profile_mixed();
+    g_type_mode = 3;
+    g_cmin = 2;
+    g_cmax = 2;
+    g_long_pct = 0;
+    g_endsep_pct = 0;
+    g_target_active = 300;
+    g_low_maxd_pct = 0;
+    g_p_accept = 5;
+    g_p_term = 0;
+    g_rep_above_pct = 0;
+    g_dmin = 20;
+    g_dmax = 60;
+    g_slice_turn = 1;
+    g_tie_pct = 10;
+  endfunction
+
   // ---------------------------------------------------------------------
   // runs
 
@@ -1585,6 +1674,8 @@ module hit_scheduler_tb;
     stat_active = 0;
     stat_res_held = 0;
     stat_disp_beats = 0;
+    stat_both_held = 0;
+    stat_in_flight = 0;
     stat_on = 1;
     c0 = sb_cand_count;
     t0 = cycle;
@@ -1601,6 +1692,9 @@ module hit_scheduler_tb;
              stat_offer_taken, stat_offer_held, stat_offer_none, stat_active / (cycle - t0));
     $display("result cycles held by res_ready %0d, dispatch beats %0d, in %0d cycles",
              stat_res_held, stat_disp_beats, cycle - t0);
+    $display("cycles with cand_ready and alloc_ready both low while offered %0d (%0d.%0d%%), rays in flight on average %0d",
+             stat_both_held, stat_both_held * 100 / (cycle - t0), (stat_both_held * 1000 / (cycle - t0)) % 10,
+             stat_in_flight / (cycle - t0));
   endtask
 
   task automatic test_workload();
@@ -1618,6 +1712,25 @@ module hit_scheduler_tb;
     check_live_counter(REG_CAND, "CAND_COUNT");
     drain(6000);
     check_counters("workload");
+  endtask
+
+  // Measured over cycles 3,000 to 7,000 after the start of the run.
+  task automatic test_two_cand();
+    int rate;
+    int lanes_x10;
+    profile_two_cand();
+    void'($value$plusargs("target_active=%d", g_target_active));
+    window_cycles = 4000;
+    gen_on = 1;
+    gen_open_on = 1;
+    tick(3000 - int'(cycle));
+    measure(rate, lanes_x10);
+    $display("FIGURE two_cand_candidates_per_kcycle %0d", rate);
+    $display("FIGURE two_cand_lanes_per_batch_x10 %0d", lanes_x10);
+    $display("FIGURE two_cand_both_ready_low_per_kcycle %0d", stat_both_held * 1000 / window_cycles);
+    if (rate < 1500) fail($sformatf("rays of two candidates reach %0d candidates per 1,000 cycles, below 1,500", rate));
+    drain(6000);
+    check_counters("two candidates");
   endtask
 
   // One shader type with long rays. A full ray raises one flush each time
@@ -2101,6 +2214,172 @@ module hit_scheduler_tb;
       end
     end
     check_counters("latency");
+  endtask
+
+  // A result held behind a full hit path must still commit before a later
+  // candidate of its ray is judged. Ray Q takes candidate A at 5.0 and other
+  // rays take candidates with their results held. With hit_ready low, rays
+  // without candidates fill the hit path, then the held results return and
+  // A's accept or terminate right after them. Candidate X of Q, taken 62
+  // cycles after A's result, must be culled on arrival: at 6.0 behind an
+  // accept, at 3.0 behind a terminate that ended the search. X carries no
+  // end, since a ray end may rightly wait for room on the hit path, and Q
+  // is ended after the check. In the same slice case the held rays share
+  // Q's slice; in the other slice case they are twelve rays of another
+  // slice, whose 24 results come back eight a cycle ahead of A's.
+  task automatic overtake_case(bit other_slice, bit terminate);
+    localparam logic [23:0] PRIM_A = 24'h10;
+    localparam logic [23:0] PRIM_X = 24'h20;
+    localparam logic [23:0] PRIM_FILL = 24'h100;
+    int slice_q;
+    int slice_fill;
+    int row0;
+    int step;
+    int ray_q;
+    int fill_n;
+    int ender_n;
+    int fill [12];
+    int ender [8];
+    int hit_index;
+    int k;
+    int waited;
+    logic [2:0] shader_type;
+    logic [31:0] x_dist;
+    int unsigned result_cyc;
+    beat_t b;
+    group_t g;
+
+    slice_q = urange(0, SLICES - 1);
+    slice_fill = other_slice ? (slice_q + urange(1, SLICES - 1)) % SLICES : slice_q;
+    fill_n = other_slice ? 12 : 2;
+    ender_n = other_slice ? 4 : 8;
+    row0 = urange(0, ROWS - 1);
+    step = 2 * urange(0, 20) + 1;
+    ray_q = (row0 * SLICES) + slice_q;
+    for (int n = 0; n < fill_n; n++) fill[n] = (((row0 + (n + 1) * step) % ROWS) * SLICES) + slice_fill;
+    for (int n = 0; n < ender_n; n++) ender[n] = (((row0 + (n + 1 + fill_n) * step) % ROWS) * SLICES) + slice_fill;
+    shader_type = 3'(urange(0, TYPES - 1));
+    x_dist = terminate ? DIST_THREE : DIST_SIX;
+    $display("overtake: %s slice, %s, ray Q %0d, held rays in slice %0d",
+             other_slice ? "other" : "same", terminate ? "terminate" : "accept", ray_q, slice_fill);
+    case_disp.delete();
+    case_disp_cyc.delete();
+    cand_hs_cyc.delete();
+    cull_expect.delete();
+    hit_index = ray_hits[ray_q];
+
+    // Q with candidate A, result held
+    open_ray(ray_q, DIST_INF, 0);
+    send_beat(one_lane(urange(0, CAND_LANES - 1), ray_q, 1, 0, DIST_FIVE, PRIM_A, 20'd1, shader_type, POL_HOLD));
+    wait_dispatched(PRIM_A, 300);
+
+    // held rays, a candidate at 1.0 and a last one at 2.0 each
+    for (int n = 0; n < fill_n; n++) open_ray(fill[n], DIST_INF, 0);
+    for (int n = 0; n < fill_n; n += 2) begin
+      b = '0;
+      b.gap = 1;
+      for (int l = 0; l < CAND_LANES; l++) begin
+        b.hit[l] = 1;
+        b.last[l] = l % 2;
+        b.ray[l] = 9'(fill[n + l / 2]);
+        b.distance[l] = (l % 2) ? DIST_TWO : DIST_ONE;
+        b.prim[l] = PRIM_FILL + 24'(2 * n + l);
+        b.inst[l] = 20'(urange(0, 15));
+        b.stype[l] = 3'(urange(0, TYPES - 1));
+        b.policy[l] = 3'(POL_HOLD);
+      end
+      beat_q.push_back(b);
+    end
+    wait_queues(3000);
+    for (int n = 0; n < 2 * fill_n; n++) wait_dispatched(PRIM_FILL + 24'(n), 300);
+
+    // hit path filled by rays without candidates
+    hit_mode = 2;
+    for (int n = 0; n < ender_n; n++) begin
+      open_ray(ender[n], DIST_INF, 0);
+      end_ray(ender[n]);
+    end
+    tick(30);
+
+    // held results eight a cycle, then A's
+    for (int n = 0; n < 2 * fill_n; n += RES_LANES) begin
+      g = '0;
+      g.gap = 1;
+      for (int l = 0; l < RES_LANES && n + l < 2 * fill_n; l++) begin
+        g.valid[l] = 1;
+        g.ray[l] = 9'(fill[(n + l) / 2]);
+        g.prim[l] = PRIM_FILL + 24'(n + l);
+        g.action[l] = ACT_IGNORE;
+      end
+      group_q.push_back(g);
+    end
+    g = '0;
+    g.gap = 1;
+    g.valid[0] = 1;
+    g.ray[0] = 9'(ray_q);
+    g.prim[0] = PRIM_A;
+    g.action[0] = terminate ? ACT_TERMINATE : ACT_ACCEPT;
+    g.rep[0] = DIST_FIVE;
+    group_q.push_back(g);
+
+    // X is accepted at its own distance if it is ever dispatched
+    b = one_lane(urange(0, CAND_LANES - 1), ray_q, 1, 0, x_dist, PRIM_X, 20'd2, shader_type, POL_ACCEPT);
+    b.after_res = 8'd62;
+    cull_expect[PRIM_X] = ray_q;
+    beat_q.push_back(b);
+
+    // Hold hit_ready low until 100 cycles after X. The block may rightly
+    // keep the results or X back until hits leave, so we raise hit_ready
+    // before the bench's own patience with res_ready runs out, or after 400
+    // cycles without X.
+    waited = 0;
+    while (!cand_hs_cyc.exists(PRIM_X)) begin
+      tick(1);
+      waited++;
+      if (hit_mode == 2 && (res_wait >= RESULT_PATIENCE - 50 || waited == 400)) begin
+        $display("overtake: hit_ready raised at cycle %0d, results or X still waiting", cycle);
+        hit_mode = 0;
+      end
+      if (waited > 3000) begin
+        fail("candidate X never taken on cand_");
+        return;
+      end
+    end
+    k = find_cand(ray_q, PRIM_A);
+    result_cyc = rs_cyc[ray_q][cd_res_idx[ray_q][k]];
+    $display("overtake: X taken %0d cycles after A's result, hit_ready %0d", cand_hs_cyc[PRIM_X] - result_cyc, hit_ready);
+    if (cand_hs_cyc[PRIM_X] - result_cyc < 62) fail($sformatf("X taken %0d cycles after A's result, 62 wanted", cand_hs_cyc[PRIM_X] - result_cyc));
+    tick(100);
+    beat_q.push_back(one_lane(urange(0, CAND_LANES - 1), ray_q, 0, 1, '0, '0, '0, '0, POL_IGNORE));
+    hit_mode = 0;
+    wait_queues(3000);
+
+    // every ray closes, and Q's hit is A's
+    wait_closed(ray_q, 2000);
+    for (int n = 0; n < fill_n; n++) wait_closed(fill[n], 2000);
+    for (int n = 0; n < ender_n; n++) wait_closed(ender[n], 2000);
+    if (ray_hits[ray_q] != hit_index + 1) begin
+      fail($sformatf("ray %0d returned %0d hits, one expected", ray_q, ray_hits[ray_q] - hit_index));
+    end else if (!last_found[ray_q] || last_term[ray_q] != terminate || last_dist[ray_q] != DIST_FIVE ||
+                 last_prim[ray_q] != PRIM_A || last_inst[ray_q] != 20'd1) begin
+      fail($sformatf("ray %0d hit found=%0d terminated=%0d %08x primitive %06x instance %05x, A's is found=1 terminated=%0d %08x %06x 00001",
+                     ray_q, last_found[ray_q], last_term[ray_q], last_dist[ray_q], last_prim[ray_q], last_inst[ray_q],
+                     terminate, DIST_FIVE, PRIM_A));
+    end
+  endtask
+
+  // The seed picks the slices, rows and types, and which of the four cases
+  // runs first, so four consecutive seeds each lead with a different case.
+  task automatic test_overtake();
+    int which;
+    reg_write(REG_FLUSH, 4);
+    dir_active = 1;
+    for (int n = 0; n < 4; n++) begin
+      which = (int'(seed) + n) % 4;
+      overtake_case(which / 2, which % 2);
+    end
+    dir_active = 0;
+    check_counters("overtake");
   endtask
 
   // Slot choice and flush markers. Right after reset every ray takes eight
@@ -3027,6 +3306,7 @@ module hit_scheduler_tb;
       gen_state[r] = GS_FREE;
       gen_sentinel[r] = 0;
       case_hit_n[r] = 0;
+      ray_hits[r] = 0;
     end
     sb_clear();
     reopen_q.delete();
@@ -3037,6 +3317,8 @@ module hit_scheduler_tb;
     stat_batches = 0;
     stat_batch_lanes = 0;
     prim_next = 24'h10_0000;
+    lane_turn = 0;
+    open_turn = 0;
     sentinel_due = 0;
     in_core_reset = 0;
     waiting_init = 0;
@@ -3121,6 +3403,8 @@ module hit_scheduler_tb;
       "directed":    test_directed();
       "slots":       test_slots();
       "contention":  test_contention();
+      "two_cand":    test_two_cand();
+      "overtake":    test_overtake();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
