@@ -170,7 +170,16 @@ never dispatched, if its distance is above the committed distance or the ray's
 search has ended by a terminate. Otherwise it takes a slot, is placed in the
 ray's distance order, and is queued for dispatch. A candidate of a ray whose
 slots are all busy waits inside the block until a slot frees. Candidates of
-other rays go ahead of it; operations of the same ray stay behind it.
+other rays go ahead of it, and operations of the same ray stay behind it. A
+waiting candidate is judged when it takes its slot. A slice holds at most 8
+such waiting operations (the candidate that found its ray full and every later
+candidate or end of that ray). While 8 wait, the slice takes no further
+candidate or end, and since the block passes on a beat only when every slice
+it touches has room, ``cand_ready`` and ``alloc_ready`` fall for all slices
+until a result frees a slot of one of those rays. For example, with eight rays
+of one slice each holding 8 dispatched candidates and one more waiting, a
+candidate of a ninth ray of that slice is taken on ``cand_`` but not dispatched
+until results of the first eight return.
 
 Results. An accept or terminate whose reported distance beats the committed hit
 commits at once, whether its slot is the closest outstanding one or not. The
@@ -195,7 +204,8 @@ that have not arrived by then are lost. Two orders can then give different
 outcomes: a slot of equal distance behind a retired terminate (its accept
 would have won the tie), and a slot whose candidate distance lies between the
 terminating slot's candidate distance and the distance the terminate reported.
-The testbench's model judges each hit from the order seen at the ports.
+A hit is judged from the order seen at the ports, except where Where requests
+meet leaves the order free, and there either order gives a correct hit.
 
 Retirement. A slot retires when its result has arrived and every slot with a
 smaller candidate distance has retired (equal distances retire in arrival
@@ -247,6 +257,10 @@ served round robin over the types. A candidate found culled just before it
 would be sent is left out of its beat, so beats can carry fewer than eight
 lanes, and a batch whose candidates were all culled sends no beat. Each
 dispatched candidate must come back exactly once on ``res_``.
+
+The wait is counted inside the block. With nothing contending, a lone
+candidate is sent on ``disp_`` ``FLUSH_CYCLES`` + 24 cycles after its transfer
+on ``cand_`` (for example 28 cycles at ``FLUSH_CYCLES`` = 4).
 
 Results (``res_``, south edge)
 ------------------------------
@@ -309,8 +323,8 @@ Committed hits (``hit_``, east edge)
      - 32, 24, 20
      - The committed hit.
 
-Hits of different rays leave in the order their rays finish, with the four
-slices served round robin when they finish together.
+Hits of one slice leave in the order its rays finish. When hits of several
+slices wait, the slices are served round robin, one hit at a time.
 
 Registers (``ahb_``, west edge)
 -------------------------------
@@ -350,7 +364,8 @@ respond OKAY.
      - 0
      - Sticky. Bit 0 candidate or end for a ray that is not open. Bit 1 open of
        a ray that is not closed. Bit 2 result for a free slot. Bit 3 illegal
-       result action.
+       result action. A bit is set once the operation reaches its slice, 11
+       cycles after its transfer with nothing contending.
    * - 0x010
      - ``CAND_COUNT``
      - RO
@@ -376,20 +391,28 @@ The front end holds one transfer at a time. It drives ``ahb_hreadyout`` low in
 the data phase until the core domain has done the access, then completes it.
 Software should write ``FLUSH_CYCLES`` while no traffic is in flight. A write to
 ``ERROR`` in the same cycle as a new error leaves the new error set.
-``ahb_hrdata`` is loaded in the cycle that completes a transfer, read or write,
-and holds its value through wait states and idle cycles until the next
-transfer completes. It reads 0 after a fabric reset.
+Bits not listed read 0. ``ahb_hrdata`` is loaded in the cycle that completes a
+transfer, read or write, and holds its value through wait states and idle
+cycles until the next transfer completes. A write loads the addressed
+register's value from before the write. ``ahb_hrdata`` reads 0 after a fabric
+reset.
 
 Resets
 ------
 
-Core reset alone. While ``core_rst_n`` is low, and after it until every slice
-has cleared its 128 rays (about 140 core cycles), ``cand_ready``,
-``alloc_ready`` and ``res_ready`` are low, and ``disp_valid`` and ``hit_valid``
-are low. Every ray is closed and every queued candidate, batch and hit is lost.
+Core reset alone. The reset passes a two-stage synchronizer and a pipelined
+reset tree, so ``cand_ready``, ``alloc_ready`` and ``res_ready`` are low, and
+``disp_valid`` and ``hit_valid`` are low, from the sixth rising edge of
+``core_clk`` after ``core_rst_n`` falls. A transfer in the cycles before that
+edge is lost with the reset. They stay low until every slice has cleared its
+128 rays, and the readies rise 137 core cycles after the end of the reset (the
+140th rising edge after ``core_rst_n`` rises). Every ray is closed and every
+queued candidate, batch and hit is lost.
 Lanes dispatched before the reset must not be returned after it (the shader
 side is reset with the core). An AHB access while the core is in reset gets a
-two-cycle ERROR response at once. The registers return to their reset values.
+two-cycle ERROR response at once. An access in flight when a core reset
+starts completes with OKAY or ERROR and has no effect after the reset. The
+registers return to their reset values.
 
 Both reset inputs are released through two-stage synchronizers, so the logic
 behind a port leaves reset at the third rising edge of its clock after the
@@ -406,8 +429,10 @@ first access after a fabric reset may wait a few extra cycles.
 An access may start in the first cycle after either reset ends, that is with
 its address phase sampled at the third rising edge of ``fabric_clk`` after
 ``fabric_rst_n`` rises. After a core reset an access gets ERROR until the core
-domain has left reset and the fabric domain has seen it (about 20 core cycles
-and 3 fabric cycles after ``core_rst_n`` rises), and OKAY after that.
+domain's busy flag, which falls 16 core cycles after the end of the reset, has
+passed the fabric domain's two-stage synchronizer. An access whose address
+phase is sampled more than 16 core cycles and 2 fabric cycles after the end of
+the core reset gets OKAY.
 
 Where requests meet
 -------------------
@@ -423,6 +448,14 @@ Where requests meet
      - Order is free. The candidate is judged against the committed distance
        with or without the result, and is culled later by the commit if it
        lies beyond it.
+   * - A candidate, then a result for one ray
+     - Order is free until the candidate enters its slice's update pipeline,
+       5 cycles after its transfer with nothing contending. A result enters 3
+       cycles after its own, so one taken up to 2 cycles after the candidate
+       may be applied first. Order is also free for as long as the candidate
+       waits inside the block: for a slot of its full ray, behind 8 waiting
+       operations, or for dispatch room while ``disp_ready`` is low. With a
+       terminate this can change the hit.
    * - A gather and a commit on one slot
      - Order is free. Either the candidate is dispatched and its result frees
        the slot, or it is found culled and left out of its beat.

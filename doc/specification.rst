@@ -271,7 +271,8 @@ Slot choice. An insert takes its slot when it enters the pipeline, so its
 payload can be written in stage 1 without meeting an accept's read of the same
 single-port bank. A slice-wide pair counter, reset to 0, sets where the search
 starts: the insert takes the first free slot at or after slot 2p, wrapping
-round, and the counter steps to the next pair after every insert. After reset,
+round, and the counter steps to the next pair after every insert, one culled
+on arrival included. After reset,
 three inserts for one ray take slots 0, 2 and 4, and the next insert of any ray
 starts its search at slot 6. Consecutive inserts therefore land in different
 pairs, and gathers spread over the pairs.
