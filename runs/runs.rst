@@ -660,3 +660,25 @@ target named, at the commit named.
      - 0 (drc, routing, lvs pass)
      - not read
      - Release run, and the partition ECO's rerouted wires
+   * - ``make place-ray_slice``
+     - 05a38e6
+     - ``ray_slice``
+     - placement
+     - +29.8
+     - 0
+     - -6.5
+     - not reached
+     - not reached
+     - 5,674
+     - Results behind backed-up hits, and the two-candidate rate
+   * - ``make place-batch_partition``
+     - 05a38e6
+     - ``batch_partition``
+     - placement
+     - +4.4
+     - 0
+     - +0.2
+     - not reached
+     - not reached
+     - 10,979
+     - Results behind backed-up hits, and the two-candidate rate
