@@ -12,8 +12,13 @@ SS, TT and FF, final netlist, SPEF per corner and the SDC of each mode), and the
 The block is not signed off yet. The items that are still open are listed at the end of
 this document with their figures. Every figure below names the run that made it; "release
 run" is ``make signoff`` from an empty build folder, started at 4129e1b and resumed at
-f76b39b (run record: Release run, and the partition ECO's rerouted wires). Every timing
-figure rests on the SRAMs' typical-only views, so it is an estimate.
+f76b39b (run record: Release run, and the partition ECO's rerouted wires). That layout is of
+the RTL before 05a38e6, which changed the slice and the batch partition (run record: Results
+behind backed-up hits, and the two-candidate rate), so its figures describe the previous
+layout until the present RTL's layout has run. Each level's own sign-off times the
+partitions by their views. Flat timing of the same databases, which sees the clock arrivals
+that the top's trunk gives, fails, so the block does not yet meet setup, hold or its clock
+limits. Every timing figure rests on the SRAMs' typical-only views, so it is an estimate.
 
 Outline and placement
 ---------------------
@@ -285,6 +290,15 @@ with its best figure.
    * - Every level but the slice
      - record
      - written with the first SIGNOFF PASS
-   * - Hierarchy
-     - insertion delay, skew, flat timing
-     - see Clocks
+   * - Block, flat (A)
+     - setup, hold
+     - setup -41.3 ps at SS in ``u_batch`` and -39.3 ps in ``u_slice3``; hold at FF -12.2 ps
+       (func) and -11.0 ps (shift) in ``u_batch``, -7.9 ps on the top's own paths
+   * - Block, flat (B)
+     - setup, hold
+     - setup -41.3 ps at SS in ``u_batch`` and -10.2 ps in ``u_slice0``; hold at FF -15.4 ps
+       (func) and -12.7 ps (shift) in ``u_batch``
+   * - Block, flat (A and B)
+     - insertion delay, skew
+     - A 495.9 to 611.7 ps at SS and skew 115.8 ps; B 485.0 to 604.5 ps and 119.5 ps (limits
+       595 and 100 ps); see Clocks

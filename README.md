@@ -17,19 +17,29 @@ at 1adfa2f): the four `ray_slice` partitions with their SRAMs in orange, the
 entry at the southwest corner, and the pin prefixes of each edge. Revision B is the same
 without the east strip. More pictures are in [Layout pictures](doc/layout.rst).
 
-**Status: the block is not signed off.** Of its levels, the slice gives SIGNOFF PASS; the
-batch partition fails; both top revisions meet setup, hold, clocks and IR drop and stay open
-on one slew pin each and behind the batch partition. The figures below are those
-of the release run, `make signoff` from an empty build folder, started at 4129e1b and
+**Status: the block is not signed off.** The RTL changed at 05a38e6, so that a result is no
+longer overtaken by a later candidate of its ray while hits back up and rays of two
+candidates reach the sustained rate (run record: Results behind backed-up hits, and the
+two-candidate rate). Every layout figure below is therefore of the previous RTL (6d1c257),
+from the release run, `make signoff` from an empty build folder, started at 4129e1b and
 resumed at f76b39b after faults of its own graph (run record: Release run, and the partition
-ECO's rerouted wires).
+ECO's rerouted wires). A new layout of every level from the present RTL has been started
+and has no verdict yet.
+
+On that layout the slice gives SIGNOFF PASS and the batch partition fails. Each top
+revision passes setup, hold, clocks and IR drop in its own sign-off, which times the
+partitions by their views, and stays open on one slew pin and behind the batch partition.
+The block as a whole does not meet setup, hold or its clock limits: flat timing of the same
+routed databases, with every level's extracted parasitics, fails setup by up to 41.3 ps and
+hold by up to 15.4 ps at FF, and the insertion delay and skew across the hierarchy are over
+their limits (rows Setup, Hold and Insertion delay below).
 
 | Level | Verdict | What stands open |
 | --- | --- | --- |
 | `ray_slice` (ECO variant) | SIGNOFF PASS, 27 checks (`--record`) | nothing; setup +16.2 ps at SS, hold +8.2 ps at FF |
 | `batch_partition` (seventh build, base flow) | SIGNOFF FAIL, 20 checks pass | 3 route markers on M3 beside the supply via stacks, one of them a VDD short (routing, lvs); setup -41.3 ps at SS on 38 endpoints; slew on 242 pins at SS; port skew 61.6 ps on 1 register; its ECO, which takes such misses, did not run for memory |
-| `hit_scheduler` A (ECO variant) | SIGNOFF FAIL, 23 checks pass | setup +47.8 ps at SS, hold +8.7 ps at FF, clocks, IR (1.06%), DRC, LVS and macros pass; slew over by 2.1 ps on one pin; levels open behind the batch partition; the run failed `ir`, `slack` and `clocks` only on pending rows with nothing left under them, since taken out |
-| `hit_scheduler` B (ECO variant, `[frozen]` to A) | SIGNOFF FAIL, 23 checks pass | setup +40.6 ps at SS, hold +9.9 ps at FF, clocks, IR (0.97%), DRC and LVS pass, and `[frozen]` logic, pins and pin order against A's final layout; slew over by 0.8 ps on one pin; `macros` fails on the partitions' earlier routed LEFs (corrected since, not run again for B); levels open behind the batch partition; `frozen`, `ir` and `slack` failed only on stale pending rows |
+| `hit_scheduler` A (ECO variant) | SIGNOFF FAIL, 23 checks pass | its own setup (+47.8 ps at SS), hold (+8.7 ps at FF), clocks, IR (1.06%), DRC, LVS and macros pass; slew over by 2.1 ps on one pin; levels open behind the batch partition; the run failed `ir`, `slack` and `clocks` only on pending rows with nothing left under them, since taken out. Flat timing fails (setup -41.3 ps in `u_batch` and -39.3 ps in `u_slice3`, hold -12.2 ps at FF in `u_batch` and -7.9 ps at FF on the top's own paths) |
+| `hit_scheduler` B (ECO variant, `[frozen]` to A) | SIGNOFF FAIL, 23 checks pass | its own setup (+40.6 ps at SS), hold (+9.9 ps at FF), clocks, IR (0.97%), DRC and LVS pass, and `[frozen]` logic, pins and pin order against A's final layout; slew over by 0.8 ps on one pin; `macros` fails on the partitions' earlier routed LEFs (corrected since, not run again for B); levels open behind the batch partition; `frozen`, `ir` and `slack` failed only on stale pending rows. Flat timing fails (setup -41.3 ps in `u_batch` and -10.2 ps in `u_slice0`, hold -15.4 ps at FF in `u_batch`) |
 
 The slice's ECO no longer routes again the nets of cells that it only swaps to another
 threshold voltage (their pin shapes are the same), which had cost a repaired path 32 ps, and
@@ -54,11 +64,11 @@ SRAM views.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, 1.176 ns, 5% OCV, 35 ps uncertainty | no worse than -59 ps at placement (trial), 0 at sign-off | `ray_slice` +16.2 ps (SIGNOFF PASS); `batch_partition` -41.3 ps on 38 endpoints (seventh build, base flow; +56.3 ps at its global route); top A +47.8 ps, top B +40.6 ps (ECO variants) | release run (run record: Release run, and the partition ECO's rerouted wires) |
-| Hold at FF and SS | 0 at sign-off | `ray_slice` +8.2 ps at FF; `batch_partition` +0.07 ps at FF; top A +8.7 ps, top B +9.9 ps at FF (ECO variants) | release run (run record: Release run, and the partition ECO's rerouted wires) |
-| Sustained rate | at least 1,500 candidates per 1,000 cycles | 1,528 (seed 1), 1,539 (seed 11) | bench `workload` at 6d1c257; run record: Batch partition timing |
-| Result to committed distance | at most 10 cycles | 7 cycles by design, culling seen 1 cycle after the result at the ports | bench `latency`; specification |
-| Cells (planned 42,000, 38,000, 24,000; 1.5 times allowed) | 63,000, 57,000, 36,000 | 41,186 placed in the routed slice (35,024 after synthesis); 56,244 batch after synthesis; top 25,527 after its tree | `make signoff-ray_slice` at 5e5e186; run records: Batch partition to GDS, Top routing against early partition views |
+| Setup at SS, 1.176 ns, 5% OCV, 35 ps uncertainty | no worse than -59 ps at placement (trial), 0 at sign-off | each level's own sign-off: `ray_slice` +16.2 ps (SIGNOFF PASS); `batch_partition` -41.3 ps on 38 endpoints (seventh build, base flow; +56.3 ps at its global route); top A +47.8 ps, top B +40.6 ps (ECO variants). Flat, the block misses: A -41.3 ps (`u_batch`) and -39.3 ps (`u_slice3`), B -41.3 ps (`u_batch`) and -10.2 ps (`u_slice0`) | release run at 6d1c257's RTL; `make flat-timing` for each revision (run record: Release run, and the partition ECO's rerouted wires) |
+| Hold at FF and SS | 0 at sign-off | each level's own sign-off: `ray_slice` +8.2 ps at FF; `batch_partition` +0.07 ps at FF; top A +8.7 ps, top B +9.9 ps at FF (ECO variants). Flat, the block misses at FF: A -12.2 ps (func) and -11.0 ps (shift) in `u_batch` and -7.9 ps on the top's own paths, B -15.4 ps (func) and -12.7 ps (shift) in `u_batch` | release run at 6d1c257's RTL; `make flat-timing` for each revision (same record) |
+| Sustained rate | at least 1,500 candidates per 1,000 cycles | rays of two candidates 1,587, 1,575, 1,578, 1,585 (seeds 17 to 20, fails below 1,500); mixed load 1,485 (seed 1) and 1,567 (seed 11), which has no bound of its own | bench `two_cand` and `workload` at 05a38e6 (run record: Results behind backed-up hits, and the two-candidate rate) |
+| Result to committed distance | at most 10 cycles | 7 cycles by design, culling seen 1 cycle after the result at the ports; with `hit_ready` held low, a later candidate of the ray is still culled | bench `latency` and `overtake`; specification |
+| Cells (planned 42,000, 38,000, 24,000; 1.5 times allowed, buffers and ties aside) | 63,000, 57,000, 36,000 | after the flow's synthesis at 05a38e6: slice 36,456, batch partition 57,927 (53,195 without buffers and ties); top 25,527 after its tree at 6d1c257's RTL | `make place-ray_slice`, `make place-batch_partition` (run record: Results behind backed-up hits, and the two-candidate rate); run record: Top routing against early partition views |
 | SLVT share | at most 32% of cells | 9.5% of the block's 259,687 cells (LVT 35.2%, RVT 55.3%) | `make block-targets` in the release run (run record: Release run, and the partition ECO's rerouted wires) |
 | Utilization | slice 54%, batch 52% | slice 54.1% (ECO variant), batch partition 50.3% on its seventh outline (358.128 x 66.960 um), both within 2 points | `make block-targets` in the release run (run record: Release run, and the partition ECO's rerouted wires) |
 | Outline | 2:1; B narrowed by 10% from the east | A 522.720 x 261.360 um, B 470.448 x 261.360 um (batch partition 358.128 x 66.960 um, centred under the 422.064 um slice row; north strip 17.304 um) | `flow/hit_scheduler/floorplan.py` |
@@ -79,10 +89,14 @@ partition to GDS; Batch partition, fourth detailed route, ECO and sign-off).
 
 ## Release
 
-No release has been made, and no commit is tagged. Release 1.0 waits for two things: the
-batch partition free of its route markers (one of them a supply short, which LVS fails), and
-one `make signoff` on the release commit that runs from an empty build folder to its end
-without a hand on it. The run whose figures stand above was resumed three times after faults
+No release has been made, and no commit is tagged. Release 1.0 waits for three things: a
+layout of the present RTL (05a38e6 and later) at every level, the batch partition free of
+its route markers (on the previous layout one of them was a supply short, which LVS fails),
+and one `make signoff` on the release commit that runs from an empty build folder to its end
+without a hand on it. The ECO stages are scripts that read the database they are given; the
+only layout-specific input used so far is the list of three nets that the previous layout's
+batch partition ECO was asked to route again (`ECO_REROUTE_NETS` on the command line at
+88aa528), which the new layout does not use. The run whose figures stand above was resumed three times after faults
 of its own graph, each fixed in a commit of its own. Its hand-off views of both revisions
 (`make views`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per
 mode, a README in the folder that marks the estimates) built, and B's abstract passes
