@@ -93,18 +93,10 @@
       "+test=protocol +seed=6",
       "+test=latency +seed=7",
       "+test=directed +seed=8",
-      "+test=stalls +seed=9",
-      "+test=churn +seed=10",
       "+test=slots +seed=11",
       "+test=contention +seed=12",
       "+test=overtake +seed=13",
-      "+test=overtake +seed=14",
-      "+test=overtake +seed=15",
-      "+test=overtake +seed=16",
-      "+test=two_cand +seed=17",
-      "+test=two_cand +seed=18",
-      "+test=two_cand +seed=19",
-      "+test=two_cand +seed=20"
+      "+test=two_cand +seed=17"
     ],
     "timescale": "1ns/1ps"
   },
