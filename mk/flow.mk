@@ -116,9 +116,6 @@ ECO_REROUTE_NETS ?=
 # stopped the router in its third pass after every retry, 20 minutes each, so it goes to
 # the guides at once.
 ECO_PIN_RETRIES_ray_slice := 5
-# Nets whose wires go before the ECO's route, beside those that it changes: in the slice,
-# the two nets of the M2 short (at 13.84, 117.29 um) that its route left after 64 iterations
-ECO_REROUTE_NETS_ray_slice := _15492_ net4095
 ECO_PIN_RETRIES_batch_partition := 0
 # Setup margin (ps) of the slice's ECO repair. Repaired to +3.0 ps at SS on the routed
 # parasitics with no margin, u_cand_queue.read_ptr[2] to u_admission.held_busy[1] read
@@ -128,7 +125,7 @@ ECO_SETUP_MARGIN_ray_slice := 20
 $(addprefix eco-,$(PARTITIONS)): eco-%:
 	mkdir -p $(BUILD)/$*/results/asap7/$*/$(ECO_VARIANT)
 	$(route_lock) $(call orfs,$*) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
-		RUN_LOG_NAME_STEM=6_eco ECO_SOURCE=$(abspath $(call results,$*)) ECO_REROUTE_NETS='$(or $(ECO_REROUTE_NETS),$(ECO_REROUTE_NETS_$*))' \
+		RUN_LOG_NAME_STEM=6_eco ECO_SOURCE=$(abspath $(call results,$*)) ECO_REROUTE_NETS='$(ECO_REROUTE_NETS)' \
 		ECO_PIN_RETRIES=$(ECO_PIN_RETRIES_$*) $(if $(ECO_SETUP_MARGIN_$*),SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN_$*))
 	$(call orfs,$*) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 

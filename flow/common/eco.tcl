@@ -324,8 +324,43 @@ foreach net [$block getNets] {
     dict set touched $name 1
   }
 }
-# Nets named by sign-off's router check are routed again too, because the
-# router's own check missed those markers.
+# Signal nets named by a marker that the source's route left are routed again,
+# since the ECO's route would otherwise keep their wires as they are.
+set marker_report [string map {/results/ /reports/} $::env(ECO_SOURCE)]/5_route_drc.rpt
+if {![file exists $marker_report]} {
+  utl::error FLW 995 "eco: no route marker report $marker_report"
+}
+set marker_nets 0
+set report [open $marker_report]
+while {[gets $report line] >= 0} {
+  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+    continue
+  }
+  foreach source [split [string trim $sources]] {
+    if {![regexp {^net:(.+)$} $source -> name]} {
+      continue
+    }
+    set net "NULL"
+    foreach form [list $name [string map {\\ {}} $name] [string map {[ \\[ ] \\]} $name]] {
+      if {$net eq "NULL"} {
+        set net [$block findNet $form]
+      }
+    }
+    if {$net eq "NULL"} {
+      utl::error FLW 996 "eco: marker names net $name, which the block does not have"
+    }
+    set name [$net getName]
+    if {[$net getSigType] ni {POWER GROUND} && ![dict exists $touched $name]} {
+      dict set touched $name 1
+      incr marker_nets
+    }
+  }
+}
+close $report
+utl::info FLW 997 "eco: $marker_nets nets named by the source route's markers to route again"
+
+# Nets named on the command line are routed again too, for markers that the
+# router's own check missed.
 foreach name [env_var_or_empty ECO_REROUTE_NETS] {
   if {[$block findNet $name] eq "NULL"} {
     utl::error FLW 956 "eco: no net $name to route again"

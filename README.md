@@ -93,10 +93,12 @@ No release has been made, and no commit is tagged. Release 1.0 waits for three t
 layout of the present RTL (05a38e6 and later) at every level, the batch partition free of
 its route markers (on the previous layout one of them was a supply short, which LVS fails),
 and one `make signoff` on the release commit that runs from an empty build folder to its end
-without a hand on it. The ECO stages are scripts that read the database they are given; the
-only layout-specific input used so far is the list of three nets that the previous layout's
-batch partition ECO was asked to route again (`ECO_REROUTE_NETS` on the command line at
-88aa528), which the new layout does not use. The run whose figures stand above was resumed three times after faults
+without a hand on it. The ECO stages are scripts that read the database they are given, and a
+partition's ECO now routes again every signal net that its source route's markers name. The
+previous layout's net lists, which the new layout does not use, run at their commits: the
+slice's two nets of its M2 short (`ECO_REROUTE_NETS_ray_slice` in `mk/flow.mk` at f88e8b9)
+and the batch partition's three marker nets (`ECO_REROUTE_NETS` on the command line of
+`make eco-batch_partition` at 88aa528). The run whose figures stand above was resumed three times after faults
 of its own graph, each fixed in a commit of its own. Its hand-off views of both revisions
 (`make views`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per
 mode, a README in the folder that marks the estimates) built, and B's abstract passes
