@@ -295,16 +295,18 @@ flush marker on ``ready_`` only if the ray has handles that were sent and not
 yet gathered (a per-ray ungathered count). An insert that waits for ``ready_``
 credits raises no flush.
 
-Hit tokens. The hit of a closing ray needs a place in its slice's receiving
-FIFO in the hit collector, which holds 8 (``HIT_CREDITS``), and the slice holds
-one token for each place. An operation that can close its ray takes a token
-when it issues and gives it back at stage 4, or when its hit has left that FIFO
-if it closed the ray. Only a ray end (alone or with an insert) and a result or
-drop of a ray whose end has already issued can close a ray, so only these take
-a token. The result queue keeps a mark per entry, set when the entry's ray
-ends, and offers the oldest entry that can issue. A result that waits for a
-token therefore holds back only later results of its own ray. Its ray has
-ended, so no candidate of that ray can come after it.
+Owed hits. The hit of a finishing ray needs a place in its slice's receiving
+FIFO in the hit collector, which holds 4 (``HIT_CREDITS``), and the slice
+counts the free places. No operation waits for one. When a ray finishes in
+stage 4 (ended, every slot free) and a place is free, it closes and sends its
+hit at once. Otherwise the record keeps the ray open and ended, and its row
+joins the owed queue (128 rows, one a ray). While a row is owed, admission
+issues an emit operation for the oldest one whenever a place is free. The emit
+takes the place as it issues, reads the record like any operation, and closes
+the ray in stage 4. Stage 4 sends a hit itself only while nothing is owed and
+no emit is in the pipeline, so hits of a slice leave in the order their rays
+finish. Nothing legal reaches an owed ray: it has ended, and it is not opened
+again before its hit has been taken.
 
 Latencies with nothing contending, counted from the cycle an input is valid at
 the slice's port (cycle n):
@@ -384,10 +386,9 @@ all culled sends no beat and is not counted. At most four beats are taken on
 Results. ``res_ready`` comes from a flop and is high only when ``cfg_run`` was
 high two cycles before and the 4-row receiving FIFO has room. Each lane
 goes to slice ``ray_id[1:0]``, up to two a cycle a slice under its 8 result
-credits, with drops and results taking turns. Each slice works through the rows
-in order. One row is read a cycle, the oldest that a slice with credits still
-needs, and a row leaves once every slice is past it. A slice whose results wait
-for hit tokens therefore holds back no other slice's results.
+credits, with drops and results taking turns. A row leaves once every slice
+has taken its lanes. A slice takes a result at least every other cycle (Ray
+slice), so the head row waits at most about two cycles for each of its lanes.
 
 Latencies and rates (directed partition tests with a stand-in slice):
 
@@ -421,11 +422,10 @@ candidate taken on ``cand_`` in the cycle after the result is already judged
 against the new distance. The testbench measures 1 cycle at ports for accepts
 at the head and behind it (run ``latency``).
 
-When hits back up, a result can wait longer, but only for a hit token and only
-when its ray has ended (Ray slice, Hit tokens), and the result router lets
-other slices' results pass one that waits. A result of a ray that can still
-take candidates is therefore never held back by hits, and the testbench checks
-this with ``hit_ready`` held low in its own slice and in another (run
+No result waits for room on the hit path (Ray slice, Owed hits), so these
+figures hold while hits back up. The testbench checks this with ``hit_ready``
+held low and the hit path full, with results of other rays in the same slice,
+enough of them to fill its result queue, and in another slice (run
 ``overtake``).
 
 Sizing of PENDING

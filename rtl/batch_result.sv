@@ -1,11 +1,9 @@
 // Result router. Rows of eight res_ lanes are written straight into a
 // receiving FIFO, and res_ready is set from its fill level a cycle ahead.
-// Each slice works through the rows in order, taking its two lowest unsent
-// lanes a cycle under its result_ credits, merged with the drops that the
-// assembler sends back. One row is read a cycle, the oldest that a slice with
-// credits still needs, so a slice that returns no credits holds back no other
-// slice. A row leaves once every slice is past it. Each row keeps a lane mask
-// per slice, so the router does not decode ray IDs behind the FIFO.
+// From the head row each slice takes its two lowest unsent lanes a cycle under
+// its result_ credits, merged with the drops that the assembler sends back.
+// Each row also keeps a lane mask per slice, and the head row's masks sit in
+// their own register, so the router does not decode ray IDs behind the FIFO.
 module batch_result
   import hs_pkg::*;
   import batch_pkg::*;
@@ -54,24 +52,18 @@ module batch_result
   logic [RES_LANES-1:0]  row_mask [RES_DEPTH][SLICES];
   logic [RES_LANES-1:0]  in_mask [SLICES];
   logic [PTR_W-1:0]      write_ptr;
+  logic [PTR_W-1:0]      read_ptr;
   logic [LEVEL_W-1:0]    count;
   logic                  push;
   logic [RES_LANES-1:0]  legal;
   logic [RES_LANES-1:0]  illegal;
   logic [RESULT_W-1:0]   in_lane [RES_LANES];
 
-  // each slice's own row, rows not yet finished, and its lanes still to send there
-  logic [PTR_W-1:0]      slice_ptr [SLICES];
-  logic [LEVEL_W-1:0]    slice_level [SLICES];
+  // head row, lanes still to send for each slice
   logic [RES_LANES-1:0]  head_wait [SLICES];
-  logic [SLICES-1:0]     active;
-  logic [LEVEL_W-1:0]    read_level;
-  logic [PTR_W-1:0]      read_row;
-  logic [RES_LANES-1:0]  avail [SLICES];
   logic [RES_LANES-1:0]  sent [SLICES];
   logic [RES_LANES-1:0]  follow [SLICES];
-  logic [SLICES-1:0]     step;
-  logic [SLICES-1:0]     past;
+  logic [PTR_W-1:0]      follow_ptr;
   logic                  head_pop;
 
   // per slice
@@ -128,38 +120,24 @@ module batch_result
     assign row_lane[r] = row_q;
   end
 
-  // the row read this cycle: the oldest with lanes for a slice that has credits
+  // head row: each slice picks its two lowest unsent lanes. A row leaves in the
+  // cycle after its last lane was sent, which keeps the pop off the send logic.
   always_comb begin
-    read_level = '0;
-    for (int s = 0; s < SLICES; s++) begin
-      slice_ptr[s] = write_ptr - PTR_W'(slice_level[s]);
-      active[s]    = slice_level[s] != '0 && head_wait[s] != '0 && credit[s] != '0;
-      if (active[s] && slice_level[s] > read_level) begin
-        read_level = slice_level[s];
-      end
-    end
-    read_row = write_ptr - PTR_W'(read_level);
-  end
-
-  // Each slice on the row read picks its two lowest unsent lanes, and steps to
-  // the next row in the cycle after its last lane there was sent, which keeps
-  // the step and the pop off the send logic.
-  always_comb begin
+    head_pop = count != '0;
     for (int s = 0; s < SLICES; s++) begin
       logic [RES_LANES-1:0] rest;
       logic [1:0]           cap;
       logic [1:0]           results;
 
-      avail[s]       = (active[s] && slice_level[s] == read_level) ? head_wait[s] : '0;
-      first_lane[s]  = avail[s] & (~avail[s] + 1'b1);
-      rest           = avail[s] & ~first_lane[s];
+      first_lane[s]  = head_wait[s] & (~head_wait[s] + 1'b1);
+      rest           = head_wait[s] & ~first_lane[s];
       second_lane[s] = rest & (~rest + 1'b1);
 
       first_result[s]  = '0;
       second_result[s] = '0;
       for (int i = 0; i < RES_LANES; i++) begin
-        first_result[s]  = first_result[s] | ({RESULT_W{first_lane[s][i]}} & row_lane[read_row][i]);
-        second_result[s] = second_result[s] | ({RESULT_W{second_lane[s][i]}} & row_lane[read_row][i]);
+        first_result[s]  = first_result[s] | ({RESULT_W{first_lane[s][i]}} & row_lane[read_ptr][i]);
+        second_result[s] = second_result[s] | ({RESULT_W{second_lane[s][i]}} & row_lane[read_ptr][i]);
       end
 
       if (credit[s] > CREDIT_W'(1)) begin
@@ -169,15 +147,15 @@ module batch_result
       end
       if (rest != '0) begin
         results = 2'd2;
-      end else if (avail[s] != '0) begin
+      end else if (head_wait[s] != '0) begin
         results = 2'd1;
       end else begin
         results = 2'd0;
       end
 
       // drops and results take turns when both wait
-      contested[s] = drop_count[s] != '0 && avail[s] != '0;
-      drop_mode[s] = drop_count[s] != '0 && (avail[s] == '0 || favor_drop[s]);
+      contested[s] = drop_count[s] != '0 && head_wait[s] != '0;
+      drop_mode[s] = drop_count[s] != '0 && (head_wait[s] == '0 || favor_drop[s]);
       sent[s]      = '0;
       if (drop_mode[s]) begin
         drop_send[s]  = (cap < drop_count[s]) ? cap : drop_count[s];
@@ -192,22 +170,22 @@ module batch_result
           sent[s] = sent[s] | second_lane[s];
         end
       end
+      if (head_wait[s] != '0) begin
+        head_pop = 1'b0;
+      end
     end
   end
 
-  // A slice steps on once its row has nothing left for it. The oldest row
-  // leaves when every slice is past it or steps off it now.
+  // lanes of the row that becomes the head next
   always_comb begin
+    follow_ptr = read_ptr + 1'b1;
     for (int s = 0; s < SLICES; s++) begin
-      step[s] = slice_level[s] != '0 && head_wait[s] == '0;
-      past[s] = slice_level[s] != count || head_wait[s] == '0;
-      if (slice_level[s] > LEVEL_W'(1)) begin
-        follow[s] = row_mask[slice_ptr[s] + 1'b1][s];
+      if (count > LEVEL_W'(1)) begin
+        follow[s] = row_mask[follow_ptr][s];
       end else begin
-        follow[s] = push ? in_mask[s] : '0;
+        follow[s] = accept ? in_mask[s] : '0;
       end
     end
-    head_pop = count != '0 && past == '1;
   end
 
   // FIFO state and res_ready
@@ -219,10 +197,10 @@ module batch_result
         end
       end
       for (int s = 0; s < SLICES; s++) begin
-        slice_level[s] <= '0;
-        head_wait[s]   <= '0;
+        head_wait[s] <= '0;
       end
       write_ptr    <= '0;
+      read_ptr     <= '0;
       count        <= '0;
       status_error <= 1'b0;
     end else begin
@@ -230,11 +208,13 @@ module batch_result
         row_mask[write_ptr] <= in_mask;
         write_ptr           <= write_ptr + 1'b1;
       end
+      if (head_pop) begin
+        read_ptr <= read_ptr + 1'b1;
+      end
       for (int s = 0; s < SLICES; s++) begin
-        slice_level[s] <= slice_level[s] + LEVEL_W'(push) - LEVEL_W'(step[s]);
-        if (slice_level[s] == '0) begin
-          head_wait[s] <= push ? in_mask[s] : '0;
-        end else if (step[s]) begin
+        if (count == '0) begin
+          head_wait[s] <= accept ? in_mask[s] : '0;
+        end else if (head_pop) begin
           head_wait[s] <= follow[s];
         end else begin
           head_wait[s] <= head_wait[s] & ~sent[s];

@@ -83,10 +83,6 @@ module ray_slice
 
   // results
   logic                       result_head_valid;
-  logic                       result_head_token;
-  logic                       token_ok;
-  logic                       end_issued;
-  logic [ROW_W-1:0]           end_row;
   logic [ROW_W-1:0]           result_head_row;
   logic [SLOT_W-1:0]          result_head_slot;
   logic [ACT_W-1:0]           result_head_action;
@@ -98,6 +94,10 @@ module ray_slice
   slice_op_t                  issue_op;
   logic                       credit_release;
   logic                       token_release;
+  logic                       hit_room;
+  logic                       hit_take;
+  logic                       owed_push;
+  logic [ROW_W-1:0]           owed_row;
   logic                       free_valid;
   logic [ROW_W-1:0]           free_row;
   logic [PENDING-1:0]         free_slots;
@@ -167,13 +167,7 @@ module ray_slice
     .result_action (result_action),
     .result_dist   (result_dist),
     .result_credit (result_credit),
-    .end_issued    (end_issued),
-    .end_row       (end_row),
-    .ray_closed    (hit_valid),
-    .closed_row    (hit_row),
-    .token_ok      (token_ok),
     .head_valid    (result_head_valid),
-    .head_token    (result_head_token),
     .head_row      (result_head_row),
     .head_slot     (result_head_slot),
     .head_action   (result_head_action),
@@ -191,19 +185,19 @@ module ray_slice
     .queue_op       (queue_op),
     .queue_take     (queue_take),
     .result_valid   (result_head_valid),
-    .result_token   (result_head_token),
     .result_row     (result_head_row),
     .result_slot    (result_head_slot),
     .result_action  (result_head_action),
     .result_dist    (result_head_dist),
     .result_pop     (result_pop),
-    .token_ok       (token_ok),
-    .end_issued     (end_issued),
-    .end_row        (end_row),
     .ready_credit   (ready_credit),
     .hit_credit     (hit_credit),
     .credit_release (credit_release),
     .token_release  (token_release),
+    .hit_take       (hit_take),
+    .owed_push      (owed_push),
+    .owed_row       (owed_row),
+    .hit_room       (hit_room),
     .free_valid     (free_valid),
     .free_row       (free_row),
     .free_slots     (free_slots),
@@ -242,7 +236,11 @@ module ray_slice
     .ungathered_row  (ungathered_row),
     .ungathered_any  (ungathered_any),
     .credit_release  (credit_release),
+    .hit_room        (hit_room),
     .token_release   (token_release),
+    .hit_take        (hit_take),
+    .owed_push       (owed_push),
+    .owed_row        (owed_row),
     .free_valid      (free_valid),
     .free_row        (free_row),
     .free_slots      (free_slots),

@@ -8,6 +8,9 @@
 // An insert takes a slot from the busy table when it issues, so its payload
 // can be written in stage 1; an insert for a full ray, and any later
 // operation of that ray, is parked in the side buffer.
+// A ray that finishes while its hit has no place on the hit path stays open
+// in its record, and its row waits in the owed queue. An emit operation sends
+// the hit later, once a place is free, so no operation ever waits for one.
 module slice_admission
   import hs_pkg::*;
   import slice_pkg::*;
@@ -22,23 +25,23 @@ module slice_admission
   input  slice_op_t            queue_op,
   output logic                 queue_take,
 
-  // results and drops, the oldest that can issue
+  // results and drops
   input  logic                 result_valid,
-  input  logic                 result_token,
   input  logic [ROW_W-1:0]     result_row,
   input  logic [SLOT_W-1:0]    result_slot,
   input  logic [ACT_W-1:0]     result_action,
   input  logic [DIST_W-1:0]    result_dist,
   output logic                 result_pop,
-  output logic                 token_ok,
-  output logic                 end_issued,
-  output logic [ROW_W-1:0]     end_row,
 
   // credits from the partners and returns from stage 4
   input  logic                 ready_credit,
   input  logic                 hit_credit,
   input  logic                 credit_release,
   input  logic                 token_release,
+  input  logic                 hit_take,
+  input  logic                 owed_push,
+  input  logic [ROW_W-1:0]     owed_row,
+  output logic                 hit_room,
   input  logic                 free_valid,
   input  logic [ROW_W-1:0]     free_row,
   input  logic [PENDING-1:0]   free_slots,
@@ -53,6 +56,7 @@ module slice_admission
   localparam int ROOM_W    = $clog2(SIDE_DEPTH + 1);
   localparam int CREDIT_W  = $clog2(READY_CREDITS + 1);
   localparam int TOKEN_W   = $clog2(HIT_CREDITS + 1);
+  localparam int OWED_W    = $clog2(ROWS + 1);
 
   // sweep
   logic                  sweeping;
@@ -89,7 +93,6 @@ module slice_admission
   logic                  held_lent;
   logic [INDEX_W-1:0]    held_index;
   logic                  held_insert;
-  logic                  held_token;
   logic [PENDING-1:0]    held_busy;
   logic                  held_full;
   logic                  held_behind;
@@ -109,10 +112,19 @@ module slice_admission
   logic [PENDING-1:0]    slot_onehot;
   logic [SLOT_W-1:0]     slot;
 
-  // credits and hit tokens
+  // credits and places on the hit path
   logic [CREDIT_W-1:0]   credits;
   logic [TOKEN_W-1:0]    tokens;
   logic                  credit_ok;
+  logic                  token_ok;
+
+  // owed hits, oldest first
+  logic [ROW_W-1:0]      owed [ROWS];
+  logic [ROW_W-1:0]      owed_write;
+  logic [ROW_W-1:0]      owed_read;
+  logic [OWED_W-1:0]     owed_count;
+  logic                  emit_want;
+  logic                  emit_go;
 
   // arbitration
   logic                  favor_cand;
@@ -123,7 +135,6 @@ module slice_admission
   logic                  flush_go;
   logic                  held_go;
   logic                  credit_take;
-  logic                  token_take;
 
   // side buffer
   logic [ROOM_W-1:0]     side_free;
@@ -172,11 +183,10 @@ module slice_admission
   );
 
   assign held_insert = (held_op.kind == OP_INSERT);
-  assign held_token  = (held_op.kind == OP_END) | (held_insert & held_op.last);
   assign held_full   = &held_busy;
   assign held_wake   = free_valid & (free_row == held_op.row);
   assign held_park   = held_valid & (held_behind | (held_insert & held_full));
-  assign held_ready  = held_valid & ~held_park & (~held_insert | credit_ok) & (~held_token | token_ok);
+  assign held_ready  = held_valid & ~held_park & (~held_insert | credit_ok);
 
   // first free slot at or after the start pair, wrapping round
   always_comb begin
@@ -328,29 +338,66 @@ module slice_admission
   // credits
 
   assign credit_take = flush_go | (held_go & held_insert);
-  assign token_take  = (result_go & result_token) | (held_go & held_token);
   assign credit_ok   = (credits != '0);
-  assign token_ok    = (tokens != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= CREDIT_W'(READY_CREDITS);
-      tokens  <= TOKEN_W'(HIT_CREDITS);
     end else begin
       credits <= credits - CREDIT_W'(credit_take) + CREDIT_W'(credit_release) + CREDIT_W'(ready_credit);
-      tokens  <= tokens - TOKEN_W'(token_take) + TOKEN_W'(token_release) + TOKEN_W'(hit_credit);
+    end
+  end
+
+  // Places on the hit path. A ray that finishes in stage 4 takes one there
+  // (hit_take), an emit takes one when it issues, and the hit collector gives
+  // one back when the hit leaves its receiving FIFO. Stage 4 sends a hit
+  // itself only while no hit is owed, so hits leave in the order their rays
+  // finish. Both takes never fall in one cycle: stage 4 takes only with no
+  // hit owed, and an emit issues only with one owed.
+  assign token_ok = (tokens != '0);
+  assign hit_room = token_ok & (owed_count == '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tokens <= TOKEN_W'(HIT_CREDITS);
+    end else begin
+      tokens <= tokens - TOKEN_W'(emit_go) - TOKEN_W'(hit_take) + TOKEN_W'(token_release) + TOKEN_W'(hit_credit);
+    end
+  end
+
+  // owed queue: at most one row a ray, so ROWS entries never overflow
+  always_ff @(posedge clk) begin
+    if (owed_push) begin
+      owed[owed_write] <= owed_row;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owed_write <= '0;
+      owed_read  <= '0;
+      owed_count <= '0;
+    end else begin
+      if (owed_push) begin
+        owed_write <= owed_write + 1'b1;
+      end
+      if (emit_go) begin
+        owed_read <= owed_read + 1'b1;
+      end
+      owed_count <= owed_count + OWED_W'(owed_push) - OWED_W'(emit_go);
     end
   end
 
   // arbitration
 
-  // the result queue offers a result that needs a token only while one is free
   assign result_want  = init_done & result_valid;
   assign flush_want   = init_done & side_flush_valid & credit_ok;
-  assign cand_present = flush_want | held_ready;
+  assign emit_want    = init_done & (owed_count != '0) & token_ok;
+  assign cand_present = flush_want | emit_want | held_ready;
   assign result_go    = ~sweeping & result_want & ~(favor_cand & cand_present);
   assign flush_go     = ~sweeping & ~result_go & flush_want;
-  assign held_go      = ~sweeping & ~result_go & ~flush_want & held_ready;
+  assign emit_go      = ~sweeping & ~result_go & ~flush_want & emit_want;
+  assign held_go      = ~sweeping & ~result_go & ~flush_want & ~emit_want & held_ready;
   assign result_pop   = result_go;
 
   always_ff @(posedge clk) begin
@@ -361,9 +408,7 @@ module slice_admission
     end
   end
 
-  assign issue_valid = sweeping | result_go | flush_go | held_go;
-  assign end_issued  = held_go & held_token;
-  assign end_row     = held_op.row;
+  assign issue_valid = sweeping | result_go | flush_go | emit_go | held_go;
 
   always_comb begin
     issue_op = '0;
@@ -376,15 +421,17 @@ module slice_admission
       issue_op.slot      = result_slot;
       issue_op.action    = result_action;
       issue_op.distance      = result_dist;
-      issue_op.hit_token = result_token;
     end else if (flush_go) begin
       issue_op.kind         = OP_FLUSH;
       issue_op.row          = side_flush_row;
       issue_op.ready_credit = 1'b1;
+    end else if (emit_go) begin
+      issue_op.kind      = OP_EMIT;
+      issue_op.row       = owed[owed_read];
+      issue_op.hit_token = 1'b1;
     end else begin
       issue_op              = held_op;
       issue_op.slot         = held_insert ? slot : '0;
-      issue_op.hit_token    = held_token;
       issue_op.ready_credit = held_insert;
     end
   end

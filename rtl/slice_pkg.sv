@@ -8,7 +8,7 @@ package slice_pkg;
   localparam int RESULT_DEPTH  = 8;
   localparam int GATHER_DEPTH  = 8;
   localparam int READY_CREDITS = 8;
-  localparam int HIT_CREDITS   = 8;
+  localparam int HIT_CREDITS   = 4;
 
   // inserts and ray ends parked behind a full ray
   localparam int SIDE_DEPTH = 8;
@@ -21,6 +21,7 @@ package slice_pkg;
   localparam logic [KIND_W-1:0] OP_END    = 3'd3;
   localparam logic [KIND_W-1:0] OP_RESULT = 3'd4;
   localparam logic [KIND_W-1:0] OP_FLUSH  = 3'd5;
+  localparam logic [KIND_W-1:0] OP_EMIT   = 3'd6;
 
   // slot states in the ray record
   localparam int STATE_W = 3;

@@ -45,8 +45,12 @@ module slice_update
   input  logic                        ungathered_any,
 
   // returns to admission
+  input  logic                        hit_room,
   output logic                        credit_release,
   output logic                        token_release,
+  output logic                        hit_take,
+  output logic                        owed_push,
+  output logic [ROW_W-1:0]            owed_row,
   output logic                        free_valid,
   output logic [ROW_W-1:0]            free_row,
   output logic [PENDING-1:0]          free_slots,
@@ -130,6 +134,7 @@ module slice_update
   logic                s3_is_term;
   logic                s3_is_flush;
   logic                s3_is_sweep;
+  logic                s3_is_emit;
   logic [PENDING-1:0]  s3_onehot;
   ray_state_t          s3_view;
   logic [PRIM_W-1:0]   s3_prim;
@@ -181,7 +186,10 @@ module slice_update
   logic [ERR_W-1:0]    s4_error;
   logic                s4_culled_on_arrival;
   logic                s4_all_free;
+  logic                s4_finish;
+  logic                s4_send;
   logic                s4_close;
+  logic                emit_ahead;
   ray_state_t          s4_written;
 
   // stage 5
@@ -324,6 +332,7 @@ module slice_update
     s3_is_term               <= (s2_op.action == ACT_TERMINATE);
     s3_is_flush              <= (s2_op.kind == OP_FLUSH);
     s3_is_sweep              <= (s2_op.kind == OP_SWEEP);
+    s3_is_emit               <= (s2_op.kind == OP_EMIT);
     s3_onehot                <= s2_onehot;
     s3_view                  <= s2_view;
     s3_prim                  <= s2_prim;
@@ -426,9 +435,15 @@ module slice_update
     s4_cull_mask      <= s3_cull_mask;
   end
 
-  // a ray closes once it has ended and every slot is free
+  // A ray finishes once it has ended and every slot is free. It closes and
+  // sends its hit if the hit has a place and no emit is still on its way,
+  // which keeps the hits in finishing order. Otherwise it stays open and its
+  // row is owed a hit; an emit (which holds a place) closes it later.
   assign s4_all_free = ~|(s4_state.outstanding | s4_state.culled | s4_state.done | s4_state.done_term);
-  assign s4_close    = s4_write_en & s4_state.open & s4_state.ended & s4_all_free;
+  assign s4_finish   = s4_write_en & s4_state.open & s4_state.ended & s4_all_free;
+  assign emit_ahead  = (s1_valid & (s1_op.kind == OP_EMIT)) | (s2_valid & (s2_op.kind == OP_EMIT)) | (s3_valid & s3_is_emit);
+  assign s4_send     = s4_hit_token | (hit_room & ~emit_ahead);
+  assign s4_close    = s4_finish & s4_send;
 
   always_comb begin
     s4_written = s4_state;
@@ -464,6 +479,9 @@ module slice_update
   // returns to admission
   assign credit_release = s4_valid & s4_ready_credit & ~s4_ready_send;
   assign token_release  = s4_valid & s4_hit_token & ~s4_close;
+  assign hit_take       = s4_close & ~s4_hit_token;
+  assign owed_push      = s4_finish & ~s4_send;
+  assign owed_row       = s4_row;
   assign free_slots     = s4_sweep ? '1 : s4_free_mask;
   assign free_valid     = s4_valid & (|free_slots);
   assign free_row       = s4_row;

@@ -2227,7 +2227,7 @@ module hit_scheduler_tb;
   // is ended after the check. In the same slice case the held rays share
   // Q's slice; in the other slice case they are twelve rays of another
   // slice, whose 24 results come back eight a cycle ahead of A's.
-  task automatic overtake_case(bit other_slice, bit terminate);
+  task automatic overtake_case(bit other_slice, bit terminate, bit full_same);
     localparam logic [23:0] PRIM_A = 24'h10;
     localparam logic [23:0] PRIM_X = 24'h20;
     localparam logic [23:0] PRIM_FILL = 24'h100;
@@ -2251,8 +2251,8 @@ module hit_scheduler_tb;
 
     slice_q = urange(0, SLICES - 1);
     slice_fill = other_slice ? (slice_q + urange(1, SLICES - 1)) % SLICES : slice_q;
-    fill_n = other_slice ? 12 : 2;
-    ender_n = other_slice ? 4 : 8;
+    fill_n = (other_slice || full_same) ? 12 : 2;
+    ender_n = (other_slice || full_same) ? 4 : 8;
     row0 = urange(0, ROWS - 1);
     step = 2 * urange(0, 20) + 1;
     ray_q = (row0 * SLICES) + slice_q;
@@ -2368,15 +2368,16 @@ module hit_scheduler_tb;
     end
   endtask
 
-  // The seed picks the slices, rows and types, and which of the four cases
-  // runs first, so four consecutive seeds each lead with a different case.
+  // The seed picks the slices, rows and types, and which of the six cases
+  // runs first. The third pair holds twelve rays with 24 results in Q's own
+  // slice, so their results fill that slice's result queue ahead of A's.
   task automatic test_overtake();
     int which;
     reg_write(REG_FLUSH, 4);
     dir_active = 1;
-    for (int n = 0; n < 4; n++) begin
-      which = (int'(seed) + n) % 4;
-      overtake_case(which / 2, which % 2);
+    for (int n = 0; n < 6; n++) begin
+      which = (int'(seed) + n) % 6;
+      overtake_case(which / 2 == 1, which % 2, which / 2 == 2);
     end
     dir_active = 0;
     check_counters("overtake");
