@@ -130,9 +130,10 @@ $(addprefix eco-,$(PARTITIONS)): eco-%:
 	$(call orfs,$*) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # The variant that each partition hands to the top. The slice's routed database
-# missed hold at FF on two scan-in paths, which its ECO repairs.
+# missed hold at FF on two scan-in paths, and the batch partition's route took 98 ps of
+# setup in detours and left three markers, which their ECOs repair and route again.
 HANDOFF_VARIANT_ray_slice := eco
-HANDOFF_VARIANT_batch_partition := base
+HANDOFF_VARIANT_batch_partition := eco
 handoff_results = $(BUILD)/$(1)/results/asap7/$(1)/$(HANDOFF_VARIANT_$(1))
 
 .PHONY: $(addprefix handoff-,$(PARTITIONS))
