@@ -13,9 +13,9 @@ The block is not signed off yet. The items that are still open are listed at the
 this document with their figures. Every figure below names the run that made it; "release
 run" is ``make signoff`` from an empty build folder, started at 4129e1b and resumed at
 f76b39b (run record: Release run, and the partition ECO's rerouted wires). That layout is of
-the RTL before 05a38e6, which changed the slice and the batch partition (run record: Results
-behind backed-up hits, and the two-candidate rate), so its figures describe the previous
-layout until the present RTL's layout has run. Each level's own sign-off times the
+the RTL before 2eb6518, which changed the slice (run record: Results behind backed-up hits,
+and the two-candidate rate), so its figures describe the previous layout until the present
+RTL's layout has run. Each level's own sign-off times the
 partitions by their views. Flat timing of the same databases, which sees the clock arrivals
 that the top's trunk gives, fails, so the block does not yet meet setup, hold or its clock
 limits. Every timing figure rests on the SRAMs' typical-only views, so it is an estimate.
