@@ -323,8 +323,11 @@ Committed hits (``hit_``, east edge)
      - 32, 24, 20
      - The committed hit.
 
-Hits of one slice leave in the order its rays finish. When hits of several
-slices wait, the slices are served round robin, one hit at a time.
+Hits of one slice leave in the order its rays finish while the hit path has
+room for them. Once a ray of a slice finishes without room, the hits of that
+slice's rays that finish until every waiting one has been sent leave in a free
+order. When hits of several slices wait, the slices are served round robin,
+one hit at a time.
 
 Registers (``ahb_``, west edge)
 -------------------------------

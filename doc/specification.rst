@@ -299,14 +299,14 @@ Owed hits. The hit of a finishing ray needs a place in its slice's receiving
 FIFO in the hit collector, which holds 4 (``HIT_CREDITS``), and the slice
 counts the free places. No operation waits for one. When a ray finishes in
 stage 4 (ended, every slot free) and a place is free, it closes and sends its
-hit at once. Otherwise the record keeps the ray open and ended, and its row
-joins the owed queue (128 rows, one a ray). While a row is owed, admission
-issues an emit operation for the oldest one whenever a place is free. The emit
-takes the place as it issues, reads the record like any operation, and closes
-the ray in stage 4. Stage 4 sends a hit itself only while nothing is owed and
-no emit is in the pipeline, so hits of a slice leave in the order their rays
-finish. Nothing legal reaches an owed ray: it has ended, and it is not opened
-again before its hit has been taken.
+hit at once. Otherwise the record keeps the ray open and ended, and the ray's
+bit is set in a 128-bit owed mask. Stage 4 sends a hit itself only while no bit
+is set and no emit is in the pipeline. While bits are set, admission issues an
+emit operation whenever a place is free, for the first owed row at or after
+the row after the last one emitted, chosen a cycle ahead, so emits are at least
+two cycles apart. The emit takes the place as it issues, reads the record like
+any operation, and closes the ray in stage 4. Nothing legal reaches an owed
+ray: it has ended, and it is not opened again before its hit has been taken.
 
 Latencies with nothing contending, counted from the cycle an input is valid at
 the slice's port (cycle n):

@@ -9,8 +9,8 @@
 // can be written in stage 1; an insert for a full ray, and any later
 // operation of that ray, is parked in the side buffer.
 // A ray that finishes while its hit has no place on the hit path stays open
-// in its record, and its row waits in the owed queue. An emit operation sends
-// the hit later, once a place is free, so no operation ever waits for one.
+// in its record and is marked as owed its hit. An emit operation sends the
+// hit later, once a place is free, so no operation ever waits for one.
 module slice_admission
   import hs_pkg::*;
   import slice_pkg::*;
@@ -56,7 +56,6 @@ module slice_admission
   localparam int ROOM_W    = $clog2(SIDE_DEPTH + 1);
   localparam int CREDIT_W  = $clog2(READY_CREDITS + 1);
   localparam int TOKEN_W   = $clog2(HIT_CREDITS + 1);
-  localparam int OWED_W    = $clog2(ROWS + 1);
 
   // sweep
   logic                  sweeping;
@@ -118,11 +117,34 @@ module slice_admission
   logic                  credit_ok;
   logic                  token_ok;
 
-  // owed hits, oldest first
-  logic [ROW_W-1:0]      owed [ROWS];
-  logic [ROW_W-1:0]      owed_write;
-  logic [ROW_W-1:0]      owed_read;
-  logic [OWED_W-1:0]     owed_count;
+  // owed hits, one bit a row, searched in groups of 8 rows
+  localparam int GROUPS  = ROWS / 8;
+  localparam int GROUP_W = ROW_W - 3;
+
+  logic [ROWS-1:0]       owed;
+  logic [ROWS-1:0]       owed_set;
+  logic [ROWS-1:0]       owed_clear;
+  logic [GROUPS-1:0]     set_group;
+  logic [GROUPS-1:0]     clear_group;
+  logic [7:0]            set_bit;
+  logic [7:0]            clear_bit;
+  logic [ROW_W-1:0]      owed_start;
+  logic [GROUP_W-1:0]    start_group;
+  logic [2:0]            start_bit;
+  logic [GROUPS-1:0]     group_any;
+  logic [GROUPS-1:0]     group_after;
+  logic [GROUPS-1:0]     group_before;
+  logic [GROUPS-1:0]     later;
+  logic [GROUPS-1:0]     earlier;
+  logic [7:0]            bit_from;
+  logic [7:0]            start_bits;
+  logic [7:0]            start_upper;
+  logic [GROUP_W-1:0]    pick_group;
+  logic [7:0]            pick_bits;
+  logic [2:0]            pick_bit;
+  logic [ROW_W-1:0]      emit_row;
+  logic [ROW_W-1:0]      emit_row_next;
+  logic                  emit_ready;
   logic                  emit_want;
   logic                  emit_go;
 
@@ -351,11 +373,10 @@ module slice_admission
   // Places on the hit path. A ray that finishes in stage 4 takes one there
   // (hit_take), an emit takes one when it issues, and the hit collector gives
   // one back when the hit leaves its receiving FIFO. Stage 4 sends a hit
-  // itself only while no hit is owed, so hits leave in the order their rays
-  // finish. Both takes never fall in one cycle: stage 4 takes only with no
-  // hit owed, and an emit issues only with one owed.
+  // itself only while no hit is owed. Both takes never fall in one cycle:
+  // stage 4 takes only with no hit owed, and an emit issues only with one owed.
   assign token_ok = (tokens != '0);
-  assign hit_room = token_ok & (owed_count == '0);
+  assign hit_room = token_ok & ~(|owed);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -365,34 +386,103 @@ module slice_admission
     end
   end
 
-  // owed queue: at most one row a ray, so ROWS entries never overflow
-  always_ff @(posedge clk) begin
-    if (owed_push) begin
-      owed[owed_write] <= owed_row;
+  // Owed rows are sent round the rows from the one after the last sent, so
+  // none waits for ever. The search runs over groups of 8 rows: the start's
+  // own group at and above the start bit, then the later groups, then the
+  // earlier ones, then the start group's lower bits. The next row is chosen
+  // from flops into a flop, a cycle ahead, so an emit is followed by a cycle
+  // without one.
+  assign start_group = owed_start[ROW_W-1:3];
+  assign start_bit   = owed_start[2:0];
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_any[g]    = |owed[8*g +: 8];
+      group_after[g]  = (g > int'(start_group));
+      group_before[g] = (g < int'(start_group));
+    end
+    for (int b = 0; b < 8; b++) begin
+      bit_from[b] = (b >= int'(start_bit));
+    end
+  end
+
+  assign start_bits  = owed[8*start_group +: 8];
+  assign start_upper = start_bits & bit_from;
+  assign later       = group_any & group_after;
+  assign earlier     = group_any & group_before;
+
+  always_comb begin
+    pick_group = start_group;
+    for (int g = GROUPS - 1; g >= 0; g--) begin
+      if (earlier[g]) begin
+        pick_group = GROUP_W'(g);
+      end
+    end
+    for (int g = GROUPS - 1; g >= 0; g--) begin
+      if (later[g]) begin
+        pick_group = GROUP_W'(g);
+      end
+    end
+    if (start_upper != '0) begin
+      pick_group = start_group;
+    end
+  end
+
+  assign pick_bits = (start_upper != '0) ? start_upper : owed[8*pick_group +: 8];
+
+  always_comb begin
+    pick_bit = '0;
+    for (int b = 7; b >= 0; b--) begin
+      if (pick_bits[b]) begin
+        pick_bit = 3'(b);
+      end
+    end
+  end
+
+  assign emit_row_next = {pick_group, pick_bit};
+
+  // one-hot rows set by stage 4 and cleared by an emit, from split decodes
+  for (genvar g = 0; g < GROUPS; g++) begin : g_owed
+    for (genvar b = 0; b < 8; b++) begin : g_bit
+      assign owed_set[8*g + b]   = set_group[g] & set_bit[b];
+      assign owed_clear[8*g + b] = clear_group[g] & clear_bit[b];
+    end
+  end
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      set_group[g]   = owed_push & (owed_row[ROW_W-1:3] == GROUP_W'(g));
+      clear_group[g] = emit_go & (emit_row[ROW_W-1:3] == GROUP_W'(g));
+    end
+    for (int b = 0; b < 8; b++) begin
+      set_bit[b]   = (owed_row[2:0] == 3'(b));
+      clear_bit[b] = (emit_row[2:0] == 3'(b));
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      owed_write <= '0;
-      owed_read  <= '0;
-      owed_count <= '0;
+      owed       <= '0;
+      owed_start <= '0;
+      emit_ready <= 1'b0;
     end else begin
-      if (owed_push) begin
-        owed_write <= owed_write + 1'b1;
-      end
+      owed <= (owed | owed_set) & ~owed_clear;
       if (emit_go) begin
-        owed_read <= owed_read + 1'b1;
+        owed_start <= emit_row + 1'b1;
       end
-      owed_count <= owed_count + OWED_W'(owed_push) - OWED_W'(emit_go);
+      emit_ready <= (|owed) & ~emit_go;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    emit_row <= emit_row_next;
   end
 
   // arbitration
 
   assign result_want  = init_done & result_valid;
   assign flush_want   = init_done & side_flush_valid & credit_ok;
-  assign emit_want    = init_done & (owed_count != '0) & token_ok;
+  assign emit_want    = init_done & emit_ready & token_ok;
   assign cand_present = flush_want | emit_want | held_ready;
   assign result_go    = ~sweeping & result_want & ~(favor_cand & cand_present);
   assign flush_go     = ~sweeping & ~result_go & flush_want;
@@ -427,7 +517,7 @@ module slice_admission
       issue_op.ready_credit = 1'b1;
     end else if (emit_go) begin
       issue_op.kind      = OP_EMIT;
-      issue_op.row       = owed[owed_read];
+      issue_op.row       = emit_row;
       issue_op.hit_token = 1'b1;
     end else begin
       issue_op              = held_op;
