@@ -13,7 +13,7 @@ The block is not signed off yet. The items that are still open are listed at the
 this document with their figures. Every figure below names the run that made it; "release
 run" is ``make signoff`` from an empty build folder, started at 4129e1b and resumed at
 f76b39b (run record: Release run, and the partition ECO's rerouted wires). That layout is of
-the RTL before 2eb6518, which changed the slice (run record: Results behind backed-up hits,
+the RTL before 2eb6518 and 406241e, which changed the slice (run record: Results behind backed-up hits,
 and the two-candidate rate), so its figures describe the previous layout until the present
 RTL's layout has run. Each level's own sign-off times the
 partitions by their views. Flat timing of the same databases, which sees the clock arrivals

@@ -3,9 +3,9 @@ Results behind backed-up hits, and the two-candidate rate
 
 Two bench runs written from the requirements failed on the RTL of 6d1c257, and the RTL was
 changed after its freeze for them, first at 05a38e6 and then, after a review of that change
-found the first failure still open, at 2eb6518. This record gives the causes, both changes
-and the figures before and after. The layout of every level is built again from 2eb6518;
-its figures are in the records that follow this one.
+found the first failure still open, at 2eb6518 and 406241e. This record gives the causes,
+the changes and the figures before and after. The layout of every level is built again from
+406241e; its figures are in the records that follow this one.
 
 Results overtaken by candidates
 -------------------------------
@@ -40,9 +40,14 @@ on 05a38e6 at every seed (13 to 18) with the message above.
 Second change (2eb6518), at the cause: the room on the hit path is needed only to send a
 hit, never to apply an operation. No operation takes a token at issue. A ray that finishes
 in stage 4 while a place is free and nothing is owed closes and sends its hit. Otherwise its
-record keeps it open and ended and its row joins a 128-row owed queue, and admission issues
-an emit operation for the oldest owed row whenever a place is free (specification, Ray
-slice, Owed hits). Since no result waits any more, the 05a38e6 result queue and router
+record keeps it open and ended and the ray is owed its hit, and admission issues an emit
+operation for an owed ray whenever a place is free (specification, Ray slice, Owed hits).
+At 2eb6518 the owed rays waited in a 128-entry FIFO of rows, which kept the hits in
+finishing order but took the slice's floorplan to 56.5% of its rows against the 56.0%
+allowed (``make cts-ray_slice`` in the release graph stopped at the floorplan check). At
+406241e they are one bit a row, searched round the rows from the row after the last emit,
+and the floorplan reads 51.5% (5,538 um2 of cells, against 49.8% and 5,353 um2 at
+6d1c257). A slice's waiting hits then leave in a free order, which the interface states. Since no result waits any more, the 05a38e6 result queue and router
 changes went back to their 6d1c257 form. The review's other findings (a stale ended-ray bit
 after a protocol error, tokens taken by first-cycle marks, the router's isolation being
 bounded) were of those structures and went with them.
@@ -71,9 +76,12 @@ receiving FIFOs still four deep.
    * - 05a38e6 (8 places)
      - 1,587, 1,575, 1,578, 1,585
      - 1,485, 1,567
-   * - 2eb6518 (owed hits, 4 places)
+   * - 2eb6518 (owed hits in a FIFO, 4 places)
      - 1,550, 1,571, 1,550, 1,570
      - 1,576, 1,526
+   * - 406241e (owed hits as a mask, 4 places)
+     - 1,570, 1,545, 1,566, 1,563
+     - 1,576, 1,546
 
 On 2eb6518 the ``workload`` run of seeds 2 to 6, outside the bench's run list, gave 1,536,
 1,512, 1,577, 1,567 and 1,539.
@@ -92,8 +100,9 @@ falls 16 cycles after the end of the reset. The interface gives these.
 What was run
 ------------
 
-On 2eb6518 every bench run passes, and ``make slice-test`` (``PENDING`` 6, 8 and 10) and
-``make batch-test`` pass. The top bench builds only ``PENDING`` 8. Coverage and mutants run
+On 2eb6518 and 406241e every bench run passes and ``make slice-test`` (``PENDING`` 6, 8
+and 10) passes; ``make batch-test`` passes on 2eb6518, whose batch partition is that of
+6d1c257 and of 406241e. The top bench builds only ``PENDING`` 8. Coverage and mutants run
 in CI and in each level's sign-off, not here. The cell counts and timing of 2eb6518 come
 from the layout runs that follow. The placements of 05a38e6 are in the table of runs: the
 slice at +29.8 ps once its mark lookup had moved off the link inputs (with the lookup on

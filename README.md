@@ -17,7 +17,7 @@ at 1adfa2f): the four `ray_slice` partitions with their SRAMs in orange, the
 entry at the southwest corner, and the pin prefixes of each edge. Revision B is the same
 without the east strip. More pictures are in [Layout pictures](doc/layout.rst).
 
-**Status: the block is not signed off.** The RTL changed at 2eb6518, so that a result is no
+**Status: the block is not signed off.** The RTL changed at 2eb6518 and 406241e, so that a result is no
 longer overtaken by a later candidate of its ray while hits back up and rays of two
 candidates reach the sustained rate (run record: Results behind backed-up hits, and the
 two-candidate rate). Every layout figure below is therefore of the previous RTL (6d1c257),
@@ -66,8 +66,8 @@ SRAM views.
 | --- | --- | --- | --- |
 | Setup at SS, 1.176 ns, 5% OCV, 35 ps uncertainty | no worse than -59 ps at placement (trial), 0 at sign-off | each level's own sign-off: `ray_slice` +16.2 ps (SIGNOFF PASS); `batch_partition` -41.3 ps on 38 endpoints (seventh build, base flow; +56.3 ps at its global route); top A +47.8 ps, top B +40.6 ps (ECO variants). Flat, the block misses: A -41.3 ps (`u_batch`) and -39.3 ps (`u_slice3`), B -41.3 ps (`u_batch`) and -10.2 ps (`u_slice0`) | release run at 6d1c257's RTL; `make flat-timing` for each revision (run record: Release run, and the partition ECO's rerouted wires) |
 | Hold at FF and SS | 0 at sign-off | each level's own sign-off: `ray_slice` +8.2 ps at FF; `batch_partition` +0.07 ps at FF; top A +8.7 ps, top B +9.9 ps at FF (ECO variants). Flat, the block misses at FF: A -12.2 ps (func) and -11.0 ps (shift) in `u_batch` and -7.9 ps on the top's own paths, B -15.4 ps (func) and -12.7 ps (shift) in `u_batch` | release run at 6d1c257's RTL; `make flat-timing` for each revision (same record) |
-| Sustained rate | at least 1,500 candidates per 1,000 cycles | rays of two candidates 1,550, 1,571, 1,550, 1,570 (seeds 17 to 20, the run fails below 1,500); mixed load 1,576 (seed 1) and 1,526 (seed 11) | bench `two_cand` and `workload` at 2eb6518 (run record: Results behind backed-up hits, and the two-candidate rate) |
-| Result to committed distance | at most 10 cycles | 7 cycles by design, culling seen 1 cycle after the result at the ports; with `hit_ready` held low and the hit path full, a later candidate of the ray is still culled | bench `latency` and `overtake` at 2eb6518; specification |
+| Sustained rate | at least 1,500 candidates per 1,000 cycles | rays of two candidates 1,570, 1,545, 1,566, 1,563 (seeds 17 to 20, the run fails below 1,500); mixed load 1,576 (seed 1) and 1,546 (seed 11) | bench `two_cand` and `workload` at 406241e (run record: Results behind backed-up hits, and the two-candidate rate) |
+| Result to committed distance | at most 10 cycles | 7 cycles by design, culling seen 1 cycle after the result at the ports; with `hit_ready` held low and the hit path full, a later candidate of the ray is still culled | bench `latency` and `overtake` at 406241e; specification |
 | Cells (planned 42,000, 38,000, 24,000; 1.5 times allowed, buffers and ties aside) | 63,000, 57,000, 36,000 | 41,186 placed in the routed slice (35,024 after synthesis); 56,244 batch after synthesis; top 25,527 after its tree (all at 6d1c257's RTL) | `make signoff-ray_slice` at 5e5e186; run records: Batch partition to GDS, Top routing against early partition views |
 | SLVT share | at most 32% of cells | 9.5% of the block's 259,687 cells (LVT 35.2%, RVT 55.3%) | `make block-targets` in the release run (run record: Release run, and the partition ECO's rerouted wires) |
 | Utilization | slice 54%, batch 52% | slice 54.1% (ECO variant), batch partition 50.3% on its seventh outline (358.128 x 66.960 um), both within 2 points | `make block-targets` in the release run (run record: Release run, and the partition ECO's rerouted wires) |
@@ -90,7 +90,7 @@ partition to GDS; Batch partition, fourth detailed route, ECO and sign-off).
 ## Release
 
 No release has been made, and no commit is tagged. Release 1.0 waits for three things: a
-layout of the present RTL (2eb6518 and later) at every level, the batch partition free of
+layout of the present RTL (406241e and later) at every level, the batch partition free of
 its route markers (on the previous layout one of them was a supply short, which LVS fails),
 and one `make signoff` on the release commit that runs from an empty build folder to its end
 without a hand on it. The ECO stages are scripts that read the database they are given, and a
