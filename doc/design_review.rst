@@ -223,6 +223,90 @@ Second reading
        and the bench's model judges each hit from the order seen at the ports.
      - Run ``directed`` (model-derived cases); listed as a known weakness
 
+Review of the hit path change
+-----------------------------
+
+The RTL change for results held behind backed-up hits (run record: Results behind
+backed-up hits, and the two-candidate rate) was reviewed twice by reviewers who had no
+part in it, given the requirements, the specification and the change. The first review
+read 05a38e6 (hit tokens for closing operations only, marked result-queue entries, a
+per-slice result router), the second 2eb6518 (owed hits in a FIFO of rows). Both built
+bench variants and unit benches of their own, outside the project. The owed-hit mask of
+406241e, which replaced the FIFO for its area, was not reviewed again; every bench run
+passes on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 29
+     - With ``hit_ready`` low and no token free, eight marked results of ended rays
+       filled a slice's result queue, no result credit returned, and an accept of a
+       live ray waited in the router while a later candidate of its ray was
+       dispatched (05a38e6).
+     - serious
+     - No operation waits for room on the hit path: a ray that finishes without
+       room is owed its hit and an emit sends it later (2eb6518).
+     - Run ``overtake`` (third pair: twelve held rays in Q's own slice), which
+       fails on 05a38e6 at every seed tried
+   * - 30
+     - The per-slice router held back other slices only until its four rows were
+       full; a slice without credits also stopped dispatch through its drops
+       (05a38e6).
+     - minor
+     - Went with the router's return to its earlier form: no slice holds its
+       results any more, so neither case arises.
+     - Runs ``overtake`` (other-slice pair) and ``stalls``
+   * - 31
+     - An end of a closed ray set a stale bit in the ended-ray vector, and an
+       illegal early reopen could lose one (05a38e6).
+     - minor
+     - Went with the vector.
+     - None needed
+   * - 32
+     - The owed FIFO of rows cost about 2,000 cells a slice for an order that
+       the requirements do not ask for (2eb6518).
+     - medium
+     - One bit a row, searched round the rows (406241e): the slice's floorplan
+       reads 51.5% against 56.5% with the FIFO. The interface now leaves the
+       order of a slice's waiting hits free.
+     - Floorplan check of the slice in the release graph
+   * - 33
+     - The bench does not check that a slice's hits leave in finishing order
+       while the hit path has room.
+     - minor
+     - None yet. The reviewer's own order monitor passed every run on 2eb6518.
+     - Open: no bench check
+   * - 34
+     - No bench run sends an operation to a ray that is owed its hit, or resets
+       the core while hits are owed.
+     - minor
+     - None yet. The reviewer's directed probe on 2eb6518 (reopen, result for a
+       free slot, second end and a candidate of owed rays) read the expected
+       ``ERROR`` bits and no double entry; the reset case was only reasoned.
+     - Open: no bench run
+   * - 35
+     - An open of a ray owed its hit was not described.
+     - minor
+     - Interface, Ray allocation: it is ignored and sets ``ERROR`` bit 1.
+     - Reviewer's probe on 2eb6518; open as above
+   * - 36
+     - Hits are owed even with ``hit_ready`` high (239 to 472 of about 5,300 in
+       run ``two_cand``), each costing an emit in the pipeline.
+     - minor
+     - None. The rate stays above 1,500 in every ``two_cand`` run.
+     - Run ``two_cand``
+   * - 37
+     - The return of a place by an emit that does not close its ray cannot fire.
+     - note
+     - Kept as a guard against a lost place.
+     - None
+
 Surviving mutants
 -----------------
 

@@ -149,8 +149,9 @@ Ray allocation (``alloc_``, west edge)
      - 32
      - The ray's maximum distance. No hit is committed yet.
 
-An open of a ray that is not closed (open, or ended with candidates still in
-flight) is ignored and sets ``ERROR`` bit 1.
+An open of a ray that is not closed (open, ended with candidates still in
+flight, or ended with its hit still waiting for room on the hit path) is
+ignored and sets ``ERROR`` bit 1.
 
 Per-ray behaviour
 -----------------
