@@ -280,21 +280,25 @@ passes on it.
      - The bench does not check that a slice's hits leave in finishing order
        while the hit path has room.
      - minor
-     - None yet. The reviewer's own order monitor passed every run on 2eb6518.
-     - Open: no bench check
+     - A bench monitor in every run checks, per slice, that a hit sent while
+       nothing is owed comes from the oldest finished ray still waiting, that the
+       owed mask matches the finishes and emits seen, that no row is owed twice,
+       and that nothing is owed at the end.
+     - Every run (for example ``two_cand``: 334 of 5,361 finishes owed, 5,027
+       hits checked in finishing order); seen to fail on mutated RTL copies
    * - 34
      - No bench run sends an operation to a ray that is owed its hit, or resets
        the core while hits are owed.
      - minor
-     - None yet. The reviewer's directed probe on 2eb6518 (reopen, result for a
-       free slot, second end and a candidate of owed rays) read the expected
-       ``ERROR`` bits and no double entry; the reset case was only reasoned.
-     - Open: no bench run
+     - None needed in the RTL. The bench now owes hits on purpose and sends a
+       reopen, a result for a free slot, a second end and a candidate to owed
+       rays, and resets the core while hits are owed.
+     - Runs ``protocol`` and ``resets``
    * - 35
      - An open of a ray owed its hit was not described.
      - minor
      - Interface, Ray allocation: it is ignored and sets ``ERROR`` bit 1.
-     - Reviewer's probe on 2eb6518; open as above
+     - Run ``protocol``
    * - 36
      - Hits are owed even with ``hit_ready`` high (239 to 472 of about 5,300 in
        run ``two_cand``), each costing an emit in the pipeline.
