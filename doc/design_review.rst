@@ -280,12 +280,11 @@ passes on it.
      - The bench does not check that a slice's hits leave in finishing order
        while the hit path has room.
      - minor
-     - A bench monitor in every run checks, per slice, that a hit sent while
-       nothing is owed comes from the oldest finished ray still waiting, that the
-       owed mask matches the finishes and emits seen, that no row is owed twice,
-       and that nothing is owed at the end.
-     - Every run (for example ``two_cand``: 334 of 5,361 finishes owed, 5,027
-       hits checked in finishing order); seen to fail on mutated RTL copies
+     - None. A monitor inside the slices passed every bench run and caught
+       mutated RTL copies, but the sign-off's design check forbids a bench that
+       reaches inside the design, and finishing order is not seen at the ports.
+     - Open: no bench check; every run's scoreboard checks that each hit leaves
+       once
    * - 34
      - No bench run sends an operation to a ray that is owed its hit, or resets
        the core while hits are owed.

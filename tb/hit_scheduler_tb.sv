@@ -374,52 +374,6 @@ module hit_scheduler_tb;
   // results held back per ray
   bit          ray_held   [RAYS];
 
-  // Hit path inside each slice, slice s at index s. An emit's hit must
-  // leave the slice within EMIT_WAIT cycles of its issue.
-  localparam int EMIT_WAIT = 16;
-  logic [SLICES-1:0]            tap_rst_n;
-  logic [SLICES-1:0]            tap_finish;
-  logic [SLICES-1:0]            tap_emit_close;
-  logic [SLICES-1:0][ROW_W-1:0] tap_finish_row;
-  logic [SLICES-1:0]            tap_owed_push;
-  logic [SLICES-1:0][ROW_W-1:0] tap_owed_row;
-  logic [SLICES-1:0]            tap_emit_go;
-  logic [SLICES-1:0][ROW_W-1:0] tap_emit_row;
-  logic [SLICES-1:0][ROWS-1:0]  tap_owed;
-  logic [SLICES-1:0]            tap_hit_valid;
-  logic [SLICES-1:0][ROW_W-1:0] tap_hit_row;
-
-  assign tap_rst_n      = {dut.u_slice3.rst_n, dut.u_slice2.rst_n, dut.u_slice1.rst_n, dut.u_slice0.rst_n};
-  assign tap_finish     = {dut.u_slice3.u_update.s4_finish, dut.u_slice2.u_update.s4_finish,
-                           dut.u_slice1.u_update.s4_finish, dut.u_slice0.u_update.s4_finish};
-  assign tap_emit_close = {dut.u_slice3.u_update.s4_hit_token, dut.u_slice2.u_update.s4_hit_token,
-                           dut.u_slice1.u_update.s4_hit_token, dut.u_slice0.u_update.s4_hit_token};
-  assign tap_finish_row = {dut.u_slice3.u_update.s4_row, dut.u_slice2.u_update.s4_row,
-                           dut.u_slice1.u_update.s4_row, dut.u_slice0.u_update.s4_row};
-  assign tap_owed_push  = {dut.u_slice3.u_update.owed_push, dut.u_slice2.u_update.owed_push,
-                           dut.u_slice1.u_update.owed_push, dut.u_slice0.u_update.owed_push};
-  assign tap_owed_row   = {dut.u_slice3.u_update.owed_row, dut.u_slice2.u_update.owed_row,
-                           dut.u_slice1.u_update.owed_row, dut.u_slice0.u_update.owed_row};
-  assign tap_emit_go    = {dut.u_slice3.u_admission.emit_go, dut.u_slice2.u_admission.emit_go,
-                           dut.u_slice1.u_admission.emit_go, dut.u_slice0.u_admission.emit_go};
-  assign tap_emit_row   = {dut.u_slice3.u_admission.emit_row, dut.u_slice2.u_admission.emit_row,
-                           dut.u_slice1.u_admission.emit_row, dut.u_slice0.u_admission.emit_row};
-  assign tap_owed       = {dut.u_slice3.u_admission.owed, dut.u_slice2.u_admission.owed,
-                           dut.u_slice1.u_admission.owed, dut.u_slice0.u_admission.owed};
-  assign tap_hit_valid  = {dut.u_slice3.hit_valid, dut.u_slice2.hit_valid, dut.u_slice1.hit_valid, dut.u_slice0.hit_valid};
-  assign tap_hit_row    = {dut.u_slice3.hit_row, dut.u_slice2.hit_row, dut.u_slice1.hit_row, dut.u_slice0.hit_row};
-
-  // owed hits as the bench sees them
-  logic [ROWS-1:0] owed_rows     [SLICES];
-  logic [ROWS-1:0] emitted_rows  [SLICES];
-  logic [ROWS-1:0] finished_rows [SLICES];
-  int unsigned     finish_cycle  [SLICES][ROWS];
-  int unsigned     emit_cycle    [SLICES][ROWS];
-  int unsigned     finish_count  [SLICES];
-  int unsigned     stat_finishes;
-  int unsigned     stat_owed;
-  int unsigned     stat_in_order;
-
   // AHB master
   int          ahb_state;
   int unsigned ahb_req_seq;
@@ -1000,113 +954,6 @@ module hit_scheduler_tb;
     end
   endfunction
 
-  // ---------------------------------------------------------------------
-  // owed hits inside the slices
-
-  function automatic void owed_clear(int s);
-    owed_rows[s] = '0;
-    emitted_rows[s] = '0;
-    finished_rows[s] = '0;
-    finish_count[s] = 0;
-  endfunction
-
-  // Hits of a slice leave in the order its rays finish while the hit path
-  // has room (Hit shader scheduler: interface, Committed hits), so a hit that
-  // leaves while none is owed and no emit is on its way must be that of the
-  // oldest finished ray still waiting. We read hits at the slice's output,
-  // since the hit collector keeps each slice's order.
-  function automatic void mon_owed();
-    int r;
-    int earlier;
-    for (int s = 0; s < SLICES; s++) begin
-      if (!tap_rst_n[s]) begin
-        owed_clear(s);
-        continue;
-      end
-      if (tap_owed[s] != owed_rows[s]) begin
-        fail($sformatf("slice %0d owed mask %032x, the finished rays and emits give %032x", s, tap_owed[s], owed_rows[s]));
-        owed_rows[s] = tap_owed[s];
-      end
-
-      // hit leaving the slice
-      if (tap_hit_valid[s]) begin
-        r = int'(tap_hit_row[s]);
-        if (!finished_rows[s][r]) begin
-          fail($sformatf("slice %0d row %0d sent a hit without having finished since its last one", s, r));
-        end else begin
-          if (owed_rows[s] == '0 && emitted_rows[s] == '0) begin
-            stat_in_order++;
-            earlier = -1;
-            if (finish_count[s] > 1) begin
-              for (int k = 0; k < ROWS; k++) begin
-                if (finished_rows[s][k] && finish_cycle[s][k] < finish_cycle[s][r] &&
-                    (earlier < 0 || finish_cycle[s][k] < finish_cycle[s][earlier])) earlier = k;
-              end
-            end
-            if (earlier >= 0) begin
-              fail($sformatf("slice %0d row %0d sent its hit with none owed, ahead of row %0d, which finished %0d cycles before it",
-                             s, r, earlier, finish_cycle[s][r] - finish_cycle[s][earlier]));
-            end
-          end
-          finished_rows[s][r] = 0;
-          emitted_rows[s][r] = 0;
-          finish_count[s]--;
-        end
-      end
-
-      // emit issued by admission
-      if (tap_emit_go[s]) begin
-        r = int'(tap_emit_row[s]);
-        if (!owed_rows[s][r]) fail($sformatf("slice %0d issued an emit for row %0d, which is not owed", s, r));
-        owed_rows[s][r] = 0;
-        emitted_rows[s][r] = 1;
-        emit_cycle[s][r] = cycle;
-      end
-
-      // ray finishing in stage 4
-      if (tap_owed_push[s]) begin
-        r = int'(tap_owed_row[s]);
-        if (owed_rows[s][r] || emitted_rows[s][r]) fail($sformatf("slice %0d row %0d owed its hit twice", s, r));
-        owed_rows[s][r] = 1;
-        stat_owed++;
-      end
-      if (tap_finish[s] && !tap_emit_close[s]) begin
-        r = int'(tap_finish_row[s]);
-        if (finished_rows[s][r]) begin
-          fail($sformatf("slice %0d row %0d finished again %0d cycles after it first finished, before its hit left", s, r, cycle - finish_cycle[s][r]));
-        end else begin
-          finished_rows[s][r] = 1;
-          finish_count[s]++;
-        end
-        finish_cycle[s][r] = cycle;
-        stat_finishes++;
-      end
-
-      // emit hit overdue
-      if (emitted_rows[s] != '0) begin
-        for (int k = 0; k < ROWS; k++) begin
-          if (emitted_rows[s][k] && cycle - emit_cycle[s][k] > EMIT_WAIT) begin
-            fail($sformatf("slice %0d emit for row %0d issued %0d cycles ago and its hit has not left", s, k, cycle - emit_cycle[s][k]));
-            emitted_rows[s][k] = 0;
-          end
-        end
-      end
-    end
-  endfunction
-
-  function automatic void owed_final();
-    for (int s = 0; s < SLICES; s++) begin
-      if (owed_rows[s] != '0 || tap_owed[s] != '0) begin
-        fail($sformatf("slice %0d still owes %0d hits at the end of the run (owed mask %032x)", s, $countones(owed_rows[s]), tap_owed[s]));
-      end
-      for (int k = 0; k < ROWS; k++) begin
-        if (finished_rows[s][k]) begin
-          fail($sformatf("slice %0d row %0d finished %0d cycles before the end of the run and its hit never left", s, k, cycle - finish_cycle[s][k]));
-        end
-      end
-    end
-    $display("owed hits %0d of %0d finishes, %0d hits checked in finishing order", stat_owed, stat_finishes, stat_in_order);
-  endfunction
 
   // ---------------------------------------------------------------------
   // traffic generator
@@ -1485,7 +1332,6 @@ module hit_scheduler_tb;
     cycle++;
     if (cycle > max_cycles) fail($sformatf("watchdog: run still going after %0d cycles", max_cycles));
     mon_reset();
-    mon_owed();
     if (!in_core_reset) begin
       mon_hit();
       mon_disp();
@@ -2069,7 +1915,7 @@ module hit_scheduler_tb;
   // may leave after it, and the same rays then open and each sends the hit
   // of its new accept, which the scoreboard judges.
   task automatic owed_reset();
-    logic [ROWS-1:0] owed;
+    int          owed [$];
     int          first_row;
     int          s;
     int          r;
@@ -2081,7 +1927,6 @@ module hit_scheduler_tb;
     core_reset(8);
     hit_mode = 0;
     wait_init();
-    if (tap_owed[s] != '0) fail($sformatf("slice %0d owed mask %032x after the core reset", s, tap_owed[s]));
 
     // time for a stale hit to show, as one for a closed ray
     tick(50);
@@ -2159,8 +2004,12 @@ module hit_scheduler_tb;
   endtask
 
   // With hit_ready low, rays of slice s from first_row on end without a
-  // candidate until the hit path is full and the later ones are owed.
-  task automatic owe_hits(int s, int first_row, int count, output logic [ROWS-1:0] owed);
+  // candidate, four to a beat and in row order. At most 8 hits of one slice
+  // fit on the hit path (its receiving FIFO in the hit collector and the
+  // edge FIFO), so of 16 rays at least the last 8 finish without room and
+  // are owed their hits (Hit shader scheduler: specification, Ray slice).
+  // The last beat's four rays are returned as surely owed.
+  task automatic owe_hits(int s, int first_row, int count, output int owed [$]);
     beat_t b;
     hit_mode = 2;
     for (int n = 0; n < count; n++) open_ray((first_row + n) * SLICES + s, DIST_FAR, 0);
@@ -2175,16 +2024,15 @@ module hit_scheduler_tb;
     end
     wait_queues(3000);
     tick(60);
-    owed = tap_owed[s];
-    if (owed == '0) fail($sformatf("no hit of slice %0d is owed after %0d rays ended with hit_ready low", s, count));
-    $display("slice %0d owes %0d of %0d hits with hit_ready low", s, $countones(owed), count);
+    if (count < 16) fail($sformatf("%0d rays ended with hit_ready low, 16 needed to owe hits", count));
+    owed.delete();
+    for (int n = count - CAND_LANES; n < count; n++) owed.push_back((first_row + n) * SLICES + s);
   endtask
 
-  // Operations for rays owed their hits. Each is dropped with its ERROR bit
-  // and leaves the owed mask as it was. Then every hit leaves once, and a
-  // ray opened again afterwards works normally.
+  // Operations for rays owed their hits. Each is dropped with its ERROR bit.
+  // Then every hit leaves once, and a ray opened again afterwards works
+  // normally.
   task automatic owed_operations();
-    logic [ROWS-1:0] owed;
     int unsigned hits_before [16];
     int          target [$];
     int          first_row;
@@ -2197,10 +2045,8 @@ module hit_scheduler_tb;
     s = 2;
     first_row = 96;
     for (int k = 0; k < 16; k++) hits_before[k] = ray_hits[(first_row + k) * SLICES + s];
-    owe_hits(s, first_row, 16, owed);
-    for (int k = 0; k < ROWS; k++) if (owed[k]) target.push_back(k * SLICES + s);
+    owe_hits(s, first_row, 16, target);
     n = target.size();
-    if (n == 0) return;
 
     // open again
     open_ray(target[0], DIST_TWO, 1);
@@ -3628,10 +3474,6 @@ module hit_scheduler_tb;
     dir_active = 0;
     res_hold = 0;
     for (int r = 0; r < RAYS; r++) ray_held[r] = 0;
-    for (int s = 0; s < SLICES; s++) owed_clear(s);
-    stat_finishes = 0;
-    stat_owed = 0;
-    stat_in_order = 0;
     disp_mode = 0;
     hit_mode = 0;
     disp_timer = 0;
@@ -3709,7 +3551,6 @@ module hit_scheduler_tb;
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
-    owed_final();
     $display("FIGURE cycles %0d", cycle);
     if (fail_count != 0) begin
       $display("BENCH FAIL test=%s: %0d checks failed", test_name, fail_count);
