@@ -682,3 +682,36 @@ target named, at the commit named.
      - not reached
      - 10,979
      - Results behind backed-up hits, and the two-candidate rate
+   * - ``make signoff`` (release graph, stopped), ``make signoff-ray_slice``
+     - 406241e
+     - ``ray_slice``
+     - sign-off (SIGNOFF PASS, 27 checks, ``--record``)
+     - +35.9
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0 (drc, routing, lvs pass)
+     - 5,830
+     - Layout of the owed-hit RTL, first partition runs
+   * - ``make handoff-batch_partition`` (release graph)
+     - 406241e
+     - ``batch_partition``
+     - detailed route, killed for memory twice
+     - not reached
+     - 
+     - not reached
+     - 0
+     - 41,789 markers in the first iteration
+     - 10,700 (placement)
+     - Layout of the owed-hit RTL, first partition runs
+   * - ``make final-top-A`` (release graph)
+     - 406241e
+     - ``hit_scheduler`` A
+     - GDS, against early partition views
+     - +23.1
+     - 0
+     - 3 endpoints fail (before ECO)
+     - 0
+     - 0 markers
+     - not read
+     - Layout of the owed-hit RTL, first partition runs

@@ -23,10 +23,14 @@ candidates reach the sustained rate (run record: Results behind backed-up hits, 
 two-candidate rate). Every layout figure below is therefore of the previous RTL (6d1c257),
 from the release run, `make signoff` from an empty build folder, started at 4129e1b and
 resumed at f76b39b after faults of its own graph (run record: Release run, and the partition
-ECO's rerouted wires). A new layout of every level from the present RTL has been started
-and has no verdict yet.
+ECO's rerouted wires). The layout of the present RTL has reached one level so far: the
+slice, laid out again from 406241e, gives SIGNOFF PASS (27 checks, `--record`; setup
++35.9 ps at SS, hold +8.2 ps at FF, 5,829.5 um2 of cells; run record: Layout of the
+owed-hit RTL, first partition runs). The batch partition's route of that run was stopped
+twice by the kernel for memory and the top has not been routed against the new slice, so
+the rows below for those levels are still of the previous layout.
 
-On that layout the slice gives SIGNOFF PASS and the batch partition fails. Each top
+On the previous layout the slice gave SIGNOFF PASS and the batch partition fails. Each top
 revision passes setup, hold, clocks and IR drop in its own sign-off, which times the
 partitions by their views, and stays open on one slew pin and behind the batch partition.
 The block as a whole does not meet setup, hold or its clock limits: flat timing of the same
@@ -36,7 +40,7 @@ their limits (rows Setup, Hold and Insertion delay below).
 
 | Level | Verdict | What stands open |
 | --- | --- | --- |
-| `ray_slice` (ECO variant) | SIGNOFF PASS, 27 checks (`--record`) | nothing; setup +16.2 ps at SS, hold +8.2 ps at FF |
+| `ray_slice` (ECO variant, RTL of 406241e) | SIGNOFF PASS, 27 checks (`--record`) | nothing; setup +35.9 ps at SS, hold +8.2 ps at FF, utilization 54.7% at the base route |
 | `batch_partition` (seventh build, base flow) | SIGNOFF FAIL, 20 checks pass | 3 route markers on M3 beside the supply via stacks, one of them a VDD short (routing, lvs); setup -41.3 ps at SS on 38 endpoints; slew on 242 pins at SS; port skew 61.6 ps on 1 register; its ECO, which takes such misses, did not run for memory |
 | `hit_scheduler` A (ECO variant) | SIGNOFF FAIL, 23 checks pass | its own setup (+47.8 ps at SS), hold (+8.7 ps at FF), clocks, IR (1.06%), DRC, LVS and macros pass; slew over by 2.1 ps on one pin; levels open behind the batch partition; the run failed `ir`, `slack` and `clocks` only on pending rows with nothing left under them, since taken out. Flat timing fails (setup -41.3 ps in `u_batch` and -39.3 ps in `u_slice3`, hold -12.2 ps at FF in `u_batch` and -7.9 ps at FF on the top's own paths) |
 | `hit_scheduler` B (ECO variant, `[frozen]` to A) | SIGNOFF FAIL, 23 checks pass | its own setup (+40.6 ps at SS), hold (+9.9 ps at FF), clocks, IR (0.97%), DRC and LVS pass, and `[frozen]` logic, pins and pin order against A's final layout; slew over by 0.8 ps on one pin; `macros` fails on the partitions' earlier routed LEFs (corrected since, not run again for B); levels open behind the batch partition; `frozen`, `ir` and `slack` failed only on stale pending rows. Flat timing fails (setup -41.3 ps in `u_batch` and -10.2 ps in `u_slice0`, hold -15.4 ps at FF in `u_batch`) |
@@ -64,8 +68,8 @@ SRAM views.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, 1.176 ns, 5% OCV, 35 ps uncertainty | no worse than -59 ps at placement (trial), 0 at sign-off | each level's own sign-off: `ray_slice` +16.2 ps (SIGNOFF PASS); `batch_partition` -41.3 ps on 38 endpoints (seventh build, base flow; +56.3 ps at its global route); top A +47.8 ps, top B +40.6 ps (ECO variants). Flat, the block misses: A -41.3 ps (`u_batch`) and -39.3 ps (`u_slice3`), B -41.3 ps (`u_batch`) and -10.2 ps (`u_slice0`) | release run at 6d1c257's RTL; `make flat-timing` for each revision (run record: Release run, and the partition ECO's rerouted wires) |
-| Hold at FF and SS | 0 at sign-off | each level's own sign-off: `ray_slice` +8.2 ps at FF; `batch_partition` +0.07 ps at FF; top A +8.7 ps, top B +9.9 ps at FF (ECO variants). Flat, the block misses at FF: A -12.2 ps (func) and -11.0 ps (shift) in `u_batch` and -7.9 ps on the top's own paths, B -15.4 ps (func) and -12.7 ps (shift) in `u_batch` | release run at 6d1c257's RTL; `make flat-timing` for each revision (same record) |
+| Setup at SS, 1.176 ns, 5% OCV, 35 ps uncertainty | no worse than -59 ps at placement (trial), 0 at sign-off | each level's own sign-off: `ray_slice` +35.9 ps (SIGNOFF PASS, RTL of 406241e; run record: Layout of the owed-hit RTL, first partition runs); `batch_partition` -41.3 ps on 38 endpoints (seventh build, base flow; +56.3 ps at its global route); top A +47.8 ps, top B +40.6 ps (ECO variants). Flat, the block misses: A -41.3 ps (`u_batch`) and -39.3 ps (`u_slice3`), B -41.3 ps (`u_batch`) and -10.2 ps (`u_slice0`) | release run at 6d1c257's RTL; `make flat-timing` for each revision (run record: Release run, and the partition ECO's rerouted wires) |
+| Hold at FF and SS | 0 at sign-off | each level's own sign-off: `ray_slice` +8.2 ps at FF (RTL of 406241e); `batch_partition` +0.07 ps at FF; top A +8.7 ps, top B +9.9 ps at FF (ECO variants). Flat, the block misses at FF: A -12.2 ps (func) and -11.0 ps (shift) in `u_batch` and -7.9 ps on the top's own paths, B -15.4 ps (func) and -12.7 ps (shift) in `u_batch` | release run at 6d1c257's RTL; `make flat-timing` for each revision (same record) |
 | Sustained rate | at least 1,500 candidates per 1,000 cycles | rays of two candidates 1,570, 1,545, 1,566, 1,563 (seeds 17 to 20, the run fails below 1,500); mixed load 1,576 (seed 1) and 1,546 (seed 11) | bench `two_cand` and `workload` at 406241e (run record: Results behind backed-up hits, and the two-candidate rate) |
 | Result to committed distance | at most 10 cycles | 7 cycles by design, culling seen 1 cycle after the result at the ports; with `hit_ready` held low and the hit path full, a later candidate of the ray is still culled | bench `latency` and `overtake` at 406241e; specification |
 | Cells (planned 42,000, 38,000, 24,000; 1.5 times allowed, buffers and ties aside) | 63,000, 57,000, 36,000 | 41,186 placed in the routed slice (35,024 after synthesis); 56,244 batch after synthesis; top 25,527 after its tree (all at 6d1c257's RTL) | `make signoff-ray_slice` at 5e5e186; run records: Batch partition to GDS, Top routing against early partition views |
