@@ -120,7 +120,9 @@ partitions route, and the top's ECO, sign-off and views read the routed partitio
 Its steps log to `build/release`; a sign-off step ends once its run has written its report,
 whatever the verdict, and the closing lines give each verdict. Never run it with `make -n`,
 which executes its recursive steps. Two top sign-offs side by side at six jobs each ran out
-of the machine's 48 GB in the release run.
+of the machine's 48 GB in the release run, and the batch partition's detailed route (29 GB)
+was killed for memory when a CI run, or a partition sign-off and the top's route, ran beside
+it; run nothing else on the machine while the graph runs.
 
 The project's own checks cover what the command does not measure: scan shift
 through every chain of every level (`make scan-shift-LEVEL`), flat timing across
