@@ -130,10 +130,16 @@ $(addprefix eco-,$(PARTITIONS)): eco-%:
 	$(call orfs,$*) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # The variant that each partition hands to the top. The slice's routed database
-# missed hold at FF on two scan-in paths, and the batch partition's route took 98 ps of
-# setup in detours and left three markers, which their ECOs repair and route again.
+# missed hold at FF on two scan-in paths, which its ECO repairs and routes again. The batch
+# partition hands off its base route: its route takes 98 ps of setup in detours and leaves
+# three markers, but its ECO's route does not end. The ECO's repair holds (setup +31.3 ps at
+# SS, hold +6.8 ps at FF on the extracted wires), then the router stops on a pin without
+# access (DRT-1231) in its first pass on the routed database, and its route of every net
+# from the guides read 175,968 and 127,510 markers in its first two passes, against 41,789
+# and 12,587 in the base route (run record: New layout, the batch partition's ECO route and
+# the tops). The top's sign-off reads the base GDS too (signoff/hit_scheduler.toml).
 HANDOFF_VARIANT_ray_slice := eco
-HANDOFF_VARIANT_batch_partition := eco
+HANDOFF_VARIANT_batch_partition := base
 handoff_results = $(BUILD)/$(1)/results/asap7/$(1)/$(HANDOFF_VARIANT_$(1))
 
 .PHONY: $(addprefix handoff-,$(PARTITIONS))
