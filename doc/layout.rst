@@ -16,8 +16,9 @@ east-west links over most of its width (run record: Batch partition, sixth build
 
 .. image:: images/batch_partition_routed.png
 
-The routed slice of its third build (``make final-ray_slice`` at 846caf5, scan chains in
-clock order, its GDS-ready database written to DEF). M4 is blue, M5 red and M6 green, power
-straps included.
+The routed slice of the new layout (RTL of 406241e), its ECO variant, the hand-off
+(``make picture-ray_slice`` at e52d6bc; run record: New layout, the batch partition's ECO
+route and the tops). M4 is blue, M5 red and M6 green, power straps included. The other
+pictures are of earlier builds.
 
 .. image:: images/ray_slice_routed.png

@@ -715,3 +715,80 @@ target named, at the commit named.
      - 0 markers
      - not read
      - Layout of the owed-hit RTL, first partition runs
+   * - ``make handoff-batch_partition`` (release graph's step)
+     - e52d6bc
+     - ``batch_partition``
+     - GDS, base route
+     - not read by the flow
+     - 
+     - 
+     - 0
+     - 3 markers (as the seventh build)
+     - 11,760
+     - New layout, the batch partition's ECO route and the tops
+   * - ``make eco-batch_partition`` (through the hand-off step)
+     - e52d6bc
+     - ``batch_partition``
+     - ECO route, stopped by hand
+     - +31.3 (extracted, before the route)
+     - 0
+     - +6.8 (FF)
+     - 
+     - DRT-1231, then 175,968 and 127,510 markers from the guides
+     - not read
+     - New layout, the batch partition's ECO route and the tops
+   * - ``make signoff-batch_partition``
+     - 3165a8a
+     - ``batch_partition``
+     - sign-off (SIGNOFF OPEN, 21 checks pass)
+     - -41.3
+     - 
+     - +0.07 (FF)
+     - 0
+     - 3 (routing, lvs open)
+     - 11,760
+     - New layout, the batch partition's ECO route and the tops
+   * - ``make signoff-ray_slice`` (release graph's step)
+     - e52d6bc
+     - ``ray_slice``
+     - sign-off (SIGNOFF PASS, 28 checks)
+     - +35.9
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 5,830
+     - New layout, the batch partition's ECO route and the tops
+   * - ``make final-top-B`` (release graph's step)
+     - e52d6bc
+     - ``hit_scheduler`` B
+     - GDS, against early partition views
+     - +29.8
+     - 0
+     - 0 endpoints fail (before ECO)
+     - 0
+     - 0 markers
+     - not read
+     - New layout, the batch partition's ECO route and the tops
+   * - ``make eco-top-A``
+     - 3165a8a
+     - ``hit_scheduler`` A
+     - ECO route, ended at its pass limit; partial sign-off
+     - +15.6 (sign-off, partial)
+     - 0
+     - +6.0 (FF)
+     - 
+     - 1,445 router markers (sign-off's routing check: 0)
+     - not read
+     - New layout, the batch partition's ECO route and the tops
+   * - ``make eco-top-B``
+     - 3165a8a
+     - ``hit_scheduler`` B
+     - ECO route, ended at its pass limit
+     - not read
+     - 
+     - 
+     - 
+     - 973 router markers
+     - not read
+     - New layout, the batch partition's ECO route and the tops

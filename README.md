@@ -17,33 +17,41 @@ at 1adfa2f): the four `ray_slice` partitions with their SRAMs in orange, the
 entry at the southwest corner, and the pin prefixes of each edge. Revision B is the same
 without the east strip. More pictures are in [Layout pictures](doc/layout.rst).
 
-**Status: the block is not signed off.** The RTL changed at 2eb6518 and 406241e, so that a result is no
-longer overtaken by a later candidate of its ray while hits back up and rays of two
-candidates reach the sustained rate (run record: Results behind backed-up hits, and the
-two-candidate rate). Every layout figure below is therefore of the previous RTL (6d1c257),
-from the release run, `make signoff` from an empty build folder, started at 4129e1b and
-resumed at f76b39b after faults of its own graph (run record: Release run, and the partition
-ECO's rerouted wires). The layout of the present RTL has reached one level so far: the
-slice, laid out again from 406241e, gives SIGNOFF PASS (27 checks, `--record`; setup
-+35.9 ps at SS, hold +8.2 ps at FF, 5,829.5 um2 of cells; run record: Layout of the
-owed-hit RTL, first partition runs). The batch partition's route of that run was stopped
-twice by the kernel for memory and the top has not been routed against the new slice, so
-the rows below for those levels are still of the previous layout.
+**Status: the block is not signed off.** The RTL changed at 2eb6518 and 406241e, so that a
+result is no longer overtaken by a later candidate of its ray while hits back up and rays of
+two candidates reach the sustained rate (run record: Results behind backed-up hits, and the
+two-candidate rate). The layout of that RTL (the new layout) has been built at every level,
+from a fresh clone with an empty build folder, but not finished (run records: Layout of the
+owed-hit RTL, first partition runs; New layout, the batch partition's ECO route and the tops):
 
-On the previous layout the slice gave SIGNOFF PASS and the batch partition fails. Each top
-revision passes setup, hold, clocks and IR drop in its own sign-off, which times the
-partitions by their views, and stays open on one slew pin and behind the batch partition.
-The block as a whole does not meet setup, hold or its clock limits: flat timing of the same
-routed databases, with every level's extracted parasitics, fails setup by up to 41.3 ps and
-hold by up to 15.4 ps at FF, and the insertion delay and skew across the hierarchy are over
-their limits (rows Setup, Hold and Insertion delay below).
+* the slice gives SIGNOFF PASS (28 checks);
+* the batch partition's route repeats the previous layout's pass for pass, and its sign-off
+  is SIGNOFF OPEN on the same items (3 route markers, one of them a VDD short, setup -41.3 ps,
+  slew, port skew). Its ECO repairs setup and slew on the extracted wires but its route does
+  not end, so it hands off its base route again (3165a8a);
+* both top revisions route to 0 markers against the partitions' early views. Their ECOs
+  against the routed views did not route: after a stop on a pin without access in the north
+  strip, A's route stood at 1,445 router markers for 60 passes and B's at 973, nearly all in
+  that strip. A's ECO variant, read by sign-off's timing, power and routing checks only
+  (not a whole run), meets setup (+15.6 ps at SS) and hold (+6.0 ps at FF) against the
+  partitions' views, IR drop (1.07%) and routing, and misses clock slew on 7 pins (132.3 ps
+  at TT, at most 60). Neither top's whole sign-off, the hand-off views, flat timing nor the
+  project's own checks have run on the new layout.
+
+The tops' rows below that carry figures of whole sign-offs, flat timing and views are of the
+previous layout (RTL of 6d1c257, release run), on which each top revision passed setup, hold,
+clocks and IR drop in its own sign-off and stayed open on one slew pin and behind the batch
+partition, and the block as a whole did not meet setup, hold or its clock limits: flat
+timing of the same routed databases, with every level's extracted parasitics, failed setup
+by up to 41.3 ps and hold by up to 15.4 ps at FF, and the insertion delay and skew across the
+hierarchy were over their limits (rows Setup, Hold and Insertion delay below).
 
 | Level | Verdict | What stands open |
 | --- | --- | --- |
-| `ray_slice` (ECO variant, RTL of 406241e) | SIGNOFF PASS, 27 checks (`--record`) | nothing; setup +35.9 ps at SS, hold +8.2 ps at FF, utilization 54.7% at the base route |
-| `batch_partition` (seventh build, base flow) | SIGNOFF FAIL, 20 checks pass | 3 route markers on M3 beside the supply via stacks, one of them a VDD short (routing, lvs); setup -41.3 ps at SS on 38 endpoints; slew on 242 pins at SS; port skew 61.6 ps on 1 register; its ECO, which takes such misses, did not run for memory |
-| `hit_scheduler` A (ECO variant) | SIGNOFF FAIL, 23 checks pass | its own setup (+47.8 ps at SS), hold (+8.7 ps at FF), clocks, IR (1.06%), DRC, LVS and macros pass; slew over by 2.1 ps on one pin; levels open behind the batch partition; the run failed `ir`, `slack` and `clocks` only on pending rows with nothing left under them, since taken out. Flat timing fails (setup -41.3 ps in `u_batch` and -39.3 ps in `u_slice3`, hold -12.2 ps at FF in `u_batch` and -7.9 ps at FF on the top's own paths) |
-| `hit_scheduler` B (ECO variant, `[frozen]` to A) | SIGNOFF FAIL, 23 checks pass | its own setup (+40.6 ps at SS), hold (+9.9 ps at FF), clocks, IR (0.97%), DRC and LVS pass, and `[frozen]` logic, pins and pin order against A's final layout; slew over by 0.8 ps on one pin; `macros` fails on the partitions' earlier routed LEFs (corrected since, not run again for B); levels open behind the batch partition; `frozen`, `ir` and `slack` failed only on stale pending rows. Flat timing fails (setup -41.3 ps in `u_batch` and -10.2 ps in `u_slice0`, hold -15.4 ps at FF in `u_batch`) |
+| `ray_slice` (ECO variant, new layout) | SIGNOFF PASS, 28 checks | nothing; setup +35.9 ps at SS, hold +8.2 ps at FF, IR drop 0.66%, utilization 54.7% at the base route |
+| `batch_partition` (base route, new layout) | SIGNOFF OPEN, 21 checks pass | 3 route markers on M3 beside the supply via stacks, one of them a VDD short (routing, lvs); setup -41.3 ps at SS on 38 endpoints; slew on 242 pins at SS; port skew 61.6 ps on 1 register; its ECO's route does not end |
+| `hit_scheduler` A (ECO variant) | new layout: not run whole | new layout: the ECO's route stood at 1,445 router markers; clock slew 132.3 ps on 7 pins; setup, hold, IR, routing and electrical pass in a partial run. Previous layout: SIGNOFF FAIL, 23 checks pass, setup +47.8 ps, hold +8.7 ps, slew over by 2.1 ps on one pin, levels open behind the batch partition; flat timing failed (setup -41.3 ps in `u_batch` and -39.3 ps in `u_slice3`, hold -12.2 ps at FF in `u_batch` and -7.9 ps at FF on the top's own paths) |
+| `hit_scheduler` B (ECO variant, `[frozen]` to A) | new layout: not run | new layout: the ECO's route stood at 973 router markers. Previous layout: SIGNOFF FAIL, 23 checks pass, setup +40.6 ps, hold +9.9 ps, `[frozen]` logic, pins and pin order against A's final layout pass; slew over by 0.8 ps on one pin; `macros` failed on the partitions' earlier routed LEFs; levels open behind the batch partition; flat timing failed (setup -41.3 ps in `u_batch` and -10.2 ps in `u_slice0`, hold -15.4 ps at FF in `u_batch`) |
 
 The slice's ECO no longer routes again the nets of cells that it only swaps to another
 threshold voltage (their pin shapes are the same), which had cost a repaired path 32 ps, and
@@ -68,8 +76,8 @@ SRAM views.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, 1.176 ns, 5% OCV, 35 ps uncertainty | no worse than -59 ps at placement (trial), 0 at sign-off | each level's own sign-off: `ray_slice` +35.9 ps (SIGNOFF PASS, RTL of 406241e; run record: Layout of the owed-hit RTL, first partition runs); `batch_partition` -41.3 ps on 38 endpoints (seventh build, base flow; +56.3 ps at its global route); top A +47.8 ps, top B +40.6 ps (ECO variants). Flat, the block misses: A -41.3 ps (`u_batch`) and -39.3 ps (`u_slice3`), B -41.3 ps (`u_batch`) and -10.2 ps (`u_slice0`) | release run at 6d1c257's RTL; `make flat-timing` for each revision (run record: Release run, and the partition ECO's rerouted wires) |
-| Hold at FF and SS | 0 at sign-off | each level's own sign-off: `ray_slice` +8.2 ps at FF (RTL of 406241e); `batch_partition` +0.07 ps at FF; top A +8.7 ps, top B +9.9 ps at FF (ECO variants). Flat, the block misses at FF: A -12.2 ps (func) and -11.0 ps (shift) in `u_batch` and -7.9 ps on the top's own paths, B -15.4 ps (func) and -12.7 ps (shift) in `u_batch` | release run at 6d1c257's RTL; `make flat-timing` for each revision (same record) |
+| Setup at SS, 1.176 ns, 5% OCV, 35 ps uncertainty | no worse than -59 ps at placement (trial), 0 at sign-off | each level's own sign-off: `ray_slice` +35.9 ps (SIGNOFF PASS, RTL of 406241e; run record: Layout of the owed-hit RTL, first partition runs); `batch_partition` -41.3 ps on 38 endpoints (base route, the same on the new layout as on the previous; +56.3 ps at its global route); top A +47.8 ps, top B +40.6 ps (ECO variants, previous layout); A's ECO variant of the new layout +15.6 ps in a partial run (run record: New layout, the batch partition's ECO route and the tops). Flat, the block misses: A -41.3 ps (`u_batch`) and -39.3 ps (`u_slice3`), B -41.3 ps (`u_batch`) and -10.2 ps (`u_slice0`) | release run at 6d1c257's RTL; `make flat-timing` for each revision (run record: Release run, and the partition ECO's rerouted wires) |
+| Hold at FF and SS | 0 at sign-off | each level's own sign-off: `ray_slice` +8.2 ps at FF (RTL of 406241e); `batch_partition` +0.07 ps at FF (new layout); top A +8.7 ps, top B +9.9 ps at FF (ECO variants, previous layout); A's ECO variant of the new layout +6.0 ps at FF in a partial run. Flat, the block misses at FF: A -12.2 ps (func) and -11.0 ps (shift) in `u_batch` and -7.9 ps on the top's own paths, B -15.4 ps (func) and -12.7 ps (shift) in `u_batch` | release run at 6d1c257's RTL; `make flat-timing` for each revision (same record) |
 | Sustained rate | at least 1,500 candidates per 1,000 cycles | rays of two candidates 1,570, 1,545, 1,566, 1,563 (seeds 17 to 20, the run fails below 1,500); mixed load 1,576 (seed 1) and 1,546 (seed 11) | bench `two_cand` and `workload` at 406241e (run record: Results behind backed-up hits, and the two-candidate rate) |
 | Result to committed distance | at most 10 cycles | 7 cycles by design, culling seen 1 cycle after the result at the ports; with `hit_ready` held low and the hit path full, a later candidate of the ray is still culled | bench `latency` and `overtake` at 406241e; specification |
 | Cells (planned 42,000, 38,000, 24,000; 1.5 times allowed, buffers and ties aside) | 63,000, 57,000, 36,000 | 41,186 placed in the routed slice (35,024 after synthesis); 56,244 batch after synthesis; top 25,527 after its tree (all at 6d1c257's RTL) | `make signoff-ray_slice` at 5e5e186; run records: Batch partition to GDS, Top routing against early partition views |
