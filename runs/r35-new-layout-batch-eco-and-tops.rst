@@ -154,8 +154,10 @@ revision=A -D variant=eco --only parasitics,corners,slack,clocks,electrical,powe
    IR drop 1.07% (VDD) and 0.95% (VSS), port skew 44.9 ps at FF, router_violations 0
 
 Sign-off's routing check reads no open, short or rule violation where the router's own last
-pass left 1,445 markers; the kit's DRC deck and LVS, which would settle it, were not run. The
-pending row of A's slew pin was removed, and a row for the clock slew added.
+pass left 1,445 markers. ``--only lvs`` (6 jobs) on the same variant passes, 7 of 7 items in
+1,569 s (the GDS's metal and vias traced to the cells' pins; the partitions not checked
+inside). ``--only drc`` (6 jobs), run beside it, had not ended after 42 minutes and was stopped so that the work could land; the kit's deck has therefore not settled the router's markers. The pending row of A's slew pin was removed, and a row for the clock slew
+added.
 
 Not reached in this run
 -----------------------

@@ -34,7 +34,7 @@ owed-hit RTL, first partition runs; New layout, the batch partition's ECO route 
   strip, A's route stood at 1,445 router markers for 60 passes and B's at 973, nearly all in
   that strip. A's ECO variant, read by sign-off's timing, power and routing checks only
   (not a whole run), meets setup (+15.6 ps at SS) and hold (+6.0 ps at FF) against the
-  partitions' views, IR drop (1.07%) and routing, and misses clock slew on 7 pins (132.3 ps
+  partitions' views, IR drop (1.07%), routing and LVS (`--only lvs`; DRC was stopped before it ended), and misses clock slew on 7 pins (132.3 ps
   at TT, at most 60). Neither top's whole sign-off, the hand-off views, flat timing nor the
   project's own checks have run on the new layout.
 
@@ -50,7 +50,7 @@ hierarchy were over their limits (rows Setup, Hold and Insertion delay below).
 | --- | --- | --- |
 | `ray_slice` (ECO variant, new layout) | SIGNOFF PASS, 28 checks | nothing; setup +35.9 ps at SS, hold +8.2 ps at FF, IR drop 0.66%, utilization 54.7% at the base route |
 | `batch_partition` (base route, new layout) | SIGNOFF OPEN, 21 checks pass | 3 route markers on M3 beside the supply via stacks, one of them a VDD short (routing, lvs); setup -41.3 ps at SS on 38 endpoints; slew on 242 pins at SS; port skew 61.6 ps on 1 register; its ECO's route does not end |
-| `hit_scheduler` A (ECO variant) | new layout: not run whole | new layout: the ECO's route stood at 1,445 router markers; clock slew 132.3 ps on 7 pins; setup, hold, IR, routing and electrical pass in a partial run. Previous layout: SIGNOFF FAIL, 23 checks pass, setup +47.8 ps, hold +8.7 ps, slew over by 2.1 ps on one pin, levels open behind the batch partition; flat timing failed (setup -41.3 ps in `u_batch` and -39.3 ps in `u_slice3`, hold -12.2 ps at FF in `u_batch` and -7.9 ps at FF on the top's own paths) |
+| `hit_scheduler` A (ECO variant) | new layout: not run whole | new layout: the ECO's route stood at 1,445 router markers; clock slew 132.3 ps on 7 pins; setup, hold, IR, routing, electrical and LVS pass in partial runs (DRC not ended). Previous layout: SIGNOFF FAIL, 23 checks pass, setup +47.8 ps, hold +8.7 ps, slew over by 2.1 ps on one pin, levels open behind the batch partition; flat timing failed (setup -41.3 ps in `u_batch` and -39.3 ps in `u_slice3`, hold -12.2 ps at FF in `u_batch` and -7.9 ps at FF on the top's own paths) |
 | `hit_scheduler` B (ECO variant, `[frozen]` to A) | new layout: not run | new layout: the ECO's route stood at 973 router markers. Previous layout: SIGNOFF FAIL, 23 checks pass, setup +40.6 ps, hold +9.9 ps, `[frozen]` logic, pins and pin order against A's final layout pass; slew over by 0.8 ps on one pin; `macros` failed on the partitions' earlier routed LEFs; levels open behind the batch partition; flat timing failed (setup -41.3 ps in `u_batch` and -10.2 ps in `u_slice0`, hold -15.4 ps at FF in `u_batch`) |
 
 The slice's ECO no longer routes again the nets of cells that it only swaps to another
