@@ -51,8 +51,8 @@ on the previous layout. The router stopped in its first pass on the routed datab
 (``ECO_PIN_RETRIES`` is 0 for this partition, so it went to the guides at once). The route
 of every net from the guides then read 175,968 and 127,510 markers in its first two passes,
 at 34 GB, against 41,789 and 12,587 in the base route from the same guides' stage. It was
-stopped by hand in its third pass: at that rate it would not have ended within the session,
-and it held the memory that the tops' ECOs need. Why the second route in the same session
+stopped by hand in its third pass: at that rate it would not have ended in the time left for the run,
+and it held the memory that the tops' ECOs need. Why the second route in the same OpenROAD process
 starts so far worse than the base route was not found. The same step's route from the
 guides at 32dbe25 had fallen from 35,102 to 728 markers and stood there (run record: Top, IR
 drop at the partitions; ECO routing); since then the ECO takes the clock nets' non-default
