@@ -628,8 +628,10 @@ stays (run record: Ray slice, second build to GDS).
 RTL freeze
 ----------
 
-The RTL is frozen at commit 6d1c257, the last commit that changed ``rtl/``.
-Both revisions and every partition are built from it. The first full pass
+The RTL is frozen at commit 6d1c257. It has since changed at 05a38e6, 2eb6518
+and 406241e under the rule below (run record: Results behind backed-up hits,
+and the two-candidate rate), and every level, both revisions and the hand-off
+views are built from the RTL of 406241e. The first full pass
 through routing and sign-off called for no further RTL change: its misses
 were settled in the floorplan and the flow (run records: Batch partition
 routing, Ray slice to GDS, Top clock tree and global route). From the freeze

@@ -18,7 +18,7 @@ batch partition): the four `ray_slice` partitions with their SRAMs in orange, th
 entry at the southwest corner, and the pin prefixes of each edge. Revision B is the same
 without the east strip. More pictures are in [Layout pictures](doc/layout.rst).
 
-**Status: the block is not signed off.** The RTL changed at 2eb6518 and 406241e, so that a
+**Status: the block is not signed off.** The RTL changed after its freeze (specification, RTL freeze), so that a
 result is no longer overtaken by a later candidate of its ray while hits back up and rays of
 two candidates reach the sustained rate (run record: Results behind backed-up hits, and the
 two-candidate rate). The layout of that RTL (the new layout) has been built at every level,
@@ -66,10 +66,10 @@ route's detours took its setup from +56.3 ps at the global route to -41.3 ps. Ev
 item stands in `signoff/pending` with its figure and cause. The function checks (lock,
 design, bench, coverage, mutants) pass at every level.
 
-**RTL freeze** is declared at commit 6d1c257, the last commit that changed
-`rtl/` (specification, RTL freeze). An RTL change after it needs a reason from
-a report, a review finding or a failing test, written in its commit and in
-`runs/`. CI runs coverage at every level from the freeze on.
+**RTL freeze**: the specification, RTL freeze, gives the freeze commit, the
+RTL changes made since under its rule, and the RTL commit that every level and
+the hand-off views are built from. CI runs coverage at every level from the
+freeze on.
 
 ## Targets and measured results
 
