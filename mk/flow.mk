@@ -131,15 +131,41 @@ ECO_SETUP_MARGIN_ray_slice := 20
 # their tree, drivers of pins over the slew limit take their SLVT twins before repair_design
 # (margins of 5%), and setup is repaired to 15 ps by threshold-voltage swaps and sizing
 # first (flow/common/eco_steps.tcl; run record: Far register clock pins at the top, and a
-# light ECO on the batch partition). Its route stops in its first pass on DRT-1231 at a
-# register pin that has access in the base route, and the partition hands off its base route.
+# light ECO on the batch partition). Routed incrementally on the base route, it stopped in its
+# first pass on DRT-1231 at a register pin whose access point lies 9 nm from x = 119.700 um,
+# likely a router worker's edge, and its passes read 17,577 and 7,718 markers, shorts with
+# the base route's fixed wires for the most part. Its nets are therefore routed as the base
+# route was: every net from a fresh global route, in the flow's own stages.
 ECO_ROUTE_ray_slice := incremental
-ECO_ROUTE_batch_partition := incremental
+ECO_ROUTE_batch_partition := full
 ECO_SETUP_MARGIN_batch_partition := 15
 ECO_FLAGS_batch_partition := ECO_SUPPLY_MARKER_STACKS=1 ECO_CLOCK_REHOOK=1 ECO_VT_SLEW=1 ECO_ACCESS=keep \
 	ECO_ROUTE_FALLBACK=0 ECO_ROUTE_MEMORY_GB=28 ECO_NEW_CELL_PADDING=1 \
 	SLEW_MARGIN=5 CAP_MARGIN=5 SETUP_MOVE_SEQUENCE=vt_swap,sizeup,swap,buffer
-eco_full = $(filter full,$(ECO_ROUTE_$(1)))
+# A second round (flow variant eco2) repairs on the first round's own route: its source is
+# the eco variant, and it takes its own steps, margins and route. After the first round's
+# route from a fresh global route, 129 pins on 54 long nets stood over the slew limit (weak
+# drivers: x1 registers, BUFx2 port buffers, AND4x1), six input paths missed hold at FF by up
+# to 11.6 ps in sign-off (3.3 ps in the flow's own report), and sign-off's rule check found
+# one corner spacing on M3 (net421 beside a wire of u_gather) that the router's did not. At
+# the flow's own slew margin and 15 ps of hold the repair took 302 slew and 2,078 hold buffers
+# (4,863 nets to route), a heavier change than the first round's; it was stopped at its
+# global route. The second round repairs those misses alone: slew to 5% under the limit, hold
+# to 3 ps, input hold against the fast corner's own mean clock arrival as sign-off judges it
+# (ECO_PORT_HOLD_FAST_MEAN, flow/common/eco_steps.tcl), net421 routed again, and routes only
+# the nets that it changes, in the ECO's own process, with the routed database's access
+# points kept and no retry on a pin without access.
+ECO_SOURCE_VARIANT_eco2 := eco
+ECO_ROUTE_batch_partition_eco2 := incremental
+ECO_FLAGS_batch_partition_eco2 := ECO_VT_SLEW=1 ECO_CLOCK_REHOOK=1 ECO_NEW_CELL_PADDING=1 ECO_ACCESS=keep \
+	ECO_ROUTE_FALLBACK=0 ECO_ROUTE_MEMORY_GB=28 SLEW_MARGIN=5 CAP_MARGIN=5 HOLD_SLACK_MARGIN=3 \
+	ECO_PORT_HOLD_FAST_MEAN=1 SETUP_MOVE_SEQUENCE=vt_swap,sizeup,swap,buffer
+ECO_PIN_RETRIES_batch_partition_eco2 := 0
+ECO_REROUTE_NETS_batch_partition_eco2 := net421
+eco_source = $(BUILD)/$(1)/results/asap7/$(1)/$(or $(ECO_SOURCE_VARIANT_$(ECO_VARIANT)),base)
+eco_flags = $(or $(ECO_FLAGS_$(1)_$(ECO_VARIANT)),$(ECO_FLAGS_$(1)))
+eco_route = $(or $(ECO_ROUTE_$(1)_$(ECO_VARIANT)),$(ECO_ROUTE_$(1)))
+eco_full = $(filter full,$(call eco_route,$(1)))
 eco_dir = $(BUILD)/$(1)/results/asap7/$(1)/$(ECO_VARIANT)
 # After a full route the threshold-voltage swap (flow/common/vt_swap.tcl) repairs on the new
 # route's extracted wires: setup to 10 ps, slew to 10% under the limit; a swap that takes a
@@ -161,9 +187,9 @@ $(addprefix eco-,$(PARTITIONS)): eco-%:
 	mkdir -p $(call eco_dir,$*)
 	rm -f $(call eco_dir,$*)/*
 	$(route_lock) $(call orfs,$*) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
-		RUN_LOG_NAME_STEM=6_eco ECO_SOURCE=$(abspath $(call results,$*)) ECO_REROUTE_NETS='$(ECO_REROUTE_NETS)' \
-		ECO_ROUTE=$(ECO_ROUTE_$*) ECO_PIN_RETRIES=$(ECO_PIN_RETRIES_$*) \
-		$(if $(ECO_SETUP_MARGIN_$*),SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN_$*)) $(ECO_FLAGS_$*)
+		RUN_LOG_NAME_STEM=6_eco ECO_SOURCE=$(abspath $(call eco_source,$*)) ECO_REROUTE_NETS='$(or $(ECO_REROUTE_NETS),$(ECO_REROUTE_NETS_$*_$(ECO_VARIANT)))' \
+		ECO_ROUTE=$(call eco_route,$*) ECO_PIN_RETRIES=$(or $(ECO_PIN_RETRIES_$*_$(ECO_VARIANT)),$(ECO_PIN_RETRIES_$*)) \
+		$(if $(ECO_SETUP_MARGIN_$*),SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN_$*)) $(call eco_flags,$*)
 	$(if $(call eco_full,$*),$(route_lock) $(call orfs,$*) FLOW_VARIANT=$(ECO_VARIANT) \
 		SKIP_INCREMENTAL_REPAIR=1 do-5_1_grt do-5_2_route do-5_3_fillcell)
 	$(MAKE) --no-print-directory eco-finish-$* ECO_VARIANT=$(ECO_VARIANT)

@@ -241,6 +241,9 @@ proc eco_restore_parasitics {block nets_before} {
   }
   utl::info FLW 966 "eco: extracted parasitics read again, $estimated changed nets estimated"
 }
+if {[env_var_equals ECO_PORT_HOLD_FAST_MEAN 1]} {
+  eco_port_hold_fast_mean core_clk $::env(PARTITION_SDC) $::env(HOLD_SLACK_MARGIN)
+}
 unset_dont_use [get_lib_cells */HB*]
 for {set round 1} {$round <= 3} {incr round} {
   repair_timing_helper

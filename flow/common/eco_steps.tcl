@@ -329,3 +329,66 @@ proc eco_far_clock_pins {block far_um} {
   utl::info FLW 1014 "eco: $count copies of clock buffers beside far register clock pins"
   return $made
 }
+
+# ECO_PORT_HOLD_FAST_MEAN = 1: input hold judged against the fast corner's own mean clock
+# arrival. The SDC's port budgets count from the register nearest the mean clock arrival at
+# every corner loaded (at_mean_arrival of the sign-off's sdc.tcl). With the slow and fast
+# corners in one session that is a register between both means, while sign-off, one corner a
+# session, takes the one nearest the fast corner's own mean. Where the session's register
+# arrives later at the fast corner than that mean, the session sees every input hold path that
+# much better than sign-off does (8.3 ps in the batch partition's first ECO round, where
+# sign-off read -11.6 ps on ready_row[7] and the flow -3.3 ps). The registers that such paths
+# reach within that difference and the hold margin get it as extra hold uncertainty on their
+# clock pins, so that the repair gives those paths the delay that sign-off asks for.
+proc eco_port_hold_fast_mean {clock sdc margin} {
+  set stream [open $sdc]
+  set text [read $stream]
+  close $stream
+  if {![regexp {set_clock_uncertainty -hold (\S+) \[get_clocks } $text -> base]} {
+    utl::error FLW 1020 "eco: no hold uncertainty of a clock in $sdc"
+  }
+  lassign [::clock_arrival::measure $clock] name pins means
+  set chosen ""
+  foreach key [array names ::clock_arrival::chosen "$name,*"] {
+    set chosen $::clock_arrival::chosen($key)
+  }
+  if {$chosen eq "" || ![dict exists $means fast]} {
+    utl::error FLW 1021 "eco: no reference register of $name's port budgets, or no fast corner"
+  }
+  set at [::clock_arrival::at_vertex [lindex [$chosen vertices] 0] rise 1]
+  set late [sta::time_sta_ui [expr {[dict get $at $name fast] - [dict get $means fast]}]]
+  utl::info FLW 1022 "eco: the port budgets' register [sta::get_full_name $chosen] arrives\
+    [format %.1f $late] ps after the fast corner's mean"
+  if {$late <= 0} {
+    return
+  }
+  set clock_pins {}
+  set worst ""
+  foreach path_end [find_timing_paths -path_delay min -corner fast -from [all_inputs] \
+                      -group_path_count 100000 -endpoint_path_count 1 -slack_max [expr {$late + $margin}]] {
+    set endpoint [get_property $path_end endpoint]
+    if {$worst eq ""} {
+      set worst [list $endpoint [get_property $path_end slack]]
+    }
+    foreach pin [get_pins -of_objects [$endpoint instance]] {
+      if {[get_property $pin is_register_clock]} {
+        dict set clock_pins [get_full_name $pin] $pin
+      }
+    }
+  }
+  if {![dict size $clock_pins]} {
+    utl::info FLW 1023 "eco: no input hold path within [format %.1f [expr {$late + $margin}]] ps at the fast corner"
+    return
+  }
+  set_clock_uncertainty -hold [expr {$base + $late}] [dict values $clock_pins]
+  # The timer must now read the worst such path that much worse, or the step did nothing.
+  lassign $worst endpoint before
+  set after [get_property [lindex [find_timing_paths -path_delay min -corner fast -from [all_inputs] \
+                                     -to $endpoint] 0] slack]
+  if {abs(($before - $after) - $late) > 0.05} {
+    utl::error FLW 1024 "eco: extra hold uncertainty on [get_full_name $endpoint] read\
+      [format %.2f [expr {$before - $after}]] ps, not [format %.2f $late]"
+  }
+  utl::info FLW 1025 "eco: [dict size $clock_pins] register clock pins on input hold paths get [format %.1f $late] ps\
+    of extra hold uncertainty ([get_full_name $endpoint] [format %.1f $before] -> [format %.1f $after] ps)"
+}
