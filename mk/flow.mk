@@ -208,22 +208,25 @@ $(addprefix eco-finish-,$(PARTITIONS)): eco-finish-%:
 	$(call orfs,$*) FLOW_VARIANT=$(ECO_VARIANT) $(if $(call eco_full,$*),do-5_route.sdc do-finish,do-6_report)
 	$(call orfs,$*) FLOW_VARIANT=$(ECO_VARIANT) do-gds
 
-# The variant that each partition hands to the top. The slice's routed database
-# missed hold at FF on two scan-in paths, which its ECO repairs and routes again. The batch
-# partition hands off its base route: its route takes 98 ps of setup in detours and leaves
-# three markers, but its ECO's route does not end. The ECO's repair holds (setup +31.3 ps at
-# SS, hold +6.8 ps at FF on the extracted wires), then the router stops on a pin without
-# access (DRT-1231) in its first pass on the routed database, and its route of every net
-# from the guides read 175,968 and 127,510 markers in its first two passes, against 41,789
-# and 12,587 in the base route (run record: New layout, the batch partition's ECO route and
-# the tops). The top's sign-off reads the base GDS too (signoff/hit_scheduler.toml).
+# The variant that each partition hands to the top, and the ECO variants that lead to it
+# from the base route, in order. The slice's routed database missed hold at FF on two scan-in
+# paths, which its ECO repairs and routes again. The batch partition hands off its base route
+# (three markers, one a VDD short; 98 ps of setup taken in detours) until an ECO variant
+# passes its sign-off: the light ECO routed from a fresh global route (eco) ends at 0 router
+# markers but misses hold, slew and one corner spacing in sign-off, and a second round (eco2)
+# repairs them on that route (run record: The batch partition's light ECO routed from a fresh
+# global route, and a second round). The top reads the base GDS too
+# (signoff/hit_scheduler.toml).
 HANDOFF_VARIANT_ray_slice := eco
 HANDOFF_VARIANT_batch_partition := base
+ECO_CHAIN_ray_slice := eco
+ECO_CHAIN_batch_partition := eco eco2
 handoff_results = $(BUILD)/$(1)/results/asap7/$(1)/$(HANDOFF_VARIANT_$(1))
 
 .PHONY: $(addprefix handoff-,$(PARTITIONS))
 $(addprefix handoff-,$(PARTITIONS)): handoff-%: final-%
-	$(if $(filter-out base,$(HANDOFF_VARIANT_$*)),$(MAKE) --no-print-directory eco-$* ECO_VARIANT=$(HANDOFF_VARIANT_$*))
+	$(if $(filter-out base,$(HANDOFF_VARIANT_$*)),test "$(lastword $(ECO_CHAIN_$*))" = "$(HANDOFF_VARIANT_$*)")
+	$(foreach v,$(if $(filter-out base,$(HANDOFF_VARIANT_$*)),$(ECO_CHAIN_$*)),$(MAKE) --no-print-directory eco-$* ECO_VARIANT=$(v) && ) true
 	test -s $(call handoff_results,$*)/6_final.gds
 
 # Whole sign-off of a routed partition, both modes and every corner, on its

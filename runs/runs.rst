@@ -902,3 +902,47 @@ target named, at the commit named.
      - 8,222 router markers
      - not read
      - Far register clock pins at the top, and a light ECO on the batch partition
+   * - ``make eco-batch_partition PARTITION_CORES=11`` (light ECO, every net routed from a fresh global route, threshold-voltage swap)
+     - fc220d3
+     - ``batch_partition``
+     - GDS; whole sign-off of the ``eco`` variant
+     - +14.1 (final report; sign-off's setup passes)
+     - 0
+     - -3.3 (FF, final report); -11.6 in sign-off
+     - 0
+     - 0 router markers in 22 passes; sign-off: 1 corner spacing on M3
+     - 11,777.8 (sign-off)
+     - The batch partition's light ECO routed from a fresh global route, and a second round
+   * - ``make eco-batch_partition ECO_VARIANT=eco2 PARTITION_CORES=11`` (flow's slew margin, 15 ps of hold)
+     - fc220d3 (its margins in the working tree, later replaced)
+     - ``batch_partition``
+     - ECO repair; stopped in its global route (2,078 hold and 302 slew buffers)
+     - +23.7 (extracted wires, changed nets estimated)
+     - 0
+     - +14.9 (FF)
+     - 
+     - 
+     - not read
+     - The batch partition's light ECO routed from a fresh global route, and a second round
+   * - ``make eco-batch_partition ECO_VARIANT=eco2 PARTITION_CORES=11`` (slew 5%, hold 3 ps, incremental route)
+     - fc220d3 (its flags in the working tree, later replaced)
+     - ``batch_partition``
+     - ECO route; stopped by hand in its seventeenth pass
+     - +23.7 (extracted wires, changed nets estimated)
+     - 0
+     - +3.6 (FF)
+     - 
+     - 152 router markers
+     - not read
+     - The batch partition's light ECO routed from a fresh global route, and a second round
+   * - ``make eco-batch_partition ECO_VARIANT=eco2 PARTITION_CORES=11`` (slew 5%, hold 3 ps, input hold against the fast corner's mean, net421 again, incremental route)
+     - fc220d3
+     - ``batch_partition``
+     - ECO route; 1 router marker from its 31st pass, still running when the work landed
+     - +23.7 (extracted wires, changed nets estimated)
+     - 0
+     - +3.6 (FF, with the input paths' extra uncertainty)
+     - 
+     - 1 router marker
+     - not read
+     - The batch partition's light ECO routed from a fresh global route, and a second round

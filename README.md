@@ -25,17 +25,21 @@ two-candidate rate). The layout of that RTL (the new layout) has been built at e
 from a fresh clone with an empty build folder, but not finished (run records: Layout of the
 owed-hit RTL, first partition runs; New layout, the batch partition's ECO route and the tops;
 Reset edges at the ports, and ECO routes from a fresh global route; Far register clock pins
-at the top, and a light ECO on the batch partition):
+at the top, and a light ECO on the batch partition; The batch partition's light ECO routed
+from a fresh global route, and a second round):
 
 * the slice gives SIGNOFF PASS (28 checks);
 * the batch partition hands off its base route, whose sign-off is SIGNOFF OPEN (3 route
-  markers, one of them a VDD short; setup -41.3 ps; slew; port skew). Its ECO is now a light
-  one (the markers' supply via stacks out, one register's clock off the route repair's wire
-  buffers, SLVT twins for slew, setup by swaps and sizing: +16.5 ps setup and +8.0 ps hold on
-  the extracted wires, 332 nets to route), but its route stopped in its first pass on a pin
-  without access (DRT-1231), the same pin as both earlier ECO routes, and so did a third try
-  with the ECO's new cells kept a site from their neighbours; its retries, which free the
-  nets around the stopping pin, met a second such pin and then stood at about 8,000 markers;
+  markers, one of them a VDD short; setup -41.3 ps; slew; port skew). Its light ECO (the
+  markers' supply via stacks out, one register's clock off the route repair's wire buffers,
+  SLVT twins for slew, setup by swaps and sizing) is now routed from a fresh global route, as
+  the base route was, and ends at 0 router markers; its whole sign-off passes 22 checks, LVS,
+  DRC and the clock checks among them, and stands open on one corner spacing that the router's
+  own check missed, slew on 129 pins and hold by up to 11.6 ps at FF on six input paths. A
+  second ECO round on that route repairs those and routes only the nets that it changes; its
+  route stood at 1 router marker after 40 passes and had not ended when this work landed, so
+  it has no sign-off yet (run record: The batch partition's light ECO routed from a fresh
+  global route, and a second round);
 * both top revisions' ECOs now give a register clock pin far from its leaf buffer a copy of
   that buffer beside it, which mends the clock slew misses. A's whole sign-off passes 27
   checks, DRC and LVS among them (setup +3.5 ps at SS, hold +1.1 ps at FF, clock slew
@@ -53,7 +57,8 @@ at the top, and a light ECO on the batch partition):
 | Level | Verdict | What stands open |
 | --- | --- | --- |
 | `ray_slice` (ECO variant, new layout) | SIGNOFF PASS, 28 checks | nothing; setup +35.9 ps at SS, hold +8.2 ps at FF, IR drop 0.66%, utilization 54.7% at the base route |
-| `batch_partition` (base route, new layout) | SIGNOFF OPEN, 21 checks pass | 3 route markers on M3 beside the supply via stacks, one of them a VDD short (routing, lvs); setup -41.3 ps at SS on 38 endpoints; slew on 242 pins at SS; port skew 61.6 ps on 1 register; its ECO's route stops on a pin without access |
+| `batch_partition` (base route, new layout) | SIGNOFF OPEN, 21 checks pass | 3 route markers on M3 beside the supply via stacks, one of them a VDD short (routing, lvs); setup -41.3 ps at SS on 38 endpoints; slew on 242 pins at SS; port skew 61.6 ps on 1 register |
+| `batch_partition` (ECO variant `eco`, new layout, not handed off) | SIGNOFF FAIL, 22 checks pass (DRC and LVS included) | one corner spacing on M3 that the router's check missed (routing); hold -11.6 ps at FF on 6 input paths (slack); slew on 129 pins at SS and 2 at TT (electrical); the base route's lvs, clocks and record rows, which nothing failed under in this run; setup +14.1 ps at SS in the final report; 24 figures recorded |
 | `hit_scheduler` A (ECO variant, new layout) | SIGNOFF FAIL, 27 checks pass (DRC and LVS included) | levels open behind the batch partition; the clock slew and record rows that nothing failed under (removed after the run); setup +3.5 ps at SS, hold +1.1 ps at FF, clock slew 50.7 ps at TT, IR drop 1.07%; 28 figures recorded |
 | `hit_scheduler` B (ECO variant, `[frozen]` to A, new layout) | SIGNOFF FAIL, 29 checks pass (DRC and LVS included) | levels open behind the batch partition; the record row that nothing failed under (removed after the run); setup +20.4 ps at SS, hold +4.1 ps at FF, clock slew 38.6 ps at TT, IR drop 0.98%; `[frozen]` logic, pins and pin order against A pass; 28 figures recorded |
 
@@ -80,8 +85,8 @@ SRAM views.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, 1.176 ns, 5% OCV, 35 ps uncertainty | no worse than -59 ps at placement (trial), 0 at sign-off | each level's own sign-off: `ray_slice` +35.9 ps (SIGNOFF PASS); `batch_partition` -41.3 ps on 38 endpoints (base route; +56.3 ps at its global route; +16.5 ps on the extracted wires after its light ECO's repair, whose route did not end); top A +3.5 ps, top B +20.4 ps (ECO variants). Flat, the block misses: A -80.5 ps (top into `u_slice3`) and -41.3 ps (`u_batch`), B -124.7 ps (top into `u_slice3`), -88.0 ps (into `u_slice2`) and -41.3 ps (`u_batch`) | new layout (RTL of 406241e): sign-off of each level, `make flat-timing clock-tree-report` for each revision on their extracted databases (run record: Far register clock pins at the top, and a light ECO on the batch partition) |
-| Hold at FF and SS | 0 at sign-off | each level's own sign-off: `ray_slice` +8.2 ps at FF; `batch_partition` +0.07 ps at FF; top A +1.1 ps, top B +4.1 ps at FF (ECO variants). Flat, the block misses at FF: A -5.5 ps (func) and -3.6 ps (shift) in `u_batch` and -2.2 ps at the top, B -3.6 ps (func) and -1.6 ps (shift) in `u_batch` | new layout, the same runs |
+| Setup at SS, 1.176 ns, 5% OCV, 35 ps uncertainty | no worse than -59 ps at placement (trial), 0 at sign-off | each level's own sign-off: `ray_slice` +35.9 ps (SIGNOFF PASS); `batch_partition` -41.3 ps on 38 endpoints (base route; +56.3 ps at its global route), setup met in its ECO variant's sign-off (+14.1 ps in that variant's final report); top A +3.5 ps, top B +20.4 ps (ECO variants). Flat, the block misses: A -80.5 ps (top into `u_slice3`) and -41.3 ps (`u_batch`), B -124.7 ps (top into `u_slice3`), -88.0 ps (into `u_slice2`) and -41.3 ps (`u_batch`) | new layout (RTL of 406241e): sign-off of each level, `make flat-timing clock-tree-report` for each revision on their extracted databases (run records: Far register clock pins at the top, and a light ECO on the batch partition; the batch partition's ECO variant: The batch partition's light ECO routed from a fresh global route, and a second round) |
+| Hold at FF and SS | 0 at sign-off | each level's own sign-off: `ray_slice` +8.2 ps at FF; `batch_partition` +0.07 ps at FF (base route), -11.6 ps on 6 input paths in its ECO variant's sign-off; top A +1.1 ps, top B +4.1 ps at FF (ECO variants). Flat, the block misses at FF: A -5.5 ps (func) and -3.6 ps (shift) in `u_batch` and -2.2 ps at the top, B -3.6 ps (func) and -1.6 ps (shift) in `u_batch` | new layout, the same runs |
 | Sustained rate | at least 1,500 candidates per 1,000 cycles | rays of two candidates 1,570, 1,545, 1,566, 1,563 (seeds 17 to 20, the run fails below 1,500); mixed load 1,576 (seed 1) and 1,546 (seed 11) | bench `two_cand` and `workload` at 406241e (run record: Results behind backed-up hits, and the two-candidate rate) |
 | Result to committed distance | at most 10 cycles | 7 cycles by design, culling seen 1 cycle after the result at the ports; with `hit_ready` held low and the hit path full, a later candidate of the ray is still culled | bench `latency` and `overtake` at 406241e; specification |
 | Cells (planned 42,000, 38,000, 24,000; 1.5 times allowed, buffers and ties aside) | 63,000, 57,000, 36,000 | 41,186 placed in the routed slice (35,024 after synthesis); 56,244 batch after synthesis; top 25,527 after its tree (all at 6d1c257's RTL) | `make signoff-ray_slice` at 5e5e186; run records: Batch partition to GDS, Top routing against early partition views |
@@ -117,8 +122,10 @@ and the batch partition's three marker nets (`ECO_REROUTE_NETS` on the command l
 `make eco-batch_partition` at 88aa528). Up to 9e85937 the tops' and the batch partition's
 ECOs routed only their changed nets, in the ECO's own process; for the tops that route stays
 in `flow/common/eco_route.tcl` and runs with `TOP_ECO_ROUTE=incremental` on the command line.
-The batch partition's heavy ECO, routed from a fresh global route, runs at f2fc753; its ECO
-now takes the light steps and routes its changed nets again. The previous layout's
+The batch partition's heavy ECO, routed from a fresh global route, runs at f2fc753, and its
+light ECO routed incrementally on the base route at 5467fae; its ECO now takes the light steps
+and routes every net from a fresh global route (flow variant `eco`), and a second round on that
+route (`ECO_VARIANT=eco2`) routes only the nets that it changes. The previous layout's
 release run was resumed three times after faults of its own graph, each fixed in a commit
 of its own. The new layout's hand-off views of both revisions (`make views`: GDS, abstract
 LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode, a README in the folder
@@ -179,7 +186,7 @@ build. The own check that stood in, `make top-ir`, has left the project.
 | `make slice-test`, `make batch-test`, `make top-test` | Unit tests of each level |
 | `make model` | The two Murphi models (outside CI; needs the `rumur` package) |
 | `make place-LEVEL`, `make cts-LEVEL`, `make route-LEVEL`, `make final-LEVEL` | A partition (`ray_slice`, `batch_partition`) through placement, clock tree, routing and GDS, under `build/` |
-| `make eco-LEVEL`, `make eco-finish-LEVEL` | The scripted ECO on a routed partition (the batch partition's with the light steps of `flow/common/eco_steps.tcl`); the second runs its stages after the route again (the threshold-voltage swap after a full route or the batch partition's route, the final report and GDS) |
+| `make eco-LEVEL`, `make eco-finish-LEVEL` | The scripted ECO on a routed partition (the batch partition's with the light steps of `flow/common/eco_steps.tcl`; `ECO_VARIANT=eco2` its second round, on the first round's route); the second runs its stages after the route again (the threshold-voltage swap after a full route or the batch partition's route, the final report and GDS) |
 | `make route-probe-LEVEL` | The first iterations of a partition's detailed route (`PROBE_ITERATIONS`, 1 by default) in a flow variant of its own, and where their markers lie (`scripts/drc_markers.py`) |
 | `make abstract-LEVEL` | A routed partition's LEF and Liberty views (slow, typical, fast) |
 | `make abstract-early-LEVEL` | Early views of a partition from its clock-tree database (`ABSTRACT_DATABASE`), for the top before the partition is routed; their timing is an estimate |
