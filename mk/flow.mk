@@ -162,11 +162,31 @@ ECO_FLAGS_batch_partition_eco2 := ECO_VT_SLEW=1 ECO_CLOCK_REHOOK=1 ECO_NEW_CELL_
 	ECO_PORT_HOLD_FAST_MEAN=1 SETUP_MOVE_SEQUENCE=vt_swap,sizeup,swap,buffer
 ECO_PIN_RETRIES_batch_partition_eco2 := 0
 ECO_REROUTE_NETS_batch_partition_eco2 := net421
+# A third round (eco3) on the second's route: that route ended at 0 markers, with setup
+# +19.3 ps and hold +3.2 ps in the flow, but 14 pins on four nets over the slew limit at SS
+# (up to 423 ps), nets that the round had not changed and that its route had taken longer
+# ways. Those nets, and any other with a pin over the limit less 5%, are repaired alone to a
+# margin of 25% (ECO_SLEW_FOCUS_MARGIN, flow/common/eco_steps.tcl), so that the few nets
+# changed leave the route little to move. Its scan-port step (eco.tcl) buffers four scan
+# inputs whose first load is a hold delay cell (HB4xp67) that the second round put there.
+ECO_SOURCE_VARIANT_eco3 := eco2
+ECO_ROUTE_batch_partition_eco3 := incremental
+ECO_FLAGS_batch_partition_eco3 := ECO_VT_SLEW=1 ECO_NEW_CELL_PADDING=1 ECO_ACCESS=keep \
+	ECO_ROUTE_FALLBACK=0 ECO_ROUTE_MEMORY_GB=28 SLEW_MARGIN=5 CAP_MARGIN=5 ECO_SLEW_FOCUS_MARGIN=25 \
+	HOLD_SLACK_MARGIN=3 ECO_PORT_HOLD_FAST_MEAN=1 SETUP_MOVE_SEQUENCE=vt_swap,sizeup,swap,buffer
+ECO_PIN_RETRIES_batch_partition_eco3 := 0
+# The batch partition's ECO rounds were routed on eleven threads; the count is pinned here,
+# over any given on the command line, so that a rebuild repeats their routes.
+eco-batch_partition eco-finish-batch_partition: override PARTITION_CORES := 11
 eco_source = $(BUILD)/$(1)/results/asap7/$(1)/$(or $(ECO_SOURCE_VARIANT_$(ECO_VARIANT)),base)
 eco_flags = $(or $(ECO_FLAGS_$(1)_$(ECO_VARIANT)),$(ECO_FLAGS_$(1)))
 eco_route = $(or $(ECO_ROUTE_$(1)_$(ECO_VARIANT)),$(ECO_ROUTE_$(1)))
 eco_full = $(filter full,$(call eco_route,$(1)))
 eco_dir = $(BUILD)/$(1)/results/asap7/$(1)/$(ECO_VARIANT)
+# The source route's marker report: the flow's route stage writes 5_route_drc.rpt, an
+# incremental ECO route 6_eco_drc.rpt.
+eco_source_variant = $(or $(ECO_SOURCE_VARIANT_$(ECO_VARIANT)),base)
+eco_source_markers = $(if $(filter incremental,$(if $(filter-out base,$(eco_source_variant)),$(or $(ECO_ROUTE_$(1)_$(eco_source_variant)),$(ECO_ROUTE_$(1))))),6_eco_drc.rpt,5_route_drc.rpt)
 # After a full route the threshold-voltage swap (flow/common/vt_swap.tcl) repairs on the new
 # route's extracted wires: setup to 10 ps, slew to 10% under the limit; a swap that takes a
 # path under 5 ps of hold at the fast corner goes back. ECO_VT_SWAP_<level> = 1 runs it after an
@@ -187,7 +207,7 @@ $(addprefix eco-,$(PARTITIONS)): eco-%:
 	mkdir -p $(call eco_dir,$*)
 	rm -f $(call eco_dir,$*)/*
 	$(route_lock) $(call orfs,$*) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl \
-		RUN_LOG_NAME_STEM=6_eco ECO_SOURCE=$(abspath $(call eco_source,$*)) ECO_REROUTE_NETS='$(or $(ECO_REROUTE_NETS),$(ECO_REROUTE_NETS_$*_$(ECO_VARIANT)))' \
+		RUN_LOG_NAME_STEM=6_eco ECO_SOURCE=$(abspath $(call eco_source,$*)) ECO_SOURCE_MARKERS=$(call eco_source_markers,$*) ECO_REROUTE_NETS='$(or $(ECO_REROUTE_NETS),$(ECO_REROUTE_NETS_$*_$(ECO_VARIANT)))' \
 		ECO_ROUTE=$(call eco_route,$*) ECO_PIN_RETRIES=$(or $(ECO_PIN_RETRIES_$*_$(ECO_VARIANT)),$(ECO_PIN_RETRIES_$*)) \
 		$(if $(ECO_SETUP_MARGIN_$*),SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN_$*)) $(call eco_flags,$*)
 	$(if $(call eco_full,$*),$(route_lock) $(call orfs,$*) FLOW_VARIANT=$(ECO_VARIANT) \

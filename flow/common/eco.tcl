@@ -42,7 +42,9 @@ foreach inst [$block getInsts] {
 
 # The optional steps (eco_steps.tcl) that change the netlist or the supply before the repair
 source [file join [file dirname [info script]] eco_steps.tcl]
-set marker_report [string map {/results/ /reports/} $::env(ECO_SOURCE)]/5_route_drc.rpt
+# The source route's marker report: 5_route_drc.rpt of the flow's route stage, or
+# 6_eco_drc.rpt of an incremental ECO route (ECO_SOURCE_MARKERS).
+set marker_report [string map {/results/ /reports/} $::env(ECO_SOURCE)]/$::env(ECO_SOURCE_MARKERS)
 if {![file exists $marker_report]} {
   utl::error FLW 995 "eco: no route marker report $marker_report"
 }
@@ -76,6 +78,7 @@ set core [$block getCoreArea]
 # insert_buffer crashed (signal 11) on these nets.
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set count 0
+set name_index 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[string match {scan_out\[*\]} [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
@@ -96,7 +99,13 @@ foreach bterm [$block getBTerms] {
   } else {
     continue
   }
-  set buffer [odb::dbInst_create $block $buffer_master "scan_port_buffer_$count"]
+  # A later round finds the names of an earlier round's buffers taken, so each takes the
+  # first index free in both names.
+  while {[$block findInst "scan_port_buffer_$name_index"] ne "NULL" ||
+         [$block findNet "scan_in_buffered_$name_index"] ne "NULL"} {
+    incr name_index
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_port_buffer_$name_index"]
   if {[$bterm getIoType] eq "OUTPUT"} {
     set port_net [odb::dbNet_create $block [$bterm getName]]
     $port_net setSigType SIGNAL
@@ -106,7 +115,7 @@ foreach bterm [$block getBTerms] {
     [$buffer findITerm Y] connect $port_net
   } else {
     # The input's net keeps the port's name, so its loads move to a new one.
-    set load_net [odb::dbNet_create $block "scan_in_buffered_$count"]
+    set load_net [odb::dbNet_create $block "scan_in_buffered_$name_index"]
     $load_net setSigType SIGNAL
     foreach iterm [$net getITerms] {
       $iterm disconnect
@@ -124,6 +133,7 @@ foreach bterm [$block getBTerms] {
   set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  utl::info FLW 1030 "eco: [$bterm getName] buffered by [$buffer getName]"
   incr count
 }
 utl::info FLW 951 "eco: $count scan ports buffered"
@@ -205,6 +215,9 @@ utl::info FLW 953 "eco: $count SRAMs given a clock buffer"
 est::set_parasitics_src placement
 if {[env_var_equals ECO_VT_SLEW 1]} {
   eco_vt_slew $block
+}
+if {[info exists ::env(ECO_SLEW_FOCUS_MARGIN)] && $::env(ECO_SLEW_FOCUS_MARGIN) ne ""} {
+  eco_slew_focus $block
 }
 repair_design_helper
 

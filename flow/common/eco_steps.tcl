@@ -392,3 +392,65 @@ proc eco_port_hold_fast_mean {clock sdc margin} {
   utl::info FLW 1025 "eco: [dict size $clock_pins] register clock pins on input hold paths get [format %.1f $late] ps\
     of extra hold uncertainty ([get_full_name $endpoint] [format %.1f $before] -> [format %.1f $after] ps)"
 }
+
+# ECO_SLEW_FOCUS_MARGIN (percent): the nets with a pin over the slew limit less SLEW_MARGIN
+# on the source's extracted wires are repaired alone, to that larger margin, before the
+# repair of every net at SLEW_MARGIN; every other signal net is held (dont_touch) meanwhile.
+# Routed incrementally, the batch partition's second round rerouted nets that it had not
+# changed: two nets of ten loads each behind BUFx2 port buffers read 250 and 201 ps at SS on
+# the first round's wires and 344 and 337 ps on the second's, over the 320 ps limit (run
+# record: The batch partition's light ECO routed from a fresh global route, and a second
+# round). A net repaired to just under the limit has no room for such a change.
+proc eco_slew_focus {block} {
+  set margin 0
+  if {[info exists ::env(SLEW_MARGIN)] && $::env(SLEW_MARGIN) ne ""} {
+    set margin $::env(SLEW_MARGIN)
+  }
+  set focus $::env(ECO_SLEW_FOCUS_MARGIN)
+  if {![string is double -strict $focus] || $focus <= $margin} {
+    utl::error FLW 1026 "eco: ECO_SLEW_FOCUS_MARGIN '$focus' is not a margin over SLEW_MARGIN ($margin)"
+  }
+  utl::teeStringBegin
+  report_check_types -max_slew
+  set text [utl::teeStringEnd]
+  if {![regexp -line {^\S+\s+([0-9.]+)\s+[0-9.]+\s+-?[0-9.]+} $text -> limit]} {
+    utl::error FLW 1027 "eco: no slew limit in the timer's report"
+  }
+  set target [expr {$limit * (1.0 - $margin / 100.0)}]
+  set focused {}
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set over 0
+    foreach iterm [$net getITerms] {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin] == 1 && [get_property $pin slew_max] > $target} {
+        set over 1
+        break
+      }
+    }
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net eq "NULL" || $sta_net eq ""} {
+      utl::error FLW 1028 "eco: net [$net getName] not found in the timer"
+    }
+    if {$over} {
+      lappend focused $sta_net
+    } else {
+      lappend held $sta_net
+    }
+  }
+  utl::info FLW 1029 "eco: [llength $focused] nets with a pin over [format %.1f $target] ps of slew\
+    repaired alone to a margin of $focus%"
+  if {![llength $focused]} {
+    return
+  }
+  foreach sta_net $held {
+    rsz::set_dont_touch_net $sta_net 1
+  }
+  log_cmd repair_design -verbose -slew_margin $focus -cap_margin $focus
+  foreach sta_net $held {
+    rsz::set_dont_touch_net $sta_net 0
+  }
+}
