@@ -230,17 +230,17 @@ $(addprefix eco-finish-,$(PARTITIONS)): eco-finish-%:
 
 # The variant that each partition hands to the top, and the ECO variants that lead to it
 # from the base route, in order. The slice's routed database missed hold at FF on two scan-in
-# paths, which its ECO repairs and routes again. The batch partition hands off its base route
-# (three markers, one a VDD short; 98 ps of setup taken in detours) until an ECO variant
-# passes its sign-off: the light ECO routed from a fresh global route (eco) ends at 0 router
-# markers but misses hold, slew and one corner spacing in sign-off, and a second round (eco2)
-# repairs them on that route (run record: The batch partition's light ECO routed from a fresh
-# global route, and a second round). The top reads the base GDS too
-# (signoff/hit_scheduler.toml).
+# paths, which its ECO repairs and routes again. The batch partition's base route leaves three
+# markers, one a VDD short, and takes 98 ps of setup in detours; its ECO runs in three rounds:
+# the light ECO routed from a fresh global route (eco), a repair of that route's slew and
+# input hold routed incrementally (eco2), and a repair of the nets that the second route took
+# over the slew limit (eco3; run record: The batch partition's ECO rounds, handed off). The
+# top reads the hand-off variant's GDS (flow/hit_scheduler/config.mk,
+# signoff/hit_scheduler.toml).
 HANDOFF_VARIANT_ray_slice := eco
-HANDOFF_VARIANT_batch_partition := base
+HANDOFF_VARIANT_batch_partition := eco3
 ECO_CHAIN_ray_slice := eco
-ECO_CHAIN_batch_partition := eco eco2
+ECO_CHAIN_batch_partition := eco eco2 eco3
 handoff_results = $(BUILD)/$(1)/results/asap7/$(1)/$(HANDOFF_VARIANT_$(1))
 
 .PHONY: $(addprefix handoff-,$(PARTITIONS))

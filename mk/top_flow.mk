@@ -214,6 +214,16 @@ $(addprefix eco-top-finish-,$(TOP_REVISIONS)): eco-top-finish-%:
 		$(if $(filter full,$(TOP_ECO_ROUTE)),do-5_route.sdc do-finish,do-6_report)
 	$(call top_orfs,$*,$(BUILD)/hit_scheduler_$*) FLOW_VARIANT=eco do-gds
 
+# The GDS of a revision's ECO variant merged again with the partitions' GDS as they now stand,
+# alone: after a partition's hand-off variant changes and its pins and outline do not, the
+# top's routed database stays and only its merge is new.
+.PHONY: $(addprefix gds-top-eco-,$(TOP_REVISIONS))
+$(addprefix gds-top-eco-,$(TOP_REVISIONS)): gds-top-eco-%:
+	test -s $(BUILD)/hit_scheduler_$*/results/asap7/hit_scheduler/eco/6_final.odb
+	rm -f $(addprefix $(BUILD)/hit_scheduler_$*/results/asap7/hit_scheduler/eco/,6_1_merged.gds 6_final.gds)
+	$(call top_orfs,$*,$(BUILD)/hit_scheduler_$*) FLOW_VARIANT=eco do-gds
+	test -s $(BUILD)/hit_scheduler_$*/results/asap7/hit_scheduler/eco/6_final.gds
+
 # KLayout's DEF reader, which writes the GDS, joins a path whose first or last segment is
 # shorter than it can draw, and warns; A's ECO GDS then lacked the wire end that sign-off's
 # LVS looked for (gds/wires). The check fails on any such warning in a revision's GDS merge

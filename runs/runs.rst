@@ -938,11 +938,22 @@ target named, at the commit named.
    * - ``make eco-batch_partition ECO_VARIANT=eco2 PARTITION_CORES=11`` (slew 5%, hold 3 ps, input hold against the fast corner's mean, net421 again, incremental route)
      - fc220d3
      - ``batch_partition``
-     - ECO route; 1 router marker from its 31st pass, still running when the work landed
-     - +23.7 (extracted wires, changed nets estimated)
+     - GDS (the route ended after the work had landed; ``make eco-finish-batch_partition ECO_VARIANT=eco2`` ran the final stages again); whole sign-off of the ``eco2`` variant
+     - +19.3 (final report and sign-off)
      - 0
-     - +3.6 (FF, with the input paths' extra uncertainty)
+     - +3.2 (FF, final report and sign-off)
      - 
-     - 1 router marker
-     - not read
-     - The batch partition's light ECO routed from a fresh global route, and a second round
+     - 0 router markers in 44 passes; sign-off: routing, DRC and LVS pass; slew over the limit on 14 pins at SS
+     - 11,786 (sign-off)
+     - The batch partition's second and third ECO rounds, and the tops against them
+   * - ``make eco-batch_partition ECO_VARIANT=eco3`` (11 threads; nets over the slew limit less 5% repaired alone to 25%, incremental route); ``make signoff-batch_partition SIGNOFF_FLAGS=--record``
+     - this record's commit
+     - ``batch_partition``
+     - GDS; whole sign-off of the hand-off: SIGNOFF PASS, 27 checks
+     - +19.8 (final report and sign-off)
+     - 0
+     - +3.2 (FF, final report and sign-off)
+     - 
+     - 0 router markers in 10 passes; sign-off: routing, DRC and LVS pass
+     - 11,787.5 (sign-off)
+     - The batch partition's second and third ECO rounds, and the tops against them

@@ -11,18 +11,18 @@ batch_partition,bench_result_to_cull_behind_cycles,1
 batch_partition,bench_result_to_cull_head_cycles,1
 batch_partition,bench_single_type_candidates_per_kcycle,1682
 batch_partition,bench_single_type_lanes_per_batch_x10,283
-batch_partition,cell_area_um2,11777.8
+batch_partition,cell_area_um2,11787.5
 batch_partition,core_area_um2,23522.3
 batch_partition,die_area_um2,23980.3
 batch_partition,excepted_endpoints,0
 batch_partition,exceptions,2
-batch_partition,hold_slack_ns,-0.011582
+batch_partition,hold_slack_ns,0.003231
 batch_partition,period_ns,1.176
-batch_partition,power_mw,17.4854
-batch_partition,setup_slack_ns,0.014087
+batch_partition,power_mw,17.5012
+batch_partition,setup_slack_ns,0.01982
 batch_partition,synth_cells,56244
 batch_partition,timed_endpoints,67442
-batch_partition,wire_length_um,880113
+batch_partition,wire_length_um,882148
 hit_scheduler-A,bench_candidates_per_kcycle,1576
 hit_scheduler-A,bench_core_release_to_ready_cycles,139
 hit_scheduler-A,bench_core_reset_to_quiet_cycles,6

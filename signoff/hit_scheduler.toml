@@ -10,7 +10,7 @@ variant = "base"
 slice_views = "build/ray_slice/abstract"
 batch_views = "build/batch_partition/abstract"
 slice_gds = "build/ray_slice/results/asap7/ray_slice/eco/6_final.gds"
-batch_gds = "build/batch_partition/results/asap7/batch_partition/base/6_final.gds"
+batch_gds = "build/batch_partition/results/asap7/batch_partition/eco3/6_final.gds"
 
 [files]
 synth = "build/hit_scheduler_synth/results/asap7/hit_scheduler/base/1_2_yosys.v"

@@ -121,11 +121,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # under build/LEVEL/abstract, else from the views' folder. A partition whose GDS does not
 # exist (a stand-in view) is left empty, and sign-off's layout checks then fail on it.
 # The views under build/LEVEL/abstract come from the partition's hand-off variant (the slice's
-# ECO, the batch partition's base flow), and so does its GDS.
+# ECO, the batch partition's third ECO round), and so does its GDS.
 partition_gds = $(if $(filter $(PROJECT_ROOT)/build/$(1)/abstract,$(abspath $(2))),\
 	$(PROJECT_ROOT)/build/$(1)/results/asap7/$(1)/$(3)/6_final.gds,$(2)/$(1).gds)
 SLICE_GDS ?= $(call partition_gds,ray_slice,$(SLICE_VIEWS),eco)
-BATCH_GDS ?= $(call partition_gds,batch_partition,$(BATCH_VIEWS),base)
+BATCH_GDS ?= $(call partition_gds,batch_partition,$(BATCH_VIEWS),eco3)
 export ADDITIONAL_GDS = $(wildcard $(SLICE_GDS) $(BATCH_GDS))
 top_nothing :=
 top_space := $(top_nothing) $(top_nothing)

@@ -29,17 +29,14 @@ at the top, and a light ECO on the batch partition; The batch partition's light 
 from a fresh global route, and a second round):
 
 * the slice gives SIGNOFF PASS (28 checks);
-* the batch partition hands off its base route, whose sign-off is SIGNOFF OPEN (3 route
-  markers, one of them a VDD short; setup -41.3 ps; slew; port skew). Its light ECO (the
-  markers' supply via stacks out, one register's clock off the route repair's wire buffers,
-  SLVT twins for slew, setup by swaps and sizing) is now routed from a fresh global route, as
-  the base route was, and ends at 0 router markers; its whole sign-off passes 22 checks, LVS,
-  DRC and the clock checks among them, and stands open on one corner spacing that the router's
-  own check missed, slew on 129 pins and hold by up to 11.6 ps at FF on six input paths. A
-  second ECO round on that route repairs those and routes only the nets that it changes; its
-  route stood at 1 router marker after 40 passes and had not ended when this work landed, so
-  it has no sign-off yet (run record: The batch partition's light ECO routed from a fresh
-  global route, and a second round);
+* the batch partition hands off its third ECO round (flow variant `eco3`), which gives
+  SIGNOFF PASS (27 checks; setup +19.8 ps at SS, hold +3.2 ps at FF, port skew 47.7 ps at SS,
+  IR drop 0.32%). Its ECO runs in three rounds from the base route (3 markers, one a VDD
+  short; setup -41.3 ps): the light ECO routed from a fresh global route (`eco`), a repair of
+  that route's slew, input hold and one corner spacing, routed incrementally (`eco2`), and a
+  repair of the four nets that the second route took over the slew limit (`eco3`) (run
+  records: The batch partition's light ECO routed from a fresh global route, and a second
+  round; The batch partition's second and third ECO rounds, and the tops against them);
 * both top revisions' ECOs now give a register clock pin far from its leaf buffer a copy of
   that buffer beside it, which mends the clock slew misses. A's whole sign-off passes 27
   checks, DRC and LVS among them (setup +3.5 ps at SS, hold +1.1 ps at FF, clock slew
@@ -57,8 +54,7 @@ from a fresh global route, and a second round):
 | Level | Verdict | What stands open |
 | --- | --- | --- |
 | `ray_slice` (ECO variant, new layout) | SIGNOFF PASS, 28 checks | nothing; setup +35.9 ps at SS, hold +8.2 ps at FF, IR drop 0.66%, utilization 54.7% at the base route |
-| `batch_partition` (base route, new layout) | SIGNOFF OPEN, 21 checks pass | 3 route markers on M3 beside the supply via stacks, one of them a VDD short (routing, lvs); setup -41.3 ps at SS on 38 endpoints; slew on 242 pins at SS; port skew 61.6 ps on 1 register |
-| `batch_partition` (ECO variant `eco`, new layout, not handed off) | SIGNOFF FAIL, 22 checks pass (DRC and LVS included) | one corner spacing on M3 that the router's check missed (routing); hold -11.6 ps at FF on 6 input paths (slack); slew on 129 pins at SS and 2 at TT (electrical); the base route's lvs, clocks and record rows, which nothing failed under in this run; setup +14.1 ps at SS in the final report; 24 figures recorded |
+| `batch_partition` (third ECO round `eco3`, new layout, the hand-off) | SIGNOFF PASS, 27 checks | nothing; setup +19.8 ps at SS, hold +3.2 ps at FF, port skew 47.7 ps at SS, clock slew 35.1 ps at TT, IR drop 0.32%; 24 figures recorded |
 | `hit_scheduler` A (ECO variant, new layout) | SIGNOFF FAIL, 27 checks pass (DRC and LVS included) | levels open behind the batch partition; the clock slew and record rows that nothing failed under (removed after the run); setup +3.5 ps at SS, hold +1.1 ps at FF, clock slew 50.7 ps at TT, IR drop 1.07%; 28 figures recorded |
 | `hit_scheduler` B (ECO variant, `[frozen]` to A, new layout) | SIGNOFF FAIL, 29 checks pass (DRC and LVS included) | levels open behind the batch partition; the record row that nothing failed under (removed after the run); setup +20.4 ps at SS, hold +4.1 ps at FF, clock slew 38.6 ps at TT, IR drop 0.98%; `[frozen]` logic, pins and pin order against A pass; 28 figures recorded |
 
@@ -66,8 +62,9 @@ The slice's ECO no longer routes again the nets of cells that it only swaps to a
 threshold voltage (their pin shapes are the same), which had cost a repaired path 32 ps, and
 judges each repair round on the extracted wires. The batch partition has its floorplan from
 the data flow (358.128 x 66.960 um, 23,980 um2, within the 24,000 um2 goal, 50.3% utilized)
-centred under the slice row; its route ends after its 40 iterations at 3 markers, and the
-route's detours took its setup from +56.3 ps at the global route to -41.3 ps. Every open
+centred under the slice row; its base route ends after its 40 iterations at 3 markers, and
+the route's detours took its setup from +56.3 ps at the global route to -41.3 ps, which its
+ECO rounds repair. Every open
 item stands in `signoff/pending` with its figure and cause. The function checks (lock,
 design, bench, coverage, mutants) pass at every level.
 
@@ -85,8 +82,8 @@ SRAM views.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, 1.176 ns, 5% OCV, 35 ps uncertainty | no worse than -59 ps at placement (trial), 0 at sign-off | each level's own sign-off: `ray_slice` +35.9 ps (SIGNOFF PASS); `batch_partition` -41.3 ps on 38 endpoints (base route; +56.3 ps at its global route), setup met in its ECO variant's sign-off (+14.1 ps in that variant's final report); top A +3.5 ps, top B +20.4 ps (ECO variants). Flat, the block misses: A -80.5 ps (top into `u_slice3`) and -41.3 ps (`u_batch`), B -124.7 ps (top into `u_slice3`), -88.0 ps (into `u_slice2`) and -41.3 ps (`u_batch`) | new layout (RTL of 406241e): sign-off of each level, `make flat-timing clock-tree-report` for each revision on their extracted databases (run records: Far register clock pins at the top, and a light ECO on the batch partition; the batch partition's ECO variant: The batch partition's light ECO routed from a fresh global route, and a second round) |
-| Hold at FF and SS | 0 at sign-off | each level's own sign-off: `ray_slice` +8.2 ps at FF; `batch_partition` +0.07 ps at FF (base route), -11.6 ps on 6 input paths in its ECO variant's sign-off; top A +1.1 ps, top B +4.1 ps at FF (ECO variants). Flat, the block misses at FF: A -5.5 ps (func) and -3.6 ps (shift) in `u_batch` and -2.2 ps at the top, B -3.6 ps (func) and -1.6 ps (shift) in `u_batch` | new layout, the same runs |
+| Setup at SS, 1.176 ns, 5% OCV, 35 ps uncertainty | no worse than -59 ps at placement (trial), 0 at sign-off | each level's own sign-off: `ray_slice` +35.9 ps (SIGNOFF PASS); `batch_partition` +19.8 ps (third ECO round, the hand-off, SIGNOFF PASS; its base route read -41.3 ps); top A +3.5 ps, top B +20.4 ps (ECO variants). Flat, the block misses: A -80.5 ps (top into `u_slice3`) and -41.3 ps (`u_batch`), B -124.7 ps (top into `u_slice3`), -88.0 ps (into `u_slice2`) and -41.3 ps (`u_batch`) | new layout (RTL of 406241e): sign-off of each level, `make flat-timing clock-tree-report` for each revision on their extracted databases (run records: Far register clock pins at the top, and a light ECO on the batch partition; the batch partition's hand-off: The batch partition's second and third ECO rounds, and the tops against them) |
+| Hold at FF and SS | 0 at sign-off | each level's own sign-off: `ray_slice` +8.2 ps at FF; `batch_partition` +3.2 ps at FF (third ECO round, the hand-off); top A +1.1 ps, top B +4.1 ps at FF (ECO variants). Flat, the block misses at FF: A -5.5 ps (func) and -3.6 ps (shift) in `u_batch` and -2.2 ps at the top, B -3.6 ps (func) and -1.6 ps (shift) in `u_batch` | new layout, the same runs |
 | Sustained rate | at least 1,500 candidates per 1,000 cycles | rays of two candidates 1,570, 1,545, 1,566, 1,563 (seeds 17 to 20, the run fails below 1,500); mixed load 1,576 (seed 1) and 1,546 (seed 11) | bench `two_cand` and `workload` at 406241e (run record: Results behind backed-up hits, and the two-candidate rate) |
 | Result to committed distance | at most 10 cycles | 7 cycles by design, culling seen 1 cycle after the result at the ports; with `hit_ready` held low and the hit path full, a later candidate of the ray is still culled | bench `latency` and `overtake` at 406241e; specification |
 | Cells (planned 42,000, 38,000, 24,000; 1.5 times allowed, buffers and ties aside) | 63,000, 57,000, 36,000 | 41,186 placed in the routed slice (35,024 after synthesis); 56,244 batch after synthesis; top 25,527 after its tree (all at 6d1c257's RTL) | `make signoff-ray_slice` at 5e5e186; run records: Batch partition to GDS, Top routing against early partition views |
@@ -186,7 +183,7 @@ build. The own check that stood in, `make top-ir`, has left the project.
 | `make slice-test`, `make batch-test`, `make top-test` | Unit tests of each level |
 | `make model` | The two Murphi models (outside CI; needs the `rumur` package) |
 | `make place-LEVEL`, `make cts-LEVEL`, `make route-LEVEL`, `make final-LEVEL` | A partition (`ray_slice`, `batch_partition`) through placement, clock tree, routing and GDS, under `build/` |
-| `make eco-LEVEL`, `make eco-finish-LEVEL` | The scripted ECO on a routed partition (the batch partition's with the light steps of `flow/common/eco_steps.tcl`; `ECO_VARIANT=eco2` its second round, on the first round's route); the second runs its stages after the route again (the threshold-voltage swap after a full route or the batch partition's route, the final report and GDS) |
+| `make eco-LEVEL`, `make eco-finish-LEVEL` | The scripted ECO on a routed partition (the batch partition's with the light steps of `flow/common/eco_steps.tcl`; `ECO_VARIANT=eco2` its second round, on the first round's route, and `ECO_VARIANT=eco3` its third, on the second's); the second runs its stages after the route again (the threshold-voltage swap after a full route or the batch partition's route, the final report and GDS) |
 | `make route-probe-LEVEL` | The first iterations of a partition's detailed route (`PROBE_ITERATIONS`, 1 by default) in a flow variant of its own, and where their markers lie (`scripts/drc_markers.py`) |
 | `make abstract-LEVEL` | A routed partition's LEF and Liberty views (slow, typical, fast) |
 | `make abstract-early-LEVEL` | Early views of a partition from its clock-tree database (`ABSTRACT_DATABASE`), for the top before the partition is routed; their timing is an estimate |
@@ -196,6 +193,7 @@ build. The own check that stood in, `make top-ir`, has left the project.
 | `make abstract-check-B` | Revision B's hand-off LEF and Liberty against A's: outline, pins, tracks, obstructions, and the names and directions of both views |
 | `make picture-readme` | The labelled picture at the head of this file |
 | `make eco-top-A` (and `-B`), `make eco-top-finish-A` | The scripted ECO on a routed revision, from its last sign-off's parasitics, as the `eco` flow variant: copies of leaf clock buffers beside far register clock pins, repair, a route of every net from a fresh global route, and a threshold-voltage swap on the new wires; the second runs the stages after the route again |
+| `make gds-top-eco-A` (and `-B`) | A revision's ECO GDS merged again with the partitions' GDS as they stand, when a partition's hand-off changes and its pins and outline do not |
 | `make signoff-LEVEL`, `make signoff-top-A`, `make signoff-top-eco-A`, `make signoff` | Whole sign-off runs (see above); revision B's use `signoff/hit_scheduler_B.toml`, which holds B's pins and logic to A's final layout |
 | `make checks`, `make check-cases` | The project's own checks, and their bad inputs |
 
