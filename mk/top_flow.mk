@@ -176,12 +176,19 @@ TOP_ECO_ROUTE ?= full
 # route's extracted wires, with the ECO's setup and slew margins; a swap that takes a path
 # under TOP_VT_SWAP_HOLD_MARGIN (ps) at the fast corner goes back.
 TOP_VT_SWAP_HOLD_MARGIN ?= 5
+# The swap takes a top cell to LVT at most, except in revision A, whose cells may go on to
+# SLVT (the requirements allow SLVT on up to 32% of cells; the top's own flow keeps it for the
+# clock trunk). A's ECO routed against the batch partition's third round left the input path
+# from cand_valid to u_cand/u_cand_gate's clock-gate enable at -14.8 ps at SS after the swap
+# to LVT, every cell on it LVT already (run record: The batch partition's second and third
+# ECO rounds, and the tops against them).
+TOP_VT_SWAP_FASTEST_A := SL
 top_vt_swap = $(call top_orfs,$(1),$(BUILD)/hit_scheduler_$(1)) FLOW_VARIANT=eco run \
 	RUN_SCRIPT=$(CURDIR)/flow/common/vt_swap.tcl RUN_LOG_NAME_STEM=5_4_vt_swap \
 	VT_SWAP_DB=5_3_fillcell.odb VT_SWAP_LIST=5_4_vt_swap.txt \
 	VT_SWAP_SDC=$(CURDIR)/constraints/hit_scheduler_func.sdc \
 	VT_SWAP_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) VT_SWAP_HOLD_MARGIN=$(TOP_VT_SWAP_HOLD_MARGIN) \
-	VT_SWAP_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) && \
+	VT_SWAP_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) VT_SWAP_FASTEST=$(TOP_VT_SWAP_FASTEST_$(1)) && \
 	$(call top_orfs,$(1),$(BUILD)/hit_scheduler_$(1)) FLOW_VARIANT=eco run \
 	RUN_SCRIPT=$(CURDIR)/flow/common/vt_swap_apply.tcl RUN_LOG_NAME_STEM=5_4_vt_swap_apply \
 	VT_SWAP_DB=5_3_fillcell.odb VT_SWAP_LIST=5_4_vt_swap.txt \

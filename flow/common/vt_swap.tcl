@@ -44,7 +44,7 @@ proc worst {delay} {
 utl::info FLW 930 "vt swap: before, setup [worst max] ps, hold [worst min] ps"
 
 # The next faster twin of a cell: LVT for an RVT cell, and SLVT for an LVT cell where
-# VT_SWAP_FASTEST is SL (the partitions may use SLVT, the top may not); or nothing.
+# VT_SWAP_FASTEST is SL (the partitions, and revision A of the top: mk/top_flow.mk); or nothing.
 proc lvt_twin {inst} {
   set master [[$inst getMaster] getName]
   if {![regexp {^(.+)_ASAP7_75t_(R|L)$} $master -> base vt]} {
