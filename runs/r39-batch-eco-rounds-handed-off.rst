@@ -117,3 +117,124 @@ six pending rows were taken out before its run.
 ``make abstract-batch_partition PARTITION_CORES=2`` wrote the partition's LEF and its slow,
 typical and fast Liberty views from the third round, one corner a session, and
 ``make picture-batch_partition`` drew doc/images/batch_partition_routed.png from it.
+
+The tops' ECOs against the third round's views
+----------------------------------------------
+
+A top's ECO reads the partitions' views, so both revisions' ECOs ran again from their routed
+base databases and their base sign-offs' parasitics, as in the previous records, against the
+batch partition's new views (``make eco-top-A TOP_CORES=5`` and ``make eco-top-B
+TOP_CORES=5``, side by side, beside the partition's sign-off):
+
+.. code-block:: text
+
+                    A                                   B
+   repair           2 leaf buffer copies beside far     2 copies (8 register clock pins);
+                    register clock pins; 60 hold        62 hold buffers; 4 new nets over
+                    buffers; 81 slew upsizes;           100 um repaired; 101 slew upsizes;
+                    setup +15.0 ps, hold +10.2 ps       setup +9.0 ps, hold +10.0 ps
+                    (sign-off's parasitics, changed nets estimated)
+   global route     9.88% of the resources, no overflow  14.12%, no overflow
+   detailed route   6,847 / 943 / 542 / 7 / 1 / 1 / 0   6,975 / 957 / 572 / 9 / 1 / 1 / 0
+                    markers, 47 min, 11.7 GB            markers, 46 min, 12.3 GB
+   vt swap          setup -43.4 ps before; 48 cells     setup -37.1 ps before; 44 cells to
+                    to LVT: -14.8 ps, hold +1.2 ps      LVT: +48.0 ps, hold +3.7 ps
+
+A's worst path after the swap ran from the input ``cand_valid`` (its BUFx3 input buffer, a BUFx6f,
+an AND2x6 and a BUFx12f, all LVT already, and 154 ps of wire) to the enable of
+``u_cand/u_cand_gate``'s clock gate (ICGx4, 73 ps of setup at SS). The swap of the top kept
+its cells to LVT; the requirements allow SLVT on up to 32% of cells, and the top's own flow
+loads SLVT for its clock trunk alone. Revision A's swap may now take a cell on to SLVT
+(``TOP_VT_SWAP_FASTEST_A := SL`` in ``mk/top_flow.mk``); B's stays at LVT, since it meets
+its setup there. ``make eco-top-finish-A TOP_CORES=5`` ran A's swap and final stages again:
+
+.. code-block:: text
+
+   vt swap          setup -43.4 ps before; 56 cells to a faster Vt in two rounds, 10 of them
+                    to SLVT, none taken back for hold; setup +17.7 ps, hold +1.2 ps
+   final report     setup +17.7 ps at SS
+
+Both tops' whole sign-offs (the pending rows of their levels taken out first), side by side
+after the partition's: ``make signoff-top-eco-B SIGNOFF_CORES=5 SIGNOFF_FLAGS=--record``
+(started with A's swap stage) and ``make signoff-top-eco-A SIGNOFF_CORES=4
+SIGNOFF_FLAGS=--record``.
+
+Revision B:
+
+.. code-block:: text
+
+   SIGNOFF PASS hit_scheduler-B: 30 passed; not applicable: antenna, rebuilt, faults, record
+   levels   ray_slice and batch_partition: their own runs say PASS
+   frozen   logic, pins and pin order against A: 0 changes
+   setup    +30.8 ps at SS (cand_valid to u_cand/u_cand_gate's enable)
+   hold     +3.7 ps at FF (inside u_cand's queue)
+   clocks   port skew 25.7 ps (core_clk, at most 58.8) at SS, clock slew 38.6 ps at TT
+   ir       0.98% VDD, 0.91% VSS (at most 2%)
+
+Revision A:
+
+.. code-block:: text
+
+   SIGNOFF FAIL hit_scheduler-A (not signed off): 28 passed; failed: slack; not applicable:
+   frozen, antenna, rebuilt, faults, record (28 figures written to runs/signoff.csv)
+   fail     hold/func/FF and hold/shift/FF: -1.5 ps, hit_ready to u_hit/sent; 1 of 12,438
+            endpoints
+   levels   ray_slice and batch_partition: their own runs say PASS
+   setup    +31.7 ps at SS (cand_valid to u_cand/u_cand_gate's enable)
+   clocks   port skew 36.3 ps (core_clk) at SS, clock slew 50.8 ps at TT
+   ir       1.07% VDD, 0.95% VSS
+   drc      passes on 287 of 1,431 windows (5,801 s)
+
+The missed path starts at the input ``hit_ready``, whose budget counts from the port
+budgets' register (``u_cand/u_queue/g_entry[1].data[108]``, 343.5 ps at FF in sign-off), and
+ends at ``u_hit/sent``, clocked from the east tap at 416.5 ps; its data cells are RVT already
+(two hold buffers, the input buffer, an AND3x1 and a BUFx2). The flow's final report read it
+at +1.2 ps: the top's ECO, like the batch partition's before its port-hold step, judges input
+hold in a session with both corners loaded, whose budget register arrives later at FF than
+the fast corner's own mean. The item stands in signoff/pending (``hit_scheduler-A:slack``);
+its mend is the batch partition's ``ECO_PORT_HOLD_FAST_MEAN`` step in the top's ECO, then
+A's ECO and sign-off again, which did not fit in this work.
+
+Views and the project's own checks
+----------------------------------
+
+``make views-top-B`` and ``make views-top-A`` (2 threads each) wrote both revisions' hand-off
+views from the ECO variants above; ``make pin-table`` left doc/pin_table.rst as it was, and
+``make abstract-check-B`` passes (362 north, 1,096 south, 372 west and 89 east pins).
+``make picture-readme`` drew the README's picture from A's new final DEF.
+
+``make flat-timing`` and ``make clock-tree-report`` for each revision (``TOP_SIGNOFF=
+hit_scheduler-A-eco``, then ``TOP_REVISION=B TOP_SIGNOFF=hit_scheduler-B-eco``), on every
+level's sign-off netlist and parasitics: A's ECO variant above, B's, the batch partition's
+third round and the slice's ECO variant:
+
+.. code-block:: text
+
+   flat timing      A                                      B
+   func SS setup    -78.1 ps u_cand/slice_cand_dist[110]    -91.3 ps u_cand/slice_alloc_max_dist[29]
+                    into u_slice3's candidate queue         into u_slice3; -53.0 ps into u_slice2
+                    (u_batch +18.9 ps)                      (u_batch +23.0 ps)
+   func FF hold     -6.5 ps hit_ready to u_hit/sent;        -1.3 ps res_dist[39] into u_batch
+                    -2.7 ps inside u_batch
+   shift FF hold    -7.5 ps hit_ready to u_hit/sent         +1.3 ps
+   core_clk SS      507.6 to 606.3 ps, skew 98.6 ps         489.4 to 588.1 ps, skew 98.6 ps
+   core_clk FF      skew 99.1 ps                            skew 93.0 ps
+   latest pin       u_batch/u_queue.g_type[5].u_queue.g_entry[20].odd_q[10] (both)
+   verdict          flat timing FAIL (3 faults),            flat timing FAIL (2 faults),
+                    clock tree FAIL (insertion delay)       clock tree PASS
+
+The batch partition's own setup miss is gone from the flat run, and its tree now spans
+98.7 ps at SS; B's insertion delay and skew pass, and A's insertion delay misses by 11.3 ps.
+The top's setup into the slices still fails flat, while each level meets its own side
+against the other's views.
+
+What stands
+-----------
+
+The slice, the batch partition (its third ECO round, handed off) and revision B give SIGNOFF
+PASS; revision A gives SIGNOFF FAIL on one input hold path at FF (-1.5 ps). Flat timing
+across the hierarchy fails on the top's setup into the slices (A -78.1 ps, B -91.3 ps) and
+on hold by up to 7.5 ps, and A's insertion delay misses by 11.3 ps; these stand in
+signoff/pending. A rebuild from the committed files runs the batch partition's three ECO
+rounds (``make handoff-batch_partition``) and the tops' ECOs against their views; the
+release graph has not run on this layout.

@@ -947,7 +947,7 @@ target named, at the commit named.
      - 11,786 (sign-off)
      - The batch partition's second and third ECO rounds, and the tops against them
    * - ``make eco-batch_partition ECO_VARIANT=eco3`` (11 threads; nets over the slew limit less 5% repaired alone to 25%, incremental route); ``make signoff-batch_partition SIGNOFF_FLAGS=--record``
-     - this record's commit
+     - 3e9f96a (the ECO); 75934a6 (the hand-off and its sign-off)
      - ``batch_partition``
      - GDS; whole sign-off of the hand-off: SIGNOFF PASS, 27 checks
      - +19.8 (final report and sign-off)
@@ -956,4 +956,26 @@ target named, at the commit named.
      - 
      - 0 router markers in 10 passes; sign-off: routing, DRC and LVS pass
      - 11,787.5 (sign-off)
+     - The batch partition's second and third ECO rounds, and the tops against them
+   * - ``make eco-top-B TOP_CORES=5`` against the batch partition's third-round views; ``make signoff-top-eco-B SIGNOFF_FLAGS=--record``
+     - 75934a6
+     - ``hit_scheduler`` B
+     - GDS; whole sign-off: SIGNOFF PASS, 30 checks
+     - +30.8 (sign-off)
+     - 0
+     - +3.7 (FF, sign-off)
+     - 0
+     - 0 router markers in 7 passes; sign-off: routing, DRC and LVS pass
+     - not read
+     - The batch partition's second and third ECO rounds, and the tops against them
+   * - ``make eco-top-A TOP_CORES=5`` against the same views, then ``make eco-top-finish-A`` with SLVT allowed in its swap; ``make signoff-top-eco-A SIGNOFF_FLAGS=--record``
+     - 0d23111
+     - ``hit_scheduler`` A
+     - GDS; whole sign-off: SIGNOFF FAIL, 28 checks pass (slack fails)
+     - +31.7 (sign-off; -14.8 in the final report with the swap to LVT alone)
+     - 0
+     - -1.5 (FF, sign-off, 1 endpoint); +1.2 in the final report
+     - 0
+     - 0 router markers in 7 passes; sign-off: routing, DRC and LVS pass
+     - not read
      - The batch partition's second and third ECO rounds, and the tops against them

@@ -43,14 +43,14 @@ hit_scheduler-A,core_area_um2,134817
 hit_scheduler-A,die_area_um2,136618
 hit_scheduler-A,excepted_endpoints,458
 hit_scheduler-A,exceptions,16
-hit_scheduler-A,hold_slack_ns,0.001067
+hit_scheduler-A,hold_slack_ns,-0.001496
 hit_scheduler-A,max_delays_ns,1.176
 hit_scheduler-A,period_ns,1.176
-hit_scheduler-A,power_mw,290.325
-hit_scheduler-A,setup_slack_ns,0.003476
+hit_scheduler-A,power_mw,290.323
+hit_scheduler-A,setup_slack_ns,0.03173
 hit_scheduler-A,synth_cells,14082
 hit_scheduler-A,timed_endpoints,26566
-hit_scheduler-A,wire_length_um,400231
+hit_scheduler-A,wire_length_um,400102
 hit_scheduler-B,bench_candidates_per_kcycle,1576
 hit_scheduler-B,bench_core_release_to_ready_cycles,139
 hit_scheduler-B,bench_core_reset_to_quiet_cycles,6
@@ -71,14 +71,14 @@ hit_scheduler-B,core_area_um2,121268
 hit_scheduler-B,die_area_um2,122956
 hit_scheduler-B,excepted_endpoints,458
 hit_scheduler-B,exceptions,16
-hit_scheduler-B,hold_slack_ns,0.004106
+hit_scheduler-B,hold_slack_ns,0.003738
 hit_scheduler-B,max_delays_ns,1.176
 hit_scheduler-B,period_ns,1.176
-hit_scheduler-B,power_mw,290.27
-hit_scheduler-B,setup_slack_ns,0.020396
+hit_scheduler-B,power_mw,290.259
+hit_scheduler-B,setup_slack_ns,0.030763
 hit_scheduler-B,synth_cells,14082
 hit_scheduler-B,timed_endpoints,26552
-hit_scheduler-B,wire_length_um,403741
+hit_scheduler-B,wire_length_um,403753
 ray_slice,bench_candidates_per_kcycle,1576
 ray_slice,bench_core_release_to_ready_cycles,139
 ray_slice,bench_core_reset_to_quiet_cycles,6

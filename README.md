@@ -12,21 +12,22 @@ as four hardened `ray_slice` partitions, one `batch_partition` and the top
 ![Top, revision A, routed](doc/images/top_A.png)
 
 Revision A's routed top of the new layout (its ECO variant, drawn by `make picture-readme`
-from its final DEF; run record: Far register clock pins at the top, and a light ECO on the
-batch partition): the four `ray_slice` partitions with their SRAMs in orange, the
+from its final DEF; run record: The batch partition's second and third ECO rounds, and the
+tops against them): the four `ray_slice` partitions with their SRAMs in orange, the
 `batch_partition` below them, the top's own M6 wiring in pink and M7 in green, the clock
 entry at the southwest corner, and the pin prefixes of each edge. Revision B is the same
 without the east strip. More pictures are in [Layout pictures](doc/layout.rst).
 
-**Status: the block is not signed off.** The RTL changed after its freeze (specification, RTL freeze), so that a
-result is no longer overtaken by a later candidate of its ray while hits back up and rays of
-two candidates reach the sustained rate (run record: Results behind backed-up hits, and the
-two-candidate rate). The layout of that RTL (the new layout) has been built at every level,
-from a fresh clone with an empty build folder, but not finished (run records: Layout of the
-owed-hit RTL, first partition runs; New layout, the batch partition's ECO route and the tops;
-Reset edges at the ports, and ECO routes from a fresh global route; Far register clock pins
-at the top, and a light ECO on the batch partition; The batch partition's light ECO routed
-from a fresh global route, and a second round):
+**Status: the block is not signed off.** The RTL changed after its freeze (specification, RTL
+freeze), so that a result is no longer overtaken by a later candidate of its ray while hits
+back up and rays of two candidates reach the sustained rate (run record: Results behind
+backed-up hits, and the two-candidate rate). The layout of that RTL (the new layout) stands
+at every level; three of its four level runs give SIGNOFF PASS, and revision A misses hold by
+1.5 ps on one input path (run records: Layout of the owed-hit RTL, first partition runs; New
+layout, the batch partition's ECO route and the tops; Reset edges at the ports, and ECO routes
+from a fresh global route; Far register clock pins at the top, and a light ECO on the batch
+partition; The batch partition's light ECO routed from a fresh global route, and a second
+round; The batch partition's second and third ECO rounds, and the tops against them):
 
 * the slice gives SIGNOFF PASS (28 checks);
 * the batch partition hands off its third ECO round (flow variant `eco3`), which gives
@@ -34,29 +35,29 @@ from a fresh global route, and a second round):
   IR drop 0.32%). Its ECO runs in three rounds from the base route (3 markers, one a VDD
   short; setup -41.3 ps): the light ECO routed from a fresh global route (`eco`), a repair of
   that route's slew, input hold and one corner spacing, routed incrementally (`eco2`), and a
-  repair of the four nets that the second route took over the slew limit (`eco3`) (run
-  records: The batch partition's light ECO routed from a fresh global route, and a second
-  round; The batch partition's second and third ECO rounds, and the tops against them);
-* both top revisions' ECOs now give a register clock pin far from its leaf buffer a copy of
-  that buffer beside it, which mends the clock slew misses. A's whole sign-off passes 27
-  checks, DRC and LVS among them (setup +3.5 ps at SS, hold +1.1 ps at FF, clock slew
-  50.7 ps at TT, IR drop 1.07%), and B's 29 (setup +20.4 ps, hold +4.1 ps, clock slew
-  38.6 ps, IR drop 0.98%). Both stand open behind the batch partition (levels), and each
-  failed only on pending rows with nothing left under them (A: clock slew and record; B:
-  record; both runs wrote their figures to the record), since removed; neither run was
-  repeated after that;
-* flat timing across the hierarchy fails: setup -80.5 ps (A) and -124.7 ps (B) on the top's
+  repair of the four nets that the second route took over the slew limit (`eco3`);
+* both top revisions' ECOs ran again against that round's views. Revision B gives SIGNOFF
+  PASS (30 checks, levels and `[frozen]` to A among them; setup +30.8 ps at SS, hold +3.7 ps
+  at FF, clock slew 38.6 ps at TT, IR drop 0.98%). Revision A gives SIGNOFF FAIL: 28
+  checks pass, levels, DRC and LVS among them (setup +31.7 ps at SS, clock slew 50.8 ps at
+  TT, IR drop 1.07%), and hold misses by 1.5 ps at FF on the input `hit_ready` to
+  `u_hit/sent`, which the flow's own report read at +1.2 ps: the top's ECO judges input hold
+  in a session with both corners, whose port budgets count from a register later at FF than
+  sign-off's, a step that the batch partition's ECO has (`ECO_PORT_HOLD_FAST_MEAN`) and the
+  top's does not yet. A's threshold-voltage swap may take cells to SLVT, which its setup
+  needed;
+* flat timing across the hierarchy fails: setup -78.1 ps (A) and -91.3 ps (B) on the top's
   paths into `u_slice3`, which the top meets against the slice's views and the slice meets
-  alone, and -41.3 ps inside the batch partition's base route; hold by up to 5.5 ps at FF
-  inside that partition; and the insertion delay (620.0 and 602.0 ps at SS, at most 595) and
-  skew (112.1 ps at SS, at most 100) miss their limits, set by that partition's tree.
+  alone; hold by up to 7.5 ps at FF on A's `hit_ready` path and 2.7 ps inside the batch
+  partition. B's insertion delay and skew pass (489.4 to 588.1 ps, skew 98.6 ps at SS); A's
+  insertion delay reaches 606.3 ps at SS (at most 595).
 
 | Level | Verdict | What stands open |
 | --- | --- | --- |
 | `ray_slice` (ECO variant, new layout) | SIGNOFF PASS, 28 checks | nothing; setup +35.9 ps at SS, hold +8.2 ps at FF, IR drop 0.66%, utilization 54.7% at the base route |
 | `batch_partition` (third ECO round `eco3`, new layout, the hand-off) | SIGNOFF PASS, 27 checks | nothing; setup +19.8 ps at SS, hold +3.2 ps at FF, port skew 47.7 ps at SS, clock slew 35.1 ps at TT, IR drop 0.32%; 24 figures recorded |
-| `hit_scheduler` A (ECO variant, new layout) | SIGNOFF FAIL, 27 checks pass (DRC and LVS included) | levels open behind the batch partition; the clock slew and record rows that nothing failed under (removed after the run); setup +3.5 ps at SS, hold +1.1 ps at FF, clock slew 50.7 ps at TT, IR drop 1.07%; 28 figures recorded |
-| `hit_scheduler` B (ECO variant, `[frozen]` to A, new layout) | SIGNOFF FAIL, 29 checks pass (DRC and LVS included) | levels open behind the batch partition; the record row that nothing failed under (removed after the run); setup +20.4 ps at SS, hold +4.1 ps at FF, clock slew 38.6 ps at TT, IR drop 0.98%; `[frozen]` logic, pins and pin order against A pass; 28 figures recorded |
+| `hit_scheduler` A (ECO variant, new layout) | SIGNOFF FAIL, 28 checks pass (levels, DRC and LVS included) | hold -1.5 ps at FF on 1 of 12,438 endpoints, `hit_ready` to `u_hit/sent` (slack); setup +31.7 ps at SS, clock slew 50.8 ps at TT, IR drop 1.07%; figures recorded |
+| `hit_scheduler` B (ECO variant, `[frozen]` to A, new layout) | SIGNOFF PASS, 30 checks | nothing; setup +30.8 ps at SS, hold +3.7 ps at FF, clock slew 38.6 ps at TT, IR drop 0.98%; `[frozen]` logic, pins and pin order against A pass; levels pass |
 
 The slice's ECO no longer routes again the nets of cells that it only swaps to another
 threshold voltage (their pin shapes are the same), which had cost a repaired path 32 ps, and
@@ -82,8 +83,8 @@ SRAM views.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup at SS, 1.176 ns, 5% OCV, 35 ps uncertainty | no worse than -59 ps at placement (trial), 0 at sign-off | each level's own sign-off: `ray_slice` +35.9 ps (SIGNOFF PASS); `batch_partition` +19.8 ps (third ECO round, the hand-off, SIGNOFF PASS; its base route read -41.3 ps); top A +3.5 ps, top B +20.4 ps (ECO variants). Flat, the block misses: A -80.5 ps (top into `u_slice3`) and -41.3 ps (`u_batch`), B -124.7 ps (top into `u_slice3`), -88.0 ps (into `u_slice2`) and -41.3 ps (`u_batch`) | new layout (RTL of 406241e): sign-off of each level, `make flat-timing clock-tree-report` for each revision on their extracted databases (run records: Far register clock pins at the top, and a light ECO on the batch partition; the batch partition's hand-off: The batch partition's second and third ECO rounds, and the tops against them) |
-| Hold at FF and SS | 0 at sign-off | each level's own sign-off: `ray_slice` +8.2 ps at FF; `batch_partition` +3.2 ps at FF (third ECO round, the hand-off); top A +1.1 ps, top B +4.1 ps at FF (ECO variants). Flat, the block misses at FF: A -5.5 ps (func) and -3.6 ps (shift) in `u_batch` and -2.2 ps at the top, B -3.6 ps (func) and -1.6 ps (shift) in `u_batch` | new layout, the same runs |
+| Setup at SS, 1.176 ns, 5% OCV, 35 ps uncertainty | no worse than -59 ps at placement (trial), 0 at sign-off | each level's own sign-off: `ray_slice` +35.9 ps (SIGNOFF PASS); `batch_partition` +19.8 ps (third ECO round, the hand-off, SIGNOFF PASS; its base route read -41.3 ps); top A +31.7 ps, top B +30.8 ps (ECO variants). Flat, the block misses: A -78.1 ps (top into `u_slice3`), B -91.3 ps (top into `u_slice3`) and -53.0 ps (into `u_slice2`) | new layout (RTL of 406241e): sign-off of each level, `make flat-timing clock-tree-report` for each revision on their extracted databases (run record: The batch partition's second and third ECO rounds, and the tops against them) |
+| Hold at FF and SS | 0 at sign-off | each level's own sign-off: `ray_slice` +8.2 ps at FF; `batch_partition` +3.2 ps at FF (third ECO round, the hand-off); top A -1.5 ps at FF on `hit_ready` to `u_hit/sent`, top B +3.7 ps (ECO variants). Flat, the block misses at FF: A -6.5 ps (func) and -7.5 ps (shift) on `hit_ready` to `u_hit/sent`, -2.7 ps in `u_batch`; B -1.3 ps (func) into `u_batch` | new layout, the same runs |
 | Sustained rate | at least 1,500 candidates per 1,000 cycles | rays of two candidates 1,570, 1,545, 1,566, 1,563 (seeds 17 to 20, the run fails below 1,500); mixed load 1,576 (seed 1) and 1,546 (seed 11) | bench `two_cand` and `workload` at 406241e (run record: Results behind backed-up hits, and the two-candidate rate) |
 | Result to committed distance | at most 10 cycles | 7 cycles by design, culling seen 1 cycle after the result at the ports; with `hit_ready` held low and the hit path full, a later candidate of the ray is still culled | bench `latency` and `overtake` at 406241e; specification |
 | Cells (planned 42,000, 38,000, 24,000; 1.5 times allowed, buffers and ties aside) | 63,000, 57,000, 36,000 | 41,186 placed in the routed slice (35,024 after synthesis); 56,244 batch after synthesis; top 25,527 after its tree (all at 6d1c257's RTL) | `make signoff-ray_slice` at 5e5e186; run records: Batch partition to GDS, Top routing against early partition views |
@@ -93,8 +94,8 @@ SRAM views.
 | Channels | at most 12 um | 6.48 um between slices, 10.8 um to the batch partition | `make top-floorplan-check` on the placed A and B |
 | Mutants | 26 of 30 and 14 of 20 | slice 28 of 30 (control 17 of 20), batch partition 29 of 30 (20 of 20) at b617aa0; top 29 of 30 (20 of 20) at b0455db | `signoff run --only mutants -j 2`; design review, Surviving mutants |
 | Coverage | 90% of lines and branches | lines 100% at every level; branches 100% (slice), 99.6% (batch partition), 99.8% (top) | `signoff run --only lock,design,coverage` at 13da4bb (RTL of 6d1c257) |
-| Insertion delay, skew | 595 ps, 100 ps | across the hierarchy (flat, every level's extracted parasitics): A 507.9 to 620.0 ps at SS, skew 112.1 ps at SS and 99.9 ps at FF; B 489.9 to 602.0 ps, 112.1 ps at SS and 91.0 ps at FF (misses at SS, set by the batch partition's tree, latest `u_result.read_ptr[1]`); slice alone 262 ps mean arrival and 31.1 ps skew | `make clock-tree-report` for each revision on the new layout (same record) |
-| Static IR drop | 2% top, 1% partitions | slice 0.66% (4.6 mV), batch partition 0.32%, top A 1.07% (7.5 mV), top B 0.98% (6.9 mV) by sign-off's `ir` check with the partitions' pieced supply pins; power at the typical corner rests on the SRAMs' assumed figures, so these are estimates | new layout: each level's sign-off (same record) |
+| Insertion delay, skew | 595 ps, 100 ps | across the hierarchy (flat, every level's extracted parasitics): A 507.6 to 606.3 ps at SS (misses), skew 98.6 ps at SS and 99.1 ps at FF; B 489.4 to 588.1 ps, skew 98.6 ps at SS and 93.0 ps at FF (passes); latest `u_batch/u_queue.g_type[5].u_queue.g_entry[20].odd_q[10]`; slice alone 262 ps mean arrival and 31.1 ps skew | `make clock-tree-report` for each revision on the new layout (same record) |
+| Static IR drop | 2% top, 1% partitions | slice 0.66% (4.6 mV), batch partition 0.32% (2.2 mV), top A 1.07% (7.5 mV), top B 0.98% (6.9 mV) by sign-off's `ir` check with the partitions' pieced supply pins; power at the typical corner rests on the SRAMs' assumed figures, so these are estimates | new layout: each level's sign-off (same record; the slice: New layout, the batch partition's ECO route and the tops) |
 | Revision B pins and strip | no differences, nothing in the strip | no differences on 362 north, 1,096 south and 372 west pins, 89 east pins in order, nothing in the strip (routed base layouts); B's hand-off LEF and Liberty against A's pass `make abstract-check-B`; B's `[frozen]` logic, pins and pin order against A's final layout pass in its sign-off | `make check-top-revisions`, `make abstract-check-B` and B's sign-off in the release run (run record: Release run, and the partition ECO's rerouted wires) |
 
 The batch partition's first outline (51.84 um tall, sized like the slice from
@@ -107,28 +108,26 @@ partition to GDS; Batch partition, fourth detailed route, ECO and sign-off).
 
 ## Release
 
-No release has been made, and no commit is tagged. Release 1.0 waits for three things: a
-layout of the present RTL (406241e and later) at every level, the batch partition free of
-its route markers (on the previous layout one of them was a supply short, which LVS fails),
-and one `make signoff` on the release commit that runs from an empty build folder to its end
-without a hand on it. The ECO stages are scripts that read the database they are given, and a
-partition's ECO now routes again every signal net that its source route's markers name. The
-previous layout's net lists, which the new layout does not use, run at their commits: the
-slice's two nets of its M2 short (`ECO_REROUTE_NETS_ray_slice` in `mk/flow.mk` at f88e8b9)
-and the batch partition's three marker nets (`ECO_REROUTE_NETS` on the command line of
-`make eco-batch_partition` at 88aa528). Up to 9e85937 the tops' and the batch partition's
-ECOs routed only their changed nets, in the ECO's own process; for the tops that route stays
-in `flow/common/eco_route.tcl` and runs with `TOP_ECO_ROUTE=incremental` on the command line.
-The batch partition's heavy ECO, routed from a fresh global route, runs at f2fc753, and its
-light ECO routed incrementally on the base route at 5467fae; its ECO now takes the light steps
-and routes every net from a fresh global route (flow variant `eco`), and a second round on that
-route (`ECO_VARIANT=eco2`) routes only the nets that it changes. The previous layout's
-release run was resumed three times after faults of its own graph, each fixed in a commit
-of its own. The new layout's hand-off views of both revisions (`make views`: GDS, abstract
-LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC per mode, a README in the folder
-that marks the estimates) built from the ECO variants that the whole sign-offs of the last
-record judged, B's abstract passes `make abstract-check-B`, and the pin table is unchanged;
-they are not a release.
+No release has been made, and no commit is tagged. Release 1.0 waits for every level signed
+off on one layout of the present RTL (406241e and later) and for one `make signoff` on the
+release commit that runs from an empty build folder to its end without a hand on it; the
+release graph (`mk/release.mk`) now takes the batch partition through its three ECO rounds
+(`ECO_CHAIN_batch_partition`), and it has not run since. The ECO stages are scripts that read
+the database they are given, and a partition's ECO routes again every signal net that its
+source route's markers name. The previous layout's net lists, which the new layout does not
+use, run at their commits: the slice's two nets of its M2 short (`ECO_REROUTE_NETS_ray_slice`
+in `mk/flow.mk` at f88e8b9) and the batch partition's three marker nets (`ECO_REROUTE_NETS`
+on the command line of `make eco-batch_partition` at 88aa528). Up to 9e85937 the tops' and
+the batch partition's ECOs routed only their changed nets, in the ECO's own process; for the
+tops that route stays in `flow/common/eco_route.tcl` and runs with
+`TOP_ECO_ROUTE=incremental` on the command line. The batch partition's heavy ECO, routed from
+a fresh global route, runs at f2fc753, and its light ECO routed incrementally on the base
+route at 5467fae. The previous layout's release run was resumed three times after faults of
+its own graph, each fixed in a commit of its own. The new layout's hand-off views of both
+revisions (`make views`: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF per
+corner, SDC per mode, a README in the folder that marks the estimates) were built from the
+ECO variants that the last record's whole sign-offs judged; B's abstract passes `make
+abstract-check-B`, and the pin table is unchanged. They are not a release.
 
 ## Sign-off and the project's own checks
 
