@@ -30,8 +30,8 @@ pending rows as they stood:
 
 .. code-block:: text
 
-   pass   lock design size structure placement bench crossings grid coverage equiv power
-          parasitics corners rtl ir gatesim drc mutants constrained sdc goals ... (22)
+   pass   22 checks, among them design, bench, equiv, power, parasitics, corners, rtl, ir,
+          gatesim, drc, mutants, exceptions, constrained, sdc and goals
    fail   routing, lvs, slack, clocks (every item passes; nothing failed under the base
           route's pending rows), record (the same)
    open   electrical   slew over 0.32 ns on 14 pins at SS (worst _56927_/B1, 0.4234 ns) and
@@ -76,8 +76,8 @@ step buffered those ports again and took a net name that the first round had use
 buffer and net now takes the first free index.
 
 ``make eco-batch_partition ECO_VARIANT=eco3`` (11 threads, pinned in ``mk/flow.mk``; the
-route waited for 36 GB of free memory instead of 28, given on the command line so that it
-would not start beside the second round's sign-off):
+route's memory gate was 36 GB instead of 28, given on the command line so that the route
+would not start beside the second round's sign-off; it waited 0 s):
 
 .. code-block:: text
 
